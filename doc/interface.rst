@@ -1,0 +1,649 @@
+tomato_clm interface specification
+==================================
+
+This document gives what is seen at the ports of tomato_clm and at its
+configuration registers and memories, fully enough to verify the block from.
+The arithmetic and the cycle timing of the units are in the specification
+(doc/plan.rst). Edges are rising edges of the port's clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_ramp``
+     - in
+     - 1
+     - 
+     - west
+     - ramp clock, 137.5 MHz, from the synthesizer's reference
+   * - ``rst_ramp_n``
+     - in
+     - 1
+     - async
+     - east
+     - ramp domain reset, active low
+   * - ``ts_time``
+     - in
+     - 192
+     - clk_ramp
+     - west
+     - timestamps, lane ``i`` in ``[24 i +: 24]``
+   * - ``ts_valid``
+     - in
+     - 8
+     - clk_ramp
+     - west
+     - timestamp valid, one per lane
+   * - ``pll_fcw``
+     - out
+     - 28
+     - clk_ramp
+     - west
+     - frequency control word to the PLL
+   * - ``seq_chirp_start``
+     - in
+     - 1
+     - clk_ramp
+     - east
+     - chirp start pulse from the sequencer
+   * - ``seq_profile``
+     - in
+     - 4
+     - clk_ramp
+     - east
+     - profile of the next chirp
+   * - ``seq_update_busy``
+     - out
+     - 1
+     - clk_ramp
+     - east
+     - an update is in progress
+   * - ``alarm_limit``
+     - out
+     - 1
+     - clk_ramp
+     - east
+     - a segment exceeded its limits (sticky)
+   * - ``alarm_update``
+     - out
+     - 1
+     - clk_ramp
+     - east
+     - an update was late (sticky)
+   * - ``clk_fabric``
+     - in
+     - 1
+     - 
+     - east
+     - fabric clock, 50 MHz
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - east
+     - fabric domain reset, active low
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - clk_fabric
+     - east
+     - packet stream in, data
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - clk_fabric
+     - east
+     - packet stream in, valid
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - clk_fabric
+     - east
+     - packet stream in, ready
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - clk_fabric
+     - east
+     - packet stream out, data
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - clk_fabric
+     - east
+     - packet stream out, valid
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - clk_fabric
+     - east
+     - packet stream out, ready
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - east
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - east
+     - scan test mode
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - east
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - east
+     - scan chain outputs (0 in the RTL, chains stitched in layout)
+
+In functional use ``scan_en`` and ``scan_mode`` are 0. Every output is driven
+from a register, and every input of a clocked group is registered at its edge
+of the die before any logic.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (functional)
+   * - ``ts_*``
+     - input delay 3.3 ns after ``clk_ramp``
+   * - ``pll_fcw``
+     - output delay 2.9 ns before ``clk_ramp``
+   * - ``seq_chirp_start``, ``seq_profile``
+     - input delay 4.0 ns
+   * - ``seq_update_busy``, ``alarm_*``
+     - output delay 3.6 ns
+   * - ``cfg_*``
+     - 10 ns each way, on ``clk_fabric``
+   * - every port in scan shift
+     - 12 ns, both clocks at 25 MHz
+
+Delays count from the mean clock arrival at the block's registers. Every port
+is taken as driven by ``sg13g2_buf_2`` and loaded with 20 fF.
+
+Sequencer and ramp
+------------------
+
+A chirp starts when ``seq_chirp_start`` is sampled high. ``seq_profile`` is
+sampled at the same edge ``n``. The start pulse is one cycle wide; a pulse held
+high for several cycles starts a chirp at each of them, and the last one wins.
+``pll_fcw`` shows chirp cycle 0 from edge ``n + 8``. The chirp lasts
+``16 * 2^s`` cycles of the profile's segment shift ``s``. Between chirps
+``pll_fcw`` is the start word of the profile on ``seq_profile`` eight cycles
+earlier. The word's arithmetic is in the specification, section Ramp generator.
+
+``seq_update_busy`` is high from the seventh edge after a segment's last
+timestamps are sampled until its coefficients are written (51 cycles from the
+last timestamp to the fall, at most 64). The sequencer can therefore see at its
+port when the correction of a chirp's last segment is in place, and may start
+the next chirp with that profile once the signal is low.
+
+Timestamps
+----------
+
+The edges of chirp cycle ``c`` are sampled at edge ``n + 8 + c + 3``. Each lane
+carries a 24-bit timestamp: 14 integer bits of ramp cycles since chirp cycle 0
+(modulo 2^14) and 10 fraction bits. The block takes eight edges every cycle,
+with no back-pressure. Alignment and the phase error are defined in the
+specification, section Edge measurement.
+
+Packet stream
+-------------
+
+Both streams transfer a word at an edge where valid and ready are both high. A
+source holds valid and data until the transfer. ``cfg_in_ready`` is low while
+the fabric domain is in reset, and may go low at any time while the engine works
+on an item. ``cfg_out_valid`` is low in reset.
+
+A packet is a header word and its data words. Every packet is answered on
+``cfg_out``: a read packet whose header is accepted by a read answer (its data
+words, then the status word), and every other packet by the status word alone.
+Packets are answered in the order they arrive. The engine takes the next header
+only after the previous answer's last word has been transferred.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - OP
+     - 1 write, 2 read, 3 fill; other values are errors
+   * - 27:24
+     - TARGET
+     - see the table of targets
+   * - 23:16
+     - COUNT
+     - number of items minus one (1 to 256 items)
+   * - 15:0
+     - ADDR
+     - first item address
+
+A write carries ``items * size`` data words after the header. A fill carries one
+item (``size`` words), written to every item address of the packet. A read
+carries none. Items go to consecutive addresses from ADDR.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - TARGET
+     - Name
+     - Items
+     - Size (words)
+     - Access
+   * - 0
+     - registers
+     - addresses in the register map
+     - 1
+     - read, write, fill
+   * - 1
+     - profiles
+     - 0 to 15
+     - 3
+     - read, write, fill
+   * - 2
+     - correction table
+     - 0 to 255, ``{profile, segment}``
+     - 3
+     - read, write, fill
+   * - 3
+     - moment buffer
+     - 0 to 255, ``{segment, sum}``
+     - 2
+     - read
+   * - 4
+     - limit history
+     - 0 to 255, ``{profile, segment}``
+     - 2
+     - read, write, fill
+   * - 5
+     - capture buffer 0
+     - 0 to 255
+     - 1
+     - read
+   * - 6
+     - capture buffer 1
+     - 0 to 255
+     - 1
+     - read
+
+Status word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - OP of the packet
+   * - 27:24
+     - TARGET of the packet
+   * - 23:16
+     - COUNT of the packet
+   * - 15:8
+     - ADDR[7:0] of the packet
+   * - 7:0
+     - CODE
+
+.. list-table::
+   :header-rows: 1
+
+   * - CODE
+     - Meaning
+     - Effect
+   * - 0
+     - done
+     - every item was written or read
+   * - 1
+     - bad operation
+     - nothing done, data words consumed
+   * - 2
+     - bad target
+     - nothing done, data words consumed
+   * - 3
+     - bad range: an item address beyond the target's last item, or a register
+       address that is not in the register map
+     - nothing done, data words consumed
+   * - 4
+     - read-only target (write or fill of 3, 5 or 6)
+     - nothing done, data words consumed
+   * - 5
+     - bad value: a profile item with a segment shift outside 6 to 10
+     - items before it done; it and later items not written
+   * - 6
+     - ramp domain in reset
+     - items before the reset done; the rest not done, and read data words of
+       items not done are 0
+
+Header errors are checked in the order 1, 2, 4, 3. A packet with a header error
+is answered with its status word after its data words have been consumed.
+
+Register map (target 0)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ID
+     - 31:0
+     - read
+     - 0x434C4D03
+     - block identity; bits 3:0 are FIT_ORDER
+   * - 0x01
+     - CONTROL
+     - 0
+     - read, write
+     - 0
+     - LEARN: the update engine writes the correction table and gains
+   * - 
+     - 
+     - 1
+     - read, write
+     - 0
+     - CAPTURE: the monitor writes capture words
+   * - 
+     - 
+     - 4:2
+     - read, write
+     - 0
+     - DECIMATION ``d``: one capture word every ``2^d`` chirp cycles
+   * - 
+     - 
+     - 7:5
+     - read, write
+     - 0
+     - CAPTURE_LANE: lane whose error is captured
+   * - 0x02
+     - STATUS
+     - 0
+     - read, write 1 to clear
+     - 0
+     - ALARM_LIMIT, drives ``alarm_limit``
+   * - 
+     - 
+     - 1
+     - read, write 1 to clear
+     - 0
+     - ALARM_UPDATE, drives ``alarm_update``
+   * - 
+     - 
+     - 2
+     - read, write 1 to clear
+     - 0
+     - CAPTURE0_FULL, capture buffer 0 held
+   * - 
+     - 
+     - 3
+     - read, write 1 to clear
+     - 0
+     - CAPTURE1_FULL, capture buffer 1 held
+   * - 
+     - 
+     - 4
+     - read, write 1 to clear
+     - 0
+     - MOMENT_FULL, moment buffer held
+   * - 
+     - 
+     - 5
+     - read
+     - 0
+     - UPDATE_BUSY, as ``seq_update_busy``
+   * - 
+     - 
+     - 6
+     - read
+     - 0
+     - CHIRP_ACTIVE, a chirp is running
+   * - 0x03
+     - MIN_VALID
+     - 15:0
+     - read, write
+     - 0
+     - least number of valid samples in a segment
+   * - 0x04
+     - CAPTURE_DROPS
+     - 15:0
+     - read; a write clears
+     - 0
+     - capture words dropped on held buffers, stops at 65,535
+   * - 0x05
+     - MISALIGNED
+     - 15:0
+     - read; a write clears
+     - 0
+     - valid edges dropped as misaligned, stops at 65,535
+   * - 0x10 to 0x1F
+     - GAIN[p]
+     - 15:0
+     - read, write
+     - 0
+     - gain estimate of profile ``p``, signed
+
+Unlisted bits read as 0 and are ignored on write, and so are writes to
+read-only registers and bits. A packet that touches an unlisted address gives
+CODE 3.
+
+Profiles (target 1)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Reset
+   * - 0
+     - 27:0
+     - START word
+     - 0
+   * - 1
+     - 23:0
+     - SLOPE, signed
+     - 0
+   * - 2
+     - 3:0
+     - SHIFT ``s``, 6 to 10
+     - 6
+   * - 2
+     - 7:4
+     - STEP, 0 to 15
+     - 0
+   * - 2
+     - 31:16
+     - LIMIT on the segment's peak ``|e|``
+     - 0xFFFF
+
+Profiles are registers and return to their reset values with the ramp domain.
+
+Memory maps
+-----------
+
+SRAM contents survive every reset and are undefined at power-up, so firmware
+fills the tables it uses before the first chirp (a fill packet of 256 items
+does it in one packet).
+
+.. list-table:: Correction table entry ``{profile[3:0], segment[3:0]}``, three words
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:0
+   * - 0
+     - ``{a1[7:0], a0[23:0]}``
+   * - 1
+     - ``{a2[15:0], a1[23:8]}``
+   * - 2
+     - ``{a3[23:0], a2[23:16]}``
+
+The two banks hold ``{a1, a0}`` and ``{a3, a2}`` and are always written
+together.
+
+.. list-table:: Moment buffer entry ``{segment[3:0], sum[3:0]}``, two words
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:0
+   * - 0
+     - sum bits 31:0
+   * - 1
+     - sum bits 55:32, sign-extended to 32 bits
+
+Sum numbers follow the specification's order ``q``; entries with ``q`` at 10
+or above are never written. The update engine writes the sums of every segment
+of a chirp while the buffer is armed. MOMENT_FULL is set when segment 15's sums
+have been written, and the buffer is then held until MOMENT_FULL is cleared.
+After the clear (and after a ramp reset) the buffer is armed again at the next
+segment 0, so it always holds sums of one chirp.
+
+.. list-table:: Limit history entry ``{profile[3:0], segment[3:0]}``, two words
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:0
+   * - 0
+     - maximum ``e``, signed
+     - minimum ``e``, signed
+   * - 1
+     - chirp count
+     - exceedance count
+
+Firmware initializes an entry to minimum 0x7FFF, maximum 0x8000 and zero counts.
+
+.. list-table:: Capture word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - segment ``k``
+   * - 27:24
+     - number of valid lanes in the cycle, 0 to 8
+   * - 23:16
+     - chirp cycle ``c``, bits 7:0
+   * - 15:0
+     - error of CAPTURE_LANE, or 0 if that lane is not valid
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ramp domain
+     - Fabric domain
+   * - ``rst_ramp_n`` alone
+     - every ramp register returns to reset: a running chirp stops,
+       ``pll_fcw`` is 0, an update in progress is abandoned (its table write
+       does not happen), profiles, registers and gains take their reset values,
+       capture and moment buffers are released and armed
+     - the bridge's fabric half is reset; the engine answers the open packet
+       and every packet until the ramp domain is out of reset with CODE 6;
+       ``cfg_in_ready`` stays usable
+   * - ``rst_fabric_n`` alone
+     - only the bridge's ramp half is reset: an item access that has not
+       committed is dropped, one that has committed stands; chirps, learning,
+       monitoring and alarms go on
+     - the packet engine is reset; the open packet gets no answer;
+       ``cfg_in_ready`` and ``cfg_out_valid`` are low until the domain is out of
+       reset
+
+A domain accepts inputs from the third edge of its clock after its reset input
+rises. After a reset of either domain the bridge restarts from its idle state,
+so the first packet after the reset is answered normally (or with CODE 6 while
+the ramp domain is still in reset). Every packet that the engine accepts while
+its own domain is not reset gets exactly one answer.
+
+Collisions
+----------
+
+Where two requests meet on one resource, the outcome is fixed as below, or the
+order is stated to be free. A configuration item access commits at one ramp
+edge that the ports do not show, some time between the transfer of the item's
+last data word (or its header, for a read) and the answer's first word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - correction table
+     - ramp read and update write at the same edge
+     - the ramp reads first (old entry); the write lands one edge later and
+       ``seq_update_busy`` falls one cycle later
+   * - correction table
+     - configuration access while an update is in progress (shadow transfer
+       to table write)
+     - the access waits and is never dropped; a configuration write to the
+       entry being updated lands after the update's write
+   * - correction table
+     - configuration write and ramp read of the same entry
+     - the ramp reads the whole old or the whole new entry; which one is free
+   * - profiles
+     - configuration write and chirp start
+     - a write committed before the chirp's latch (edge ``n + 2``) is used by
+       that chirp; one committed at that edge or later is used from the next
+       chirp; the idle word follows the write from its commit
+   * - moment buffer
+     - update write and configuration read
+     - the update writes first; a read of an entry not held gives the old or
+       new sum, order free; a held buffer does not change
+   * - limit history
+     - monitor read-modify-write and configuration access
+     - the access waits while a read-modify-write is in progress; a
+       configuration write to the entry lands after the monitor's write
+   * - capture buffers
+     - monitor write and configuration read
+     - the monitor writes first; a held buffer does not change
+   * - GAIN[p]
+     - update and configuration write at the same edge
+     - the configuration write wins
+   * - STATUS
+     - event that sets a flag and a write that clears it, at the same edge
+     - the flag stays set
+   * - CAPTURE_DROPS, MISALIGNED
+     - count and a write that clears, at the same edge
+     - the register becomes 0 and the event is lost
+   * - chirp start
+     - a start pulse during a chirp, or within 8 cycles of an earlier start
+     - the later start wins; the running segment is dropped
+   * - chirp start
+     - a start while an update is in progress
+     - the update keeps its own profile, segment, shift and step;
+       ``alarm_update`` is set

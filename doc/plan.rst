@@ -1,0 +1,637 @@
+tomato_clm specification
+========================
+
+tomato_clm is the chirp linearization and monitor block of a 77 GHz radar
+transceiver. It drives the synthesizer's digital PLL with a frequency ramp,
+measures the divided oscillator's edges against the ideal ramp, and learns chirp
+by chirp a per-segment correction that makes the ramp linear. It also watches
+the phase error against limits, keeps histories and a decimated capture, and
+raises alarms to the safety manager. It is hardened flat as one hard macro in
+IHP SG13G2, with six SRAM macros, at 137.5 MHz.
+
+This document is the specification. It holds the arithmetic, the timing seen at
+the ports, the clocking, the floorplan and the derived sizes. Ports, packets,
+registers, memory maps, resets and the outcome of colliding requests are in the
+interface specification (doc/interface.rst). The figures come from the block
+requirements unless a derivation is given here.
+
+Overview
+--------
+
+Six units share the ramp clock ``clk_ramp``. Only the packet side of the
+configuration unit runs on the fabric clock ``clk_fabric``.
+
+.. code-block:: text
+
+   seq_* --> ramp generator --> pll_fcw
+                  |  ideal word and phase, chirp cycle, segment flags
+                  v
+   ts_* --> edge measurement (8 lanes) --> phase errors e[0..7]
+                  |                              |
+                  v                              v
+            moment network               limit monitor --> history, capture, alarm_limit
+                  | shadow sums
+                  v
+            update engine --> correction table --> ramp generator (prefetch)
+                  |
+                  +--> moment buffer, gain estimates, seq_update_busy, alarm_update
+
+   cfg_* <--> configuration (fabric packet engine, bridge, ramp register map)
+
+Number formats
+--------------
+
+We use two's complement for every signed quantity. ``sat_n(v)`` clamps ``v`` to
+``[-2^(n-1), 2^(n-1)-1]``. ``floor`` and ``>>>`` round toward minus infinity.
+``rhe_r(v)`` is ``v / 2^r`` rounded to the nearest integer, ties to the even
+integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - Frequency control word ``W``, ``pll_fcw``
+     - 28 bits unsigned, 4 integer and 24 fraction bits
+     - divided-oscillator cycles per ramp cycle
+   * - Ideal phase ``PHI``
+     - 24 bits, fraction only
+     - divided-oscillator cycles
+   * - Timestamp ``T``
+     - 24 bits, 14 integer and 10 fraction bits
+     - ramp cycles since chirp cycle 0, modulo 2^14
+   * - Phase error ``e``
+     - 16 bits signed
+     - 2^-16 divided-oscillator cycle
+   * - Slope
+     - 24 bits signed
+     - word LSB per ramp cycle
+   * - Correction coefficients ``a0`` to ``a3``
+     - 24 bits signed each
+     - word LSB
+   * - Moment sums
+     - 56 bits signed
+     - exact
+
+Chirp timeline
+--------------
+
+A chirp runs one profile. Profile ``p`` holds a start word, a slope, a segment
+shift ``s``, a learning step, and a peak-error limit. A chirp has 16 segments of
+``N = 2^s`` cycles, so ``16 N`` chirp cycles. ``s`` is 6 to 10 at
+``FIT_ORDER`` 2 and 3 (64 to 1,024 cycles a segment).
+
+We number rising edges of ``clk_ramp``. When the sequencer's start pulse is
+sampled high at edge ``n`` (``seq_chirp_start = 1``, with ``seq_profile = p``
+sampled at the same edge), chirp cycle ``c`` begins at edge
+
+.. code-block:: text
+
+   E(c) = n + 8 + c,        c = 0 .. 16 N - 1
+
+meaning that ``pll_fcw`` changes to the word of chirp cycle ``c`` at ``E(c)``
+and holds it for one cycle. The eight-cycle start latency (``L_START``) covers
+the east input register, two pipeline stages across the die, the correction
+table read of segment 0 and the first difference set. Chirp cycle ``c`` is in
+segment ``k = c >> s`` at segment cycle ``t = c mod N``.
+
+A start pulse that arrives while a chirp runs, or while an earlier start is in
+its latency, restarts the ramp: the new chirp's cycle 0 begins at ``n + 8`` and
+the old chirp ends at ``n + 7``. The segment that the old chirp was in is then
+dropped: it is not monitored and not learned. Updates of its completed segments
+go on as usual.
+
+Outside chirps (the ramp reset between chirps, at least 1 us or 138 cycles) the
+word is the idle word: the start word of the profile on ``seq_profile``, with
+the same eight-cycle latency. The profile registers are read for it at edge
+``n + 2``. During ``rst_ramp_n`` and for eight cycles after the ramp domain
+leaves reset ``pll_fcw`` is 0.
+
+Ramp generator
+--------------
+
+At the chirp's start (edge ``n + 2``) the generator latches the profile's start
+word, slope, shift, step and limit. A configuration write to that profile that
+commits at the same edge or later is used from the next chirp on.
+
+The ideal word and phase, for ``c = 0 .. 16 N - 1``:
+
+.. code-block:: text
+
+   W(0) = start                       W(c+1) = (W(c) + sext28(slope)) mod 2^28
+   PHI(0) = 0                         PHI(c+1) = (PHI(c) + W(c)) mod 2^24
+
+The correction of segment ``k`` is the polynomial
+``P(t) = a0 + a1 (t/N) + a2 (t/N)^2 + a3 (t/N)^3`` with the coefficients of the
+table entry ``{p, k}``. It is evaluated by forward differences in fixed point
+with 30 fraction bits, in 56-bit registers that wrap:
+
+.. code-block:: text
+
+   Q(0)  = a0 * 2^30
+   D1(0) = a1 * 2^(30-s) + a2 * 2^(30-2s) + a3 * 2^(30-3s)
+   D2(0) = a2 * 2^(31-2s) + 6 a3 * 2^(30-3s)
+   D3    = 6 a3 * 2^(30-3s)
+
+   Q(t+1) = Q(t) + D1(t)      D1(t+1) = D1(t) + D2(t)      D2(t+1) = D2(t) + D3
+
+   pll_fcw(c) = (W(c) + sext28(Q(t) >>> 30)) mod 2^28
+
+The differences are exact because ``N^3 <= 2^30``. At ``FIT_ORDER`` 2 the ``a3``
+terms are absent. Each difference register is a single-cycle loop of one 56-bit
+adder. ``|Q| < 2^55`` for any coefficients, so the integer part fits 26 bits.
+
+The table entry of segment ``k >= 1`` is read at edge ``E((k-1) N) + 1``, during
+segment ``k - 1``; segment 0's is read at edge ``n + 4``. The read takes the
+whole entry (both banks) in one cycle, so a segment always runs on one entry,
+whole old or whole new. The ramp's read has the first claim on the correction
+table.
+
+Edge measurement
+----------------
+
+The converter delivers the edges of chirp cycle ``c`` at the ports for sampling
+at edge ``E(c) + 3`` (the converter latency ``D_TS = 3``). Lane ``i`` (0 to 7)
+carries ``T_i = ts_time[24 i +: 24]`` and ``ts_valid[i]``. Lane 0 is the
+earliest edge of the cycle and lane 7 the latest. The converter fills lanes
+from 0 upward, but the block does not rely on that.
+
+The lanes keep the ideal word, ideal phase and cycle number of the last four
+chirp cycles in a history indexed by ``c mod 4``. For a timestamp with integer
+part ``I = T[23:10]`` and fraction ``f = T[9:0]``, the lane takes the history
+entry ``h = I mod 4``, which holds chirp cycle ``c' = c - ((c - I) mod 4)``. The
+edge is aligned when ``I[13:2] = c'[13:2]`` and ``c'`` is a cycle of the chirp in
+progress (``0 <= c' <= c``). The reference phase and the phase error are then
+
+.. code-block:: text
+
+   R = (PHI(c') * 2^10 + W(c') * f) mod 2^34
+   e = R[33:18], taken as signed
+
+so ``e`` is the ideal phase at the edge minus the edge's own integer phase, in
+units of 2^-16 cycle. It is truncated, not rounded. The error is measured
+against the ideal word, never against ``pll_fcw``: against the corrected word
+the correction would cancel out of its own error.
+
+A lane sample is valid when ``ts_valid[i]`` is 1, the sampling edge lies inside
+a chirp (edges ``E(0) + 3`` to ``E(16 N - 1) + 3``) and the edge is aligned. A
+valid-flagged edge inside a chirp that is not aligned is dropped and counted in
+the MISALIGNED register. Edges sampled outside chirps are ignored and not
+counted. An invalid or dropped lane contributes zero to the moment sums and
+nothing to the monitor.
+
+All the samples taken at edge ``E(c) + 3`` belong to chirp cycle ``c`` for the
+moment network and the monitor, whichever history entry their phase came from.
+
+Moment network
+--------------
+
+Each cycle the lane-moment trees form, over the valid lanes,
+
+.. code-block:: text
+
+   L_j(c) = sum_i e_i * i^j,     j = 0 .. FIT_ORDER
+
+with ``|L_0| < 2^18``, ``|L_1| < 2^20``, ``|L_2| < 2^22``, ``|L_3| < 2^25``. The
+constant weights are shifted partial products, summed in carry-save form over two
+stages.
+
+The accumulators ``A(m, j)``, ``m + j <= FIT_ORDER``, form a cascade (ten at
+``FIT_ORDER`` 3). At segment cycle ``t``:
+
+.. code-block:: text
+
+   t = 0:   A(0, j) <- L_j          A(m, j) <- 0                      (m >= 1)
+   t > 0:   A(0, j) <- A(0, j) + L_j   A(m, j) <- A(m, j) + A(m-1, j)_previous
+
+where ``A(m-1, j)_previous`` is the value before this cycle's update. After the
+segment's last cycle the sums are
+
+.. code-block:: text
+
+   S(m, j) = sum_t sum_i e_i(t) * binom(N - 1 - t, m) * i^j
+
+No sum of one segment leaks into the next, because every ``A(m, j)`` with
+``m >= 1`` loads zero in a segment's first cycle. The largest,
+``|S(3, 0)| < 2^18 N^4 / 24 < 2^54`` at ``N = 1,024``, so 56 bits are exact. At
+the edge after the last cycle the sums move to the shadow register, and the
+accumulators go on with the next segment without losing a cycle. Each
+accumulator is one 56-bit add and its clear multiplexer per cycle.
+
+The sums are numbered ``q`` in the order ``(0,0) (0,1) (0,2) (0,3) (1,0) (1,1)
+(1,2) (2,0) (2,1) (3,0)`` at ``FIT_ORDER`` 3 and ``(0,0) (0,1) (0,2) (1,0)
+(1,1) (2,0)`` at 2. This is also their order in the moment buffer.
+
+Update engine
+-------------
+
+Learning law
+~~~~~~~~~~~~
+
+The oscillator integrates frequency into phase, so the phase error of segment
+``k`` is ``e(y) = E0 - (N/256) * integral of g``, where ``g`` is the frequency
+error in word LSB, ``y = t/N`` is normalized segment time and ``E0`` is the
+phase error that earlier segments left at the segment's start. ``E0`` is
+unknown to the segment, so the engine learns from the slope of the phase error,
+not from its value. It fits a polynomial of degree ``FIT_ORDER`` to the phase
+error by least squares, differentiates it, and adds the scaled derivative to the
+frequency correction:
+
+.. code-block:: text
+
+   fit:       e(y) ~ b0 + b1 y + b2 y^2 + b3 y^3
+   increment: delta(y) = 2^-step * (256 / N) * de/dy
+            = 2^(8 - s - step) * (b1 + 2 b2 y + 3 b3 y^2)
+
+With ``step = 0`` this removes the whole quadratic frequency error in one chirp;
+each further step halves the gain. A cubic fit has four parameters, one of which
+is lost to ``E0``, so the engine learns ``a0``, ``a1`` and ``a2``; ``a3`` is kept
+as configured (at ``FIT_ORDER`` 2 the engine learns ``a0`` and ``a1``). A law
+that uses the fitted value itself (``delta = 2^-step * b``) diverges once more
+than one segment runs, because ``E0`` drives ``a0`` of every later segment: with
+a 40 LSB frequency offset and four 64-cycle segments the phase error grew from
+23 to 737 units in five chirps in the model, against 0.0 after three chirps with
+the derivative law.
+
+Fit
+~~~
+
+The fit variable is ``x = 1 - y``, taken at the middle of each lane's slot:
+``x = (2 p + 1) / (16 N)`` with ``p = 8 (N - 1 - t) + 7 - i``, which runs over
+``0 .. 8N - 1``. The samples then lie on a midpoint grid, whose Gram matrix
+equals ``8 N`` times the Hilbert matrix within ``O(1/N^2)``. The moments of the
+error in this variable follow exactly from the shadow sums, with integer weights
+that do not depend on ``N``:
+
+.. code-block:: text
+
+   V_n = sum over samples of e * (2p + 1)^n = sum_q W(n, q) * S_q,    n = 0 .. FIT_ORDER
+
+``(2p+1) = 16 rho + 15 - 2 i`` with ``rho = N - 1 - t``; the powers of ``rho``
+are rewritten in the binomial basis of the cascade by Stirling numbers of the
+second kind (``rho^2 = 2 binom(rho,2) + binom(rho,1)``,
+``rho^3 = 6 binom(rho,3) + 6 binom(rho,2) + binom(rho,1)``). At ``FIT_ORDER`` 3:
+
+.. list-table:: W(n, q)
+   :header-rows: 1
+
+   * - n
+     - (0,0)
+     - (0,1)
+     - (0,2)
+     - (0,3)
+     - (1,0)
+     - (1,1)
+     - (1,2)
+     - (2,0)
+     - (2,1)
+     - (3,0)
+   * - 0
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 15
+     - -2
+     - 0
+     - 0
+     - 16
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 2
+     - 225
+     - -60
+     - 4
+     - 0
+     - 736
+     - -64
+     - 0
+     - 512
+     - 0
+     - 0
+   * - 3
+     - 3375
+     - -1350
+     - 180
+     - -8
+     - 26416
+     - -4416
+     - 192
+     - 47616
+     - -3072
+     - 24576
+
+Each moment is normalized by a shift, with 24 fraction bits kept:
+
+.. code-block:: text
+
+   U_n = floor(V_n * 2^24 / 2^(4n + 3 + s(n+1)))
+
+so ``U_n / 2^24`` is the mean of ``e x^n`` over ``8 N`` samples and
+``|U_n| < 2^39``. The fit in ``x`` is ``H^-1 U / 2^24`` with ``H`` the Hilbert
+matrix. Reflected to forward time (``x = 1 - y``) and differentiated, the
+increments are
+
+.. code-block:: text
+
+   acc_k   = sum_n F(k, n) * U_n,      k = 0 .. FIT_ORDER - 1
+   delta_k = sat24(rhe_r(acc_k)),      r = 16 + s + step
+   a_k     = sat24(a_k + delta_k)
+
+with, at ``FIT_ORDER`` 3,
+
+.. list-table:: F(k, n)
+   :header-rows: 1
+
+   * - k
+     - n = 0
+     - 1
+     - 2
+     - 3
+   * - 0
+     - 60
+     - -840
+     - 2340
+     - -1680
+   * - 1
+     - -360
+     - 4680
+     - -12240
+     - 8400
+   * - 2
+     - 420
+     - -5040
+     - 12600
+     - -8400
+
+Row ``k`` of ``F`` is ``(k + 1)`` times row ``k + 1`` of the reflected inverse
+Hilbert matrix. Both tables, and those for ``FIT_ORDER`` 2, come from the
+committed generator scripts/gen_update_constants.py, which writes the package
+``clm_update_const_pkg``. Every product and sum above is exact in the stated
+widths: ``|V_3| < 2^74``, ``|acc_k| < 2^55``, and ``r`` runs from 22 to 41.
+
+The step is the profile's 4-bit field (0 to 15), latched with the segment.
+
+Gain estimate
+~~~~~~~~~~~~~
+
+For each update that writes the table, the profile's gain estimate ``G_p``
+(16 bits signed, saturating) moves by one against the sign of the linear
+increment times the sign of the slope:
+
+.. code-block:: text
+
+   G_p <- sat16(G_p - sign(delta_1) * sign(slope))
+
+A linear frequency error that grows along a rising ramp means the oscillator's
+tuning gain is above the one the ramp assumes, so ``G_p`` rises. The block does
+not use the estimate itself. Firmware reads it from the GAIN registers and trims
+the PLL's oscillator gain.
+
+Schedule and deadline
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine has one 56 x 18 signed multiplier with two pipeline stages at
+``FIT_ORDER`` 2 and 3. The ten-way sum select sits beside the shadow register,
+so one 56-bit sum at a time travels to the multiplier. A segment's update takes
+20 products for the moments ``V_n`` (the nonzero entries of ``W``), four
+normalizing shifts and 12 products for the increments: 32 products.
+An elaboration assertion in ``clm_pkg`` holds schedule plus pipeline within 64
+cycles and within the shortest segment. ``FIT_ORDER`` 4 is rejected at
+elaboration: it needs a second multiplier, two 256x64 correction macros and a
+new floorplan.
+
+Let ``X`` be the edge that samples the last timestamps of segment ``k``
+(``X = E(kN + N - 1) + 3``). The engine works on the shadow sums with the
+profile, segment, shift, step and slope sign latched at the shadow transfer, so
+a chirp that starts meanwhile cannot change them. Timing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - last timestamps sampled
+     - X
+   * - phase error (two stages)
+     - X + 2
+   * - lane-moment trees (two stages), accumulate
+     - X + 5
+   * - shadow transfer
+     - X + 6
+   * - 20 moment products, 4 shifts, 12 increment products, pipeline
+     - X + 6 to X + 47
+   * - round, saturate, add, saturate
+     - X + 49
+   * - table write (both banks, one cycle)
+     - X + 50
+   * - ``seq_update_busy`` high (output register)
+     - X + 7 to X + 50
+   * - ``seq_update_busy`` low
+     - from X + 51
+
+The deadline at the ports, from the last timestamp to the fall of
+``seq_update_busy``, is therefore 51 cycles against the limit of 64. A ramp read
+at the same edge as the table write delays the write by one cycle, and
+``seq_update_busy`` with it. The update of a segment always ends before the
+next segment's shadow transfer (at least 64 cycles later), and the last
+segment's table write lands 53 cycles after the edge that begins the chirp's
+last cycle, well inside the 138-cycle ramp reset.
+
+With CONTROL.LEARN at 0 the engine runs the same schedule and writes the moment
+buffer, but neither the table nor the gain estimate.
+
+Limit monitor
+-------------
+
+Per segment the monitor keeps, over the valid lane samples of the segment's
+cycles: the minimum and maximum ``e``, the peak magnitude ``|e|`` (16 bits
+unsigned, so ``|-32768| = 32768``), and the count of valid samples. A segment is
+an exceedance when its peak exceeds the profile's limit (``peak > limit``), or
+when its count is below MIN_VALID. A stopped converter therefore raises the
+alarm rather than reading as a perfect ramp.
+
+At the segment's end the monitor read-modify-writes the history entry
+``{p, k}``: the chirp count and, for an exceedance, the exceedance count go up
+by one and stop at 65,535. If the segment had valid samples, the stored minimum
+and maximum take the new extremes. An exceedance sets ``alarm_limit``, which
+stays set until STATUS.ALARM_LIMIT is cleared.
+
+Capture
+~~~~~~~
+
+With CONTROL.CAPTURE set, the monitor writes one word every ``2^d`` chirp cycles
+(``c mod 2^d = 0``, ``d`` = CONTROL.DECIMATION, 0 to 7) into the capture
+buffers. The word holds the selected lane's error, the number of valid lanes,
+the cycle's low bits and the segment (layout in the interface specification).
+Words fill buffer 0 from address 0 to 255, then buffer 1, then buffer 0 again.
+A buffer that has been filled is full and held: it is not written again until
+configuration clears its full flag. A sample whose turn falls on a held buffer
+is dropped and counted in CAPTURE_DROPS. So a read-back is never overwritten
+part-way.
+
+Alarms
+~~~~~~
+
+``alarm_update`` is set when a chirp starts (edge ``n + 2``) while an update is
+still in progress, so that the new chirp may run on coefficients that are not
+yet in place, or when an update's table write lands more than 64 cycles after
+its last timestamp. It stays set until STATUS.ALARM_UPDATE is cleared. Both
+alarm outputs are registered at the east edge.
+
+Configuration
+-------------
+
+The fabric-side packet engine parses packets from ``cfg_in`` and answers each on
+``cfg_out``. Items travel to the ramp side through a request/acknowledge bridge
+one whole item at a time (up to 96 bits each way), so a multi-word item is
+committed, or captured for a read, in a single ramp cycle. A chirp start or a
+ramp read therefore sees a profile or a table entry either whole old or whole
+new. The packet format, the register map and the outcome of every collision are
+in the interface specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_ramp``
+     - 137.5 MHz
+     - 7.272 ns
+     - 0.22 ns
+     - 0.05 ns
+   * - ``clk_fabric``
+     - 50 MHz
+     - 20 ns
+     - 0.6 ns
+     - 0.05 ns
+   * - both, scan shift
+     - 25 MHz
+     - 40 ns
+     - 1.2 ns
+     - 0.05 ns
+
+The clocks are asynchronous. The only crossings are the bridge's request and
+acknowledge, each through a two-flop synchronizer (``clm_sync``), the payloads
+that they qualify, and the resets. Timing constrains every crossing with a
+bounded maximum delay of one period of the faster clock and no hold check.
+
+Each domain has its own reset synchronizer (``clm_reset_sync``), with
+asynchronous assertion and release on the second edge of its clock. A domain
+accepts inputs sampled from the third edge after its reset input rises. The
+bridge's two halves are reset while either reset is asserted: each reset reaches
+the other domain through its own asynchronous-assert synchronizer, so no pulse
+is too short to be seen. SRAM contents survive every reset, and no register
+that drives an SRAM pin has an asynchronous reset: a reset in the middle of an
+access cannot move an address or enable inside the macro's setup and hold
+window. The SRAM wrappers clear their enables synchronously.
+
+In scan mode (``scan_mode = 1``) the reset synchronizers are bypassed by the
+reset inputs, so the tester controls every reset, and the clock gates are held
+open by ``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is (standard-cell area + macro area) / (core area - keep-out area),
+with scan-flop areas, measured on the placed scan netlist before the clock tree
+and timing repair. The target is 46%. The six macros take 0.427 mm2
+(2 x 596.48 x 118.78 + 2 x 784.48 x 118.78 + 2 x 416.64 x 118.78 um2). The
+keep-out is 30% of the width by 35% of the height, 10.5% of the outline, so
+
+.. code-block:: text
+
+   core area = (cell area + 0.427 mm2) / 0.46 / 0.895,   width = 1.4 x height
+
+The north strip east of the keep-out (70% of the width) must hold both
+correction banks, 2 x 596.48 um with 40 um between them, and the west bank's
+40 um halo from the keep-out: 1,273 um, so the width is at least
+1,273 / 0.7 = 1,819 um. We take a floor of 1,820 um whatever the area gives.
+The flow prints its derivation from the synthesized area, and the run records
+give the figures.
+
+Macros
+~~~~~~
+
+.. code-block:: text
+
+    +-------------+------------------------------------------+
+    |  KEEP-OUT   | [ corr bank 0 ]   [ corr bank 1 ]        |
+    | 30% x 35%   |        update engine                     |
+    |             |                            [ capture 1 ] |
+    +-------------+                                          | east pins
+    | ramp gen    |  moment trees      limit monitor,        |
+    | edge lanes  |  accumulators,     configuration         |
+    |             |  shadow                   [ capture 0 ]  |
+    +---[ moment buffer 256x64 ]------[ limit history 256x64 ]+
+
+- The correction banks sit on the north edge east of the keep-out, pins south.
+  The moment buffer and the limit history sit on the south edge, pins north. The
+  captures are stacked against the east edge, and the east pins lie between
+  them.
+- Every macro is flush with a core edge, with a 40 um halo and at least 40 um to
+  the next macro. Macros stay unrotated or mirrored. Only Metal5 crosses a
+  macro.
+- The west edge below the keep-out (65% of the height) carries the 200
+  timestamp bits (lanes 0 to 7 from south to north), ``pll_fcw`` nearest the
+  PLL and ``clk_ramp``, on Metal3. The lane input registers and the ``pll_fcw``
+  register sit within 50 um of their pins. ``seq_*`` inputs are registered
+  within 50 um of their east pins and pipelined west.
+- The edge lanes, ramp generator, moment trees and accumulators form a compact
+  band south of the keep-out, in the channel between the north and south macro
+  rows, so the 128 error bits travel a few hundred microns. The region is held
+  to a placement density that keeps global-route use under 85% on every layer.
+- The keep-out carries a hard placement blockage and routing blockages on
+  Metal1 to TopMetal1.
+
+Pins
+~~~~
+
+The west edge below the keep-out is 65% of about 1,330 um, about 860 um, for
+230 signal pins on Metal3: a 3.7 um mean pitch against the 0.42 um track pitch.
+The east edge between the captures carries 98 pins.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 follow-pins, Metal5 horizontal straps (also across the SRAMs to reach
+their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins), and TopMetal1 vertical
+straps, which are the block's ``VDD`` and ``VSS`` pins. Nothing is drawn in the
+keep-out. Static IR drop is at most 3% per rail, fed at the crossings of the
+transceiver's TopMetal2 straps (pitch in the integration notes).
+
+Scan
+~~~~
+
+Full scan with ``sg13g2_sdfrbp`` flops, swapped after the floorplan and stitched
+by location after the first global placement: eight chains, seven in the ramp
+domain and one in the fabric domain, so no chain crosses a clock. No chain ends
+on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers
+and forces no clock.
+
+Sign-off timing
+---------------
+
+The block is flat. Its sign-off timing is its flat timing: the whole netlist
+with extracted parasitics, macros by their Liberty, at the slow corner
+(1.08 V, 125 C, maximum RC) for setup and at both corners for hold, with 5% OCV.
