@@ -1,0 +1,40 @@
+# CELLS
+# Repairs use neither latches, three-state cells nor the clock gate without a test enable.
+set layout_dont_use {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebuf* sg13g2_einv*}
+
+# FLOORPLAN
+set target_utilization 0.46
+set aspect_ratio 1.4                    ;# width over height
+set least_width 1800.0                  ;# both correction banks east of the keep-out
+set core_margin_x 7.68                  ;# die edge to core edge, 16 sites
+set core_margin_y 7.56                  ;# two rows
+set keepout_width_share 0.30
+set keepout_height_share 0.35
+set macro_halo 40.0
+set macro_gap 40.0
+
+# PINS
+set pin_layer Metal3
+set pin_edge_clearance 20.0             ;# from the keep-out, the corners and the captures
+
+# TRACKS
+# The cells sit on a 0.48 um site and 3.78 um rows, so every routing layer gets a
+# 0.48 x 0.42 um grid in place of the technology's alternating pitches.
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# POWER GRID
+set rail_width 0.44
+set strap_tm1_width 5.0
+set strap_tm1_pitch 100.8
+set sram_strap_width 2.2
+set sram_strap_pitch 10.08
+
+# SCAN
+set scan_chains_ramp 7                  ;# scan_in[0] to scan_in[6]; scan_in[7] is on clk_fabric
+set scan_bin_width 40.0                 ;# column width of the serpentine order
+
+# PLACEMENT
+set placement_density 0.62
+set moment_density 75                   ;# percent, over the moment network's region
