@@ -360,8 +360,8 @@ Register map (target 0)
      - ID
      - 31:0
      - read
-     - 0x434C4D03
-     - block identity; bits 3:0 are FIT_ORDER
+     - 0x434C4D02
+     - block identity; bits 3:0 are FIT_ORDER (2)
    * - 0x01
      - CONTROL
      - 0
@@ -522,8 +522,8 @@ together.
    * - 1
      - sum bits 55:32, sign-extended to 32 bits
 
-Sum numbers follow the specification's order ``q``; entries with ``q`` at 10
-or above are never written. The update engine writes the sums of every segment
+Sum numbers follow the specification's order ``q``; entries with ``q`` at 6 or
+above (at ``FIT_ORDER`` 2) are never written. The update engine writes the sums of every segment
 of a chirp while the buffer is armed. MOMENT_FULL is set when segment 15's sums
 have been written, and the buffer is then held until MOMENT_FULL is cleared.
 After the clear (and after a ramp reset) the buffer is armed again at the next

@@ -7,7 +7,9 @@ measures the divided oscillator's edges against the ideal ramp, and learns chirp
 by chirp a per-segment correction that makes the ramp linear. It also watches
 the phase error against limits, keeps histories and a decimated capture, and
 raises alarms to the safety manager. It is hardened flat as one hard macro in
-IHP SG13G2, with six SRAM macros, at 137.5 MHz.
+IHP SG13G2, with six SRAM macros, at 137.5 MHz. The block is built at
+``FIT_ORDER`` 2, a quadratic fit of the phase error, which trial synthesis put
+nearest the planned size (section Size).
 
 This document is the specification. It holds the arithmetic, the timing seen at
 the ports, the clocking, the floorplan and the derived sizes. Ports, packets,
@@ -138,8 +140,8 @@ with 30 fraction bits, in 56-bit registers that wrap:
 
    pll_fcw(c) = (W(c) + sext28(Q(t) >>> 30)) mod 2^28
 
-The differences are exact because ``N^3 <= 2^30``. At ``FIT_ORDER`` 2 the ``a3``
-terms are absent. Each difference register is a single-cycle loop of one 56-bit
+The differences are exact because ``N^3 <= 2^30``. The ramp evaluates the cubic
+at every ``FIT_ORDER``. Each difference register is a single-cycle loop of one 56-bit
 adder. ``|Q| < 2^55`` for any coefficients, so the integer part fits 26 bits.
 
 The table entry of segment ``k >= 1`` is read at edge ``E((k-1) N) + 1``, during
@@ -193,12 +195,12 @@ Each cycle the lane-moment trees form, over the valid lanes,
 
    L_j(c) = sum_i e_i * i^j,     j = 0 .. FIT_ORDER
 
-with ``|L_0| < 2^18``, ``|L_1| < 2^20``, ``|L_2| < 2^22``, ``|L_3| < 2^25``. The
+with ``|L_0| < 2^18``, ``|L_1| < 2^20``, ``|L_2| < 2^23``, ``|L_3| < 2^25``. The
 constant weights are shifted partial products, summed in carry-save form over two
 stages.
 
-The accumulators ``A(m, j)``, ``m + j <= FIT_ORDER``, form a cascade (ten at
-``FIT_ORDER`` 3). At segment cycle ``t``:
+The accumulators ``A(m, j)``, ``m + j <= FIT_ORDER``, form a cascade (six at
+``FIT_ORDER`` 2, ten at 3). At segment cycle ``t``:
 
 .. code-block:: text
 
@@ -219,9 +221,9 @@ the edge after the last cycle the sums move to the shadow register, and the
 accumulators go on with the next segment without losing a cycle. Each
 accumulator is one 56-bit add and its clear multiplexer per cycle.
 
-The sums are numbered ``q`` in the order ``(0,0) (0,1) (0,2) (0,3) (1,0) (1,1)
-(1,2) (2,0) (2,1) (3,0)`` at ``FIT_ORDER`` 3 and ``(0,0) (0,1) (0,2) (1,0)
-(1,1) (2,0)`` at 2. This is also their order in the moment buffer.
+The sums are numbered ``q`` in the order ``(0,0) (0,1) (0,2) (1,0) (1,1)
+(2,0)`` at ``FIT_ORDER`` 2 and ``(0,0) (0,1) (0,2) (0,3) (1,0) (1,1) (1,2)
+(2,0) (2,1) (3,0)`` at 3. This is also their order in the moment buffer.
 
 Update engine
 -------------
@@ -240,14 +242,16 @@ frequency correction:
 
 .. code-block:: text
 
-   fit:       e(y) ~ b0 + b1 y + b2 y^2 + b3 y^3
+   fit:       e(y) ~ b0 + b1 y + ... + bF y^F          (F = FIT_ORDER)
    increment: delta(y) = 2^-step * (256 / N) * de/dy
-            = 2^(8 - s - step) * (b1 + 2 b2 y + 3 b3 y^2)
+            = 2^(8 - s - step) * (b1 + 2 b2 y + ... + F bF y^(F-1))
 
-With ``step = 0`` this removes the whole quadratic frequency error in one chirp;
-each further step halves the gain. A cubic fit has four parameters, one of which
-is lost to ``E0``, so the engine learns ``a0``, ``a1`` and ``a2``; ``a3`` is kept
-as configured (at ``FIT_ORDER`` 2 the engine learns ``a0`` and ``a1``). A law
+With ``step = 0`` this removes, in one chirp, the part of the frequency error
+that a polynomial of degree ``F - 1`` describes; each further step halves the
+gain. A fit of degree ``F`` has ``F + 1`` parameters, one of which is lost to
+``E0``, so the engine learns ``a0`` to ``a(F-1)``: ``a0`` and ``a1`` at
+``FIT_ORDER`` 2, with ``a2`` and ``a3`` kept as configured (``a0`` to ``a2`` at
+``FIT_ORDER`` 3). A law
 that uses the fitted value itself (``delta = 2^-step * b``) diverges once more
 than one segment runs, because ``E0`` drives ``a0`` of every later segment: with
 a 40 LSB frequency offset and four 64-cycle segments the phase error grew from
@@ -271,28 +275,20 @@ that do not depend on ``N``:
 ``(2p+1) = 16 rho + 15 - 2 i`` with ``rho = N - 1 - t``; the powers of ``rho``
 are rewritten in the binomial basis of the cascade by Stirling numbers of the
 second kind (``rho^2 = 2 binom(rho,2) + binom(rho,1)``,
-``rho^3 = 6 binom(rho,3) + 6 binom(rho,2) + binom(rho,1)``). At ``FIT_ORDER`` 3:
+``rho^3 = 6 binom(rho,3) + 6 binom(rho,2) + binom(rho,1)``). At ``FIT_ORDER`` 2:
 
-.. list-table:: W(n, q)
+.. list-table:: W(n, q) at FIT_ORDER 2
    :header-rows: 1
 
    * - n
      - (0,0)
      - (0,1)
      - (0,2)
-     - (0,3)
      - (1,0)
      - (1,1)
-     - (1,2)
      - (2,0)
-     - (2,1)
-     - (3,0)
    * - 0
      - 1
-     - 0
-     - 0
-     - 0
-     - 0
      - 0
      - 0
      - 0
@@ -302,35 +298,20 @@ second kind (``rho^2 = 2 binom(rho,2) + binom(rho,1)``,
      - 15
      - -2
      - 0
-     - 0
      - 16
-     - 0
-     - 0
-     - 0
      - 0
      - 0
    * - 2
      - 225
      - -60
      - 4
-     - 0
      - 736
      - -64
-     - 0
      - 512
-     - 0
-     - 0
-   * - 3
-     - 3375
-     - -1350
-     - 180
-     - -8
-     - 26416
-     - -4416
-     - 192
-     - 47616
-     - -3072
-     - 24576
+
+At ``FIT_ORDER`` 3 the rows are the same for ``n <= 2`` (with zeros in the new
+columns) and row 3 is ``3375, -1350, 180, -8, 26416, -4416, 192, 47616, -3072,
+24576`` over the ten sums in their order.
 
 Each moment is normalized by a shift, with 24 fraction bits kept:
 
@@ -349,37 +330,32 @@ increments are
    delta_k = sat24(rhe_r(acc_k)),      r = 16 + s + step
    a_k     = sat24(a_k + delta_k)
 
-with, at ``FIT_ORDER`` 3,
+with, at ``FIT_ORDER`` 2,
 
-.. list-table:: F(k, n)
+.. list-table:: F(k, n) at FIT_ORDER 2
    :header-rows: 1
 
    * - k
      - n = 0
      - 1
      - 2
-     - 3
    * - 0
-     - 60
-     - -840
-     - 2340
-     - -1680
+     - -24
+     - 168
+     - -180
    * - 1
+     - 60
      - -360
-     - 4680
-     - -12240
-     - 8400
-   * - 2
-     - 420
-     - -5040
-     - 12600
-     - -8400
+     - 360
+
+and at ``FIT_ORDER`` 3 rows ``60, -840, 2340, -1680``, ``-360, 4680, -12240,
+8400`` and ``420, -5040, 12600, -8400``.
 
 Row ``k`` of ``F`` is ``(k + 1)`` times row ``k + 1`` of the reflected inverse
-Hilbert matrix. Both tables, and those for ``FIT_ORDER`` 2, come from the
-committed generator scripts/gen_update_constants.py, which writes the package
+Hilbert matrix. The tables of both orders come from the committed generator
+scripts/gen_update_constants.py, which writes the package
 ``clm_update_const_pkg``. Every product and sum above is exact in the stated
-widths: ``|V_3| < 2^74``, ``|acc_k| < 2^55``, and ``r`` runs from 22 to 41.
+widths: ``|V_n| < 2^74``, ``|acc_k| < 2^55``, and ``r`` runs from 22 to 41.
 
 The step is the profile's 4-bit field (0 to 15), latched with the segment.
 
@@ -405,9 +381,10 @@ Schedule and deadline
 The engine has one 56 x 18 signed multiplier with two pipeline stages at
 ``FIT_ORDER`` 2 and 3. The ten-way sum select sits beside the shadow register,
 so one 56-bit sum at a time travels to the multiplier. A segment's update takes
-20 products for the moments ``V_n`` (the nonzero entries of ``W``), four
-normalizing shifts and 12 products for the increments: 32 products.
-An elaboration assertion in ``clm_pkg`` holds schedule plus pipeline within 64
+one product for each nonzero entry of ``W``, one normalizing shift for each
+moment, and ``F (F + 1)`` products for the increments: 10 + 6 = 16 products at
+``FIT_ORDER`` 2 and 20 + 12 = 32 at 3.
+An elaboration check in the update engine holds schedule plus pipeline within 64
 cycles and within the shortest segment. ``FIT_ORDER`` 4 is rejected at
 elaboration: it needs a second multiplier, two 256x64 correction macros and a
 new floorplan.
@@ -430,7 +407,7 @@ a chirp that starts meanwhile cannot change them. Timing at the ports:
      - X + 5
    * - shadow transfer
      - X + 6
-   * - 20 moment products, 4 shifts, 12 increment products, pipeline
+   * - moment products, shifts, increment products, pipeline
      - X + 6 to X + 47
    * - round, saturate, add, saturate
      - X + 49
@@ -546,6 +523,32 @@ window. The SRAM wrappers clear their enables synchronously.
 In scan mode (``scan_mode = 1``) the reset synchronizers are bypassed by the
 reset inputs, so the tester controls every reset, and the clock gates are held
 open by ``scan_en``.
+
+Size
+----
+
+The plan estimated 31,000 cells before scan at ``FIT_ORDER`` 3. Trial synthesis
+of the full RTL at the slow corner, with every register kept, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIT_ORDER
+     - Cells (macros included)
+     - Cell area
+   * - 3
+     - 46,292
+     - 1,154,766 um2
+   * - 2
+     - 41,131
+     - 1,078,949 um2
+
+Both are well above the estimate. SG13G2 has no full-adder cell, so the adder
+trees, the 56-bit accumulators, the eight 28 x 10 lane products and the 56 x 18
+multiplier come out larger than planned, and the configuration unit with its
+profile registers adds more. ``FIT_ORDER`` 2 is nearest the estimate, so the
+block is built at order 2. Nothing was added or removed to reach a size. The run
+records give the figures of each run.
 
 Floorplan
 ---------
