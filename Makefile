@@ -47,7 +47,8 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow
+.PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
+    ci function-ci early-ci
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -110,6 +111,17 @@ congestion: $(FLOW_BUILD)/6_place.odb
 # The placed netlist against the RTL, in func.
 equiv: $(FLOW_BUILD)/6_place.odb
 	$(call run_equivalence,$(FLOW_BUILD)/6_place.v,build/equiv,build/equiv.log)
+
+# The CI run: the bench and the design through the sign-off command, the flow through
+# placement with its checks, equivalence of the placed netlist, and the early sign-off on
+# the placed layout.
+ci: function-ci flow-ci equiv early-ci
+
+function-ci:
+	signoff run signoff/tomato_clm.toml --only lock,design,bench --out build/signoff/function
+
+early-ci: $(FLOW_BUILD)/6_place.odb
+	signoff run signoff/tomato_clm.toml --early $(FLOW_BUILD)/6_place.def --out build/signoff/early
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) build/equiv build/equiv.log
