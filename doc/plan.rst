@@ -255,8 +255,50 @@ gain. A fit of degree ``F`` has ``F + 1`` parameters, one of which is lost to
 that uses the fitted value itself (``delta = 2^-step * b``) diverges once more
 than one segment runs, because ``E0`` drives ``a0`` of every later segment: with
 a 40 LSB frequency offset and four 64-cycle segments the phase error grew from
-23 to 737 units in five chirps in the model, against 0.0 after three chirps with
-the derivative law.
+23 to 737 units in five chirps in a model without timestamp quantization,
+against 0.0 after three chirps with the derivative law.
+
+The timestamps' 1/1024-cycle resolution sets how short a segment can be and
+still learn. At a word near 8 it gives the phase error a sawtooth of about 1/128
+cycle (512 units), and one segment's slope estimate inherits it. The closed
+loop at ``FIT_ORDER`` 2 was run in scripts/learning_loop.py (an oscillator at
+``pll_fcw`` plus 150 LSB and a quadratic in the word, 16 segments, 12 chirps,
+``learning_loop.py SHIFT STEP 12``). The rms frequency error against the ideal
+ramp went:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Step
+     - Chirp 0
+     - Chirp 2
+     - Chirp 11
+   * - 256 cycles
+     - 1
+     - 150 LSB
+     - 39 LSB
+     - 16 LSB
+   * - 256 cycles
+     - 2
+     - 150 LSB
+     - 84 LSB
+     - 13 LSB
+   * - 64 cycles
+     - 0
+     - 150 LSB
+     - 251 LSB
+     - 238 LSB
+   * - 64 cycles
+     - 3
+     - 150 LSB
+     - 120 LSB
+     - 154 LSB
+
+So learning needs segments of 256 cycles or more (``s >= 8``). At 64-cycle
+segments the correction does not settle below the quantization noise, and
+firmware should run such profiles with LEARN at 0 or a table learned at a longer
+segment. The arithmetic, the deadline and the monitor do not depend on it.
 
 Fit
 ~~~
