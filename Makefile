@@ -48,7 +48,7 @@ define content_stamp
 endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
-    ci function-ci early-ci
+    ci function-ci early-ci picture
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -111,6 +111,11 @@ congestion: $(FLOW_BUILD)/6_place.odb
 # The placed netlist against the RTL, in func.
 equiv: $(FLOW_BUILD)/6_place.odb
 	$(call run_equivalence,$(FLOW_BUILD)/6_place.v,build/equiv,build/equiv.log)
+
+# Layout picture for the README, from the placed DEF.
+picture: $(FLOW_BUILD)/6_place.odb
+	PICTURE_DEF=$(FLOW_BUILD)/6_place.def PICTURE_FILE=doc/images/placed.png PICTURE_WIDTH=640 \
+	    $${PYTHON_EXE:-python3} flow/picture.py
 
 # The CI run: the bench and the design through the sign-off command, the flow through
 # placement with its checks, equivalence of the placed netlist, and the early sign-off on

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow from the repository, at the commit named, with
+the thread count of the tools (8). Stage reached counts the last database
+written. Timing is func mode at slow_1p08V_125C with the constraints' 5% derates
+and uncertainty, on ideal clocks and placement wire estimates until a clock tree
+exists. Overflow is the global route of the congestion report over the moment
+network. Hold, DRC and LVS wait for the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells (synthesis)
+     - Utilization
+   * - r01
+     - before 802edae
+     - detailed placement
+     - -0.873
+     - -7.40
+     - not timed
+     - 0
+     - not run
+     - 46,421
+     - 46.75%
+   * - r02
+     - before 802edae
+     - detailed placement
+     - -0.038
+     - -0.043
+     - not timed
+     - not run
+     - not run
+     - 46,292
+     - 46.95%
+   * - r03
+     - before 802edae
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 41,131
+     - 
+   * - r04
+     - 802edae
+     - detailed placement
+     - -0.014
+     - -0.014
+     - not timed
+     - 0
+     - not run
+     - 42,554
+     - 46.91%
+
+Records of the runs that decided something:
+
+- r01_accumulators.rst: the 56-bit single-cycle accumulators miss by 0.87 ns.
+- r03_fit_order.rst: the cell count at orders 3 and 2, and the choice of order 2.
+- r04_trial_placement.rst: the trial placement at order 2 within 5% of the period.
