@@ -17,10 +17,18 @@ SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPS
 export KIT_TECH_LEF := $(call kit_view,sg13g2_tech.lef,lef,sg13g2_stdcell)
 export KIT_CELL_LEFS := $(call kit_view,sg13g2_stdcell.lef,lef,sg13g2_stdcell) \
     $(foreach m,$(SRAMS),$(call kit_view,$(m).lef,lef,sg13g2_sram))
+# The SRAM Liberty is the kit's own: the flow platform's copies give the A_DOUT capacitance
+# limit as "6.4e-14" in a pF library, which no load meets, and differ in nothing else. The
+# sign-off command mends that value when it reads the platform's copies.
+sram_lib = $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib
 export KIT_SLOW_LIBS := $(call kit_view,sg13g2_stdcell_slow_1p08V_125C.lib,lib,sg13g2_stdcell) \
-    $(foreach m,$(SRAMS),$(call kit_view,$(m)_slow_1p08V_125C.lib,lib,sg13g2_sram))
+    $(foreach m,$(SRAMS),$(call sram_lib,$(m),slow_1p08V_125C))
+export KIT_FAST_LIBS := $(call kit_view,sg13g2_stdcell_fast_1p32V_m40C.lib,lib,sg13g2_stdcell) \
+    $(foreach m,$(SRAMS),$(call sram_lib,$(m),fast_1p32V_m55C))
 # Scan flops come in after the floorplan, latches and three-state cells are not wanted, and
 # the only clock gate is the one with a test enable, instantiated in the RTL.
+export KIT_CELL_GDS := $(call kit_view,sg13g2_stdcell.gds,gds,sg13g2_stdcell) \
+    $(foreach m,$(SRAMS),$(call kit_view,$(m).gds,gds,sg13g2_sram))
 export KIT_DONT_USE := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebuf* sg13g2_einv*
 
 # DESIGN
@@ -48,7 +56,7 @@ define content_stamp
 endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
-    ci function-ci early-ci picture
+    ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -57,6 +65,10 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 global: $(FLOW_BUILD)/4_global.odb
 stitch: $(FLOW_BUILD)/5_stitch.odb
 place: $(FLOW_BUILD)/6_place.odb
+cts: $(FLOW_BUILD)/7_cts.odb
+route: $(FLOW_BUILD)/9_route.odb
+finish: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/tomato_clm.sdc $(SYNTH_SDC) FORCE
@@ -93,6 +105,60 @@ $(FLOW_BUILD)/5_stitch.odb: $(STAMPS)/5_stitch.sum
 	$(call run_layout,flow/scan_stitch.tcl,$(FLOW_BUILD)/5_stitch.log)
 $(FLOW_BUILD)/6_place.odb: $(STAMPS)/6_place.sum
 	$(call run_layout,flow/place_detail.tcl,$(FLOW_BUILD)/6_place.log)
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages time hold at the fast corner too.
+$(STAMPS)/7_cts.sum: flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_place.odb FORCE
+	$(call content_stamp,$(KIT_FAST_LIBS))
+$(STAMPS)/8_global_route.sum: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_cts.odb FORCE
+	$(call content_stamp,$(KIT_FAST_LIBS))
+$(STAMPS)/9_route.sum: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_global_route.odb FORCE
+	$(call content_stamp,$(KIT_FAST_LIBS))
+$(STAMPS)/final.sum: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/9_route.odb FORCE
+	$(call content_stamp,$(KIT_FAST_LIBS))
+$(STAMPS)/gds.sum: flow/gds_merge.py $(FLOW_BUILD)/final.odb FORCE
+	$(call content_stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_CELL_GDS))
+
+$(FLOW_BUILD)/7_cts.odb: $(STAMPS)/7_cts.sum
+	$(call run_layout,flow/cts.tcl,$(FLOW_BUILD)/7_cts.log)
+$(FLOW_BUILD)/8_global_route.odb: $(STAMPS)/8_global_route.sum
+	$(call run_layout,flow/route_global.tcl,$(FLOW_BUILD)/8_global_route.log)
+$(FLOW_BUILD)/9_route.odb: $(STAMPS)/9_route.sum
+	$(call run_layout,flow/route_detail.tcl,$(FLOW_BUILD)/9_route.log)
+$(FLOW_BUILD)/final.odb: $(STAMPS)/final.sum
+	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final.log)
+
+# The GDS merges the final DEF with the kit's cell and SRAM layouts.
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sum
+	GDS_DEF=$(FLOW_BUILD)/final.def GDS_OUT=$@ GDS_TOP=$(DESIGN_TOP) \
+	    $${PYTHON_EXE:-python3} flow/gds_merge.py > $(FLOW_BUILD)/gds.log 2>&1
+
+# HAND-OFF
+# The views of the block for the transceiver, each timing view in a session of its own.
+HANDOFF := build/handoff
+handoff: $(FLOW_BUILD)/final.gds flow/timing_view.tcl flow/block_views.tcl flow/handoff_sdc.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/$(DESIGN_TOP).gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF)/$(DESIGN_TOP).v
+	cp $(FLOW_BUILD)/final_slow.spef $(HANDOFF)/$(DESIGN_TOP)_slow.spef
+	cp $(FLOW_BUILD)/final_fast.spef $(HANDOFF)/$(DESIGN_TOP)_fast.spef
+	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/$(DESIGN_TOP).scan
+	VIEW_DIR=$(HANDOFF) $(call run_layout,flow/block_views.tcl,$(HANDOFF)/block_views.log)
+	VIEW_DIR=$(HANDOFF) VIEW_CORNER=slow $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_slow.log)
+	VIEW_DIR=$(HANDOFF) VIEW_CORNER=fast $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_fast.log)
+	VIEW_DIR=$(HANDOFF) VIEW_MODE=func $(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF)/sdc_func.log)
+	VIEW_DIR=$(HANDOFF) VIEW_MODE=shift $(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF)/sdc_shift.log)
+	ls -l $(HANDOFF)
+
+# ROUTED REPORTS
+# Clock arrivals per clock and corner on the final layout, and global-route use over the
+# moment network on the routed database's global route.
+clocks: $(FLOW_BUILD)/final.odb
+	CLOCK_STAGE=final $(call run_layout,flow/report_clocks.tcl,$(FLOW_BUILD)/clocks.log)
+
+congestion-routed: $(FLOW_BUILD)/8_global_route.odb
+	CONGESTION_STAGE=8_global_route $(call run_layout,flow/report_congestion.tcl,$(FLOW_BUILD)/congestion_routed.log)
 
 # CI
 # The flow through placement, held to the constraints of both modes, the floorplan and the

@@ -1,6 +1,10 @@
 source flow/common.tcl
 
-open_stage 6_place
+set stage [expr {[info exists ::env(CONGESTION_STAGE)] ? $::env(CONGESTION_STAGE) : "6_place"}]
+if {$stage ne "6_place"} {
+    set ::clock_tree_built 1
+}
+open_stage $stage
 
 lassign [moment_region] x0 y0 x1 y1 count
 
@@ -40,7 +44,7 @@ lassign [region_use] columns rows blocked
 global_route -allow_congestion -skip_large_fanout_nets 1000000
 lassign [region_use] columns rows routed
 
-set report [open $build_dir/reports/6_place_congestion.rpt w]
+set report [open $build_dir/reports/${stage}_congestion.rpt w]
 set heading [format "moment network region (%.1f %.1f) (%.1f %.1f) um, %d cells, %d x %d gcells" \
     $x0 $y0 $x1 $y1 $count [llength $columns] [llength $rows]]
 puts $heading

@@ -38,3 +38,30 @@ set scan_bin_width 40.0                 ;# column width of the serpentine order
 # PLACEMENT
 set placement_density 0.62
 set moment_density 75                   ;# percent, over the moment network's region
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 sinks.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15                   ;# ns, about 2% of the ramp period
+set clock_skew_limit 0.30               ;# ns, register arrivals of one clock after routing
+
+# TIMING REPAIR
+# The estimates read hold at the SRAM data inputs about 0.1 ns better than extraction does
+# at the fast corner, so hold is repaired to 0.15 ns.
+set setup_margin 0.05
+set hold_margin 0.15
+
+# GLOBAL ROUTE
+# Metal1 and Metal2 carry most pin access, so they keep the most room for the detailed router.
+set route_adjustments {Metal1 0.65 Metal2 0.60 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                   ;# percent below the antenna ratio limits
+
+# FINISH
+# Plain fill only: the decap cells break Metal1 spacing.
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_scales {slow 1.12 fast 0.88}   ;# capacitance, the spread of the kit's other rule sets

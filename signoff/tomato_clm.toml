@@ -1,4 +1,4 @@
-include = "signoff/tomato_clm.limits.toml"
+include = ["signoff/tomato_clm.limits.toml", "signoff/tomato_clm.power.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped after the floorplan and the eight chains stitched by location after global placement"
+
+# CROSSINGS
+# The configuration bridge is the only path between the clocks: a 4-phase
+# request and acknowledge, each through a two-flop synchronizer, and payloads
+# held stable while the synchronized handshake qualifies them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_bridge_fabric.request_q"]
+reason = "bridge request from the fabric half to the ramp half"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_bridge_ramp.acknowledge_q"]
+reason = "bridge acknowledge from the ramp half to the fabric half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_engine.g_item_word*.word_q", "u_cfg.u_engine.item_address_q", "u_cfg.u_engine.op_q", "u_cfg.u_engine.target_q"]
+reason = "item payload, held from the request until the acknowledge and captured by the ramp half when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_bridge_ramp.answer"]
+reason = "read answer, held until the request falls and captured by the fabric half when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ramp_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two domains, each released through its own synchronizers, and each reaching the other domain's bridge half through an asynchronous-assert synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ramp_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers so that the tester drives every reset from the pins; nothing is captured functionally while the chains shift"

@@ -1,0 +1,58 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+open_stage 7_cts {slow fast}
+
+set block [ord::get_db_block]
+
+# INPUT DIODES
+# The transceiver sees this block through its abstract, which carries no antenna values, so
+# each input gets a diode beside its pin for the wire that reaches it from outside.
+# The clock inputs are left out, so the tree's root nets keep their own loads.
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set diode [odb::dbInst_create $block $diode_master "input_diode_[incr diode_count]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$pin xMin] [$pin yMin]
+    $diode setPlacementStatus PLACED
+}
+puts "input diodes: $diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_stage_timing 8_global_route_before_repair
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+set antenna_count [check_antennas -report_file $build_dir/reports/8_global_route_antennas.rpt]
+puts "antenna violations after repair: $antenna_count"
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing 8_global_route
+
+save_stage 8_global_route
