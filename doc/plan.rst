@@ -503,11 +503,26 @@ part-way.
 Alarms
 ~~~~~~
 
-``alarm_update`` is set when a chirp starts (edge ``n + 2``) while an update is
-still in progress, so that the new chirp may run on coefficients that are not
-yet in place, or when an update's table write lands more than 64 cycles after
-its last timestamp. It stays set until STATUS.ALARM_UPDATE is cleared. Both
-alarm outputs are registered at the east edge.
+``alarm_update`` is set when a chirp starts while an update is still in
+progress, so that the new chirp may run on coefficients that are not yet in
+place, or when an update's table write lands more than 64 cycles after its last
+timestamp. It stays set until STATUS.ALARM_UPDATE is cleared. ``alarm_limit``
+stays set until STATUS.ALARM_LIMIT is cleared.
+
+Both alarm outputs are registered at the east edge. Their timing at the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``alarm_*`` high from edge
+   * - exceedance in the segment whose last timestamps are sampled at ``X``
+     - ``alarm_limit`` at ``X + 9``
+   * - chirp start sampled at ``n`` with ``X + 6 <= n + 2 <= W - 1`` for an
+       update whose table write is at edge ``W``
+     - ``alarm_update`` at ``n + 5``
+   * - table write at edge ``W > X + 64``
+     - ``alarm_update`` at ``W + 3``
 
 Configuration
 -------------

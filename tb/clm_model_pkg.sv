@@ -17,8 +17,8 @@ package clm_model_pkg;
   localparam bit [31:0] BLOCK_ID = 32'h434C_4D02;
 
   // Segment-end decision of the limit monitor, counted from the last timestamps X.
-  // STATUS.ALARM_LIMIT is set at X + 4 and alarm_limit follows one edge later.
-  localparam int LIMIT_DELAY = 4;
+  // STATUS.ALARM_LIMIT is set at X + 8 and alarm_limit follows one edge later.
+  localparam int LIMIT_DELAY = 8;
 
   // SUM ORDER AND CONSTANTS
   localparam int SUM_M [SUMS] = '{0, 0, 0, 1, 1, 2};
