@@ -53,6 +53,7 @@ module clm_cfg
   logic                 engine_item_done;
   logic [ITEM_BITS-1:0] engine_item_answer;
   logic                 bridge_up;
+  logic                 bridge_seen_up;
   logic                 request;
   logic                 acknowledge;
   logic [ITEM_BITS-1:0] answer;
@@ -71,7 +72,8 @@ module clm_cfg
     .item(engine_item),
     .item_done(engine_item_done),
     .item_answer(engine_item_answer),
-    .bridge_up(bridge_up)
+    .bridge_up(bridge_up),
+    .bridge_seen_up(bridge_seen_up)
   );
 
   clm_cfg_bridge_fabric u_bridge_fabric (
@@ -82,6 +84,7 @@ module clm_cfg
     .item_done(engine_item_done),
     .item_answer(engine_item_answer),
     .up(bridge_up),
+    .seen_up(bridge_seen_up),
     .request(request),
     .acknowledge(acknowledge),
     .answer(answer)

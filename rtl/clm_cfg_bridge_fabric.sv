@@ -9,6 +9,7 @@ module clm_cfg_bridge_fabric
   output logic                 item_done,
   output logic [ITEM_BITS-1:0] item_answer,
   output logic                 up,
+  input  logic                 seen_up,
   output logic                 request,
   input  logic                 acknowledge,
   input  logic [ITEM_BITS-1:0] answer
@@ -16,7 +17,7 @@ module clm_cfg_bridge_fabric
 
   logic acknowledge_synced;
   logic up_q;
-  logic armed_q;      // the engine has released item_valid since the last start
+  logic aware_q;      // the engine has seen this half down since its reset
   logic request_q;
   logic done_q;
   logic start;
@@ -30,22 +31,24 @@ module clm_cfg_bridge_fabric
   );
 
   // HANDSHAKE
-  // After a reset the half waits for item_valid to fall, so an item that the
-  // engine still holds from before the reset is never sent again.
-  assign start = armed_q & item_valid & ~request_q & ~acknowledge_synced & ~done_q;
+  // The engine sees a reset of this half only through its synchronizer, so an
+  // item it raises in those cycles was meant for the half before the reset.
+  // After a reset the half therefore waits until the engine has seen it down.
+  // The engine drops such an item in that same cycle, so it is never sent.
+  assign start = aware_q & item_valid & ~request_q & ~acknowledge_synced;
   assign finish = request_q & acknowledge_synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_q <= 1'b0;
-      armed_q <= 1'b0;
+      aware_q <= 1'b0;
       request_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
       up_q <= 1'b1;
-      armed_q <= ~item_valid | (armed_q & ~start);
+      aware_q <= aware_q | ~seen_up;
       request_q <= start | (request_q & ~acknowledge_synced);
-      done_q <= finish | (done_q & item_valid);
+      done_q <= finish;
     end
   end
 

@@ -15,7 +15,8 @@ module clm_cfg_engine
   output item_request_t        item,
   input  logic                 item_done,
   input  logic [ITEM_BITS-1:0] item_answer,
-  input  logic                 bridge_up
+  input  logic                 bridge_up,
+  output logic                 bridge_seen_up
 );
 
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -65,7 +66,7 @@ module clm_cfg_engine
   assign arrival = in_valid_q & ready_seen_q;
   assign word_valid = skid_valid_q | arrival;
   assign word = skid_valid_q ? skid_data_q : in_data_q;
-  assign want = (state_q == HEADER && !out_valid) || state_q == COLLECT;
+  assign want = state_q == HEADER || state_q == COLLECT;
   assign consume = want & word_valid;
   assign skid_load = arrival & (skid_valid_q | ~consume);
   assign skid_valid_next = skid_valid_q ? (~consume | arrival) : (arrival & ~consume);
@@ -239,7 +240,7 @@ module clm_cfg_engine
 
   // BRIDGE STATUS
   // The bridge half has its own reset, which the ramp domain's reset asserts at
-  // any time. Its status is synchronized and its done flag is taken through one
+  // any time. Its status is synchronized and its done pulse is taken through one
   // register, so an asynchronous clear there never reaches the engine's state
   // directly.
   logic up_synced;
@@ -265,6 +266,7 @@ module clm_cfg_engine
   end
 
   assign bridge_fall = up_previous_q & ~up_synced;
+  assign bridge_seen_up = up_synced;
 
   // ITEM
   logic [7:0]  item_address_q;
@@ -288,9 +290,9 @@ module clm_cfg_engine
   assign last_item = item_address_q == address_q[7:0] + count_q;
   assign bad_value = target_q == TARGET_PROFILES && op_q != OP_READ
                      && (item_data_q[67:64] < 4'(SHIFT_MIN) || item_data_q[67:64] > 4'(SHIFT_MAX));
-  assign packet_open = state_q != HEADER || consume;
+  assign packet_open = state_q != HEADER;
   assign issue_skip = header_error || late_code_q != CODE_DONE || bad_value || !up_synced;
-  assign issue = state_q == ISSUE && !issue_skip && !done_seen_q;
+  assign issue = state_q == ISSUE && !issue_skip;
   assign abort = bridge_fall & ~done_seen_q;
 
   // Later codes: the first of bad value and ramp reset stays.
@@ -336,7 +338,7 @@ module clm_cfg_engine
       ISSUE: begin
         if (issue_skip) begin
           state_next = op_q == OP_READ ? SEND : NEXT;
-        end else if (!done_seen_q) begin
+        end else begin
           state_next = WAIT;
         end
       end
@@ -351,7 +353,7 @@ module clm_cfg_engine
         end
       end
       NEXT: begin
-        if (last_item || (op_q == OP_FILL && (header_error || late_code_q != CODE_DONE))) begin
+        if (last_item) begin
           state_next = STATUS;
         end else begin
           state_next = op_q == OP_WRITE ? COLLECT : ISSUE;
@@ -431,8 +433,8 @@ module clm_cfg_engine
     assign item_data_q[32*index+:32] = word_q;
   end
 
-  // The payload stays stable from the request until the item is done or the
-  // bridge has been reset, so the ramp half may sample it.
+  // The payload stays stable from the request until the item is done or has
+  // been dropped after a bridge reset, so the ramp half may sample it.
   assign item_valid = item_valid_q;
   assign item.write = op_q != OP_READ;
   assign item.target = target_q;

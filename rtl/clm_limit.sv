@@ -63,14 +63,20 @@ module clm_limit
   end
 
   // CYCLE EXTREMES
+  // One comparison level per stage: pairs to halves, halves to the cycle.
   logic               first_q1;
   logic               last_q1;
   logic [3:0]         count_q1;
-  logic signed [15:0] cycle_low_q;
-  logic signed [15:0] cycle_high_q;
+  logic signed [15:0] half_low_q [2];
+  logic signed [15:0] half_high_q [2];
   logic               first_q2;
   logic               last_q2;
   logic [3:0]         count_q2;
+  logic signed [15:0] cycle_low_q;
+  logic signed [15:0] cycle_high_q;
+  logic               first_q3;
+  logic               last_q3;
+  logic [3:0]         count_q3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,25 +84,39 @@ module clm_limit
         pair_low_q[pair] <= '0;
         pair_high_q[pair] <= '0;
       end
+      for (int half = 0; half < 2; half++) begin
+        half_low_q[half] <= '0;
+        half_high_q[half] <= '0;
+      end
       first_q1 <= 1'b0;
       last_q1 <= 1'b0;
       count_q1 <= '0;
-      cycle_low_q <= '0;
-      cycle_high_q <= '0;
       first_q2 <= 1'b0;
       last_q2 <= 1'b0;
       count_q2 <= '0;
+      cycle_low_q <= '0;
+      cycle_high_q <= '0;
+      first_q3 <= 1'b0;
+      last_q3 <= 1'b0;
+      count_q3 <= '0;
     end else begin
       pair_low_q <= pair_low;
       pair_high_q <= pair_high;
       first_q1 <= lane_info.valid & lane_info.first;
       last_q1 <= lane_info.valid & lane_info.last;
       count_q1 <= valid_count;
-      cycle_low_q <= lower(lower(pair_low_q[0], pair_low_q[1]), lower(pair_low_q[2], pair_low_q[3]));
-      cycle_high_q <= higher(higher(pair_high_q[0], pair_high_q[1]), higher(pair_high_q[2], pair_high_q[3]));
+      for (int half = 0; half < 2; half++) begin
+        half_low_q[half] <= lower(pair_low_q[2*half], pair_low_q[2*half+1]);
+        half_high_q[half] <= higher(pair_high_q[2*half], pair_high_q[2*half+1]);
+      end
       first_q2 <= first_q1;
       last_q2 <= last_q1;
       count_q2 <= count_q1;
+      cycle_low_q <= lower(half_low_q[0], half_low_q[1]);
+      cycle_high_q <= higher(half_high_q[0], half_high_q[1]);
+      first_q3 <= first_q2;
+      last_q3 <= last_q2;
+      count_q3 <= count_q2;
     end
   end
 
@@ -107,23 +127,23 @@ module clm_limit
   logic signed [15:0] segment_low_next;
   logic signed [15:0] segment_high_next;
   logic [13:0]        segment_count_next;
-  logic               last_q3;
+  logic               last_q4;
 
-  assign segment_low_next = first_q2 ? cycle_low_q : lower(segment_low_q, cycle_low_q);
-  assign segment_high_next = first_q2 ? cycle_high_q : higher(segment_high_q, cycle_high_q);
-  assign segment_count_next = (first_q2 ? 14'd0 : segment_count_q) + {10'b0, count_q2};
+  assign segment_low_next = first_q3 ? cycle_low_q : lower(segment_low_q, cycle_low_q);
+  assign segment_high_next = first_q3 ? cycle_high_q : higher(segment_high_q, cycle_high_q);
+  assign segment_count_next = (first_q3 ? 14'd0 : segment_count_q) + {10'b0, count_q3};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_low_q <= '0;
       segment_high_q <= '0;
       segment_count_q <= '0;
-      last_q3 <= 1'b0;
+      last_q4 <= 1'b0;
     end else begin
       segment_low_q <= segment_low_next;
       segment_high_q <= segment_high_next;
       segment_count_q <= segment_count_next;
-      last_q3 <= last_q2;
+      last_q4 <= last_q3;
     end
   end
 
@@ -138,7 +158,7 @@ module clm_limit
 
   clm_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(last_q2),
+    .enable(last_q3),
     .scan_en(scan_en),
     .gated_clk(snapshot_clk)
   );
@@ -175,17 +195,15 @@ module clm_limit
   logic signed [16:0] limit_wide;
   logic signed [16:0] negated_low;
   logic               exceed;
-  logic               has_samples;
   logic               exceed_q;
   logic               alarm_limit_event_q;
 
   assign limit_wide = {1'b0, segment_limit_q};
   assign negated_low = -17'(snapshot_low_q);
-  assign has_samples = snapshot_count_q != '0;
   assign exceed = 17'(snapshot_high_q) > limit_wide || negated_low > limit_wide || {2'b0, snapshot_count_q} < min_valid;
 
   always_ff @(posedge clk) begin
-    if (last_q3) begin
+    if (last_q4) begin
       exceed_q <= exceed;
     end
   end
@@ -194,7 +212,7 @@ module clm_limit
     if (!rst_n) begin
       alarm_limit_event_q <= 1'b0;
     end else begin
-      alarm_limit_event_q <= last_q3 & exceed;
+      alarm_limit_event_q <= last_q4 & exceed;
     end
   end
 
@@ -202,7 +220,9 @@ module clm_limit
 
   // HISTORY READ-MODIFY-WRITE
   // Read at the first stage, written with the merged entry three cycles later,
-  // when the read word is there. Configuration waits for the whole sequence.
+  // when the read word is there. Configuration waits for the whole sequence. A
+  // segment without valid samples keeps the neutral extremes, which leave the
+  // stored ones as they are.
   logic [3:0]  rmw_q;
   logic        rmw_busy;
   logic [63:0] history_read_data;
@@ -219,7 +239,7 @@ module clm_limit
     if (!rst_n) begin
       rmw_q <= '0;
     end else begin
-      rmw_q <= {rmw_q[2:0], last_q3};
+      rmw_q <= {rmw_q[2:0], last_q4};
     end
   end
 
@@ -228,8 +248,8 @@ module clm_limit
   assign old_high = history_read_data[31:16];
   assign old_exceedances = history_read_data[47:32];
   assign old_chirps = history_read_data[63:48];
-  assign new_low = (has_samples && snapshot_low_q < $signed(old_low)) ? snapshot_low_q : old_low;
-  assign new_high = (has_samples && snapshot_high_q > $signed(old_high)) ? snapshot_high_q : old_high;
+  assign new_low = snapshot_low_q < $signed(old_low) ? snapshot_low_q : old_low;
+  assign new_high = snapshot_high_q > $signed(old_high) ? snapshot_high_q : old_high;
   assign new_exceedances = (exceed_q && !(&old_exceedances)) ? old_exceedances + 16'd1 : old_exceedances;
   assign new_chirps = (&old_chirps) ? old_chirps : old_chirps + 16'd1;
 
