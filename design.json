@@ -51,6 +51,7 @@
     "top": "tomato_clm_tb",
     "files": [
       "tb/clm_model_pkg.sv",
+      "tb/clm_bench_pkg.sv",
       "tb/tomato_clm_tb.sv"
     ],
     "inc": [],

@@ -62,8 +62,31 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 42,554
      - 46.91%
 
+   * - r05
+     - c4e5d48 RTL, c2e01c3 stages
+     - routed, filled, GDS
+     - +0.360 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 (router)
+     - as r04
+     - 50.00% routed
+   * - r06
+     - 941a02f
+     - routed, filled, GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - no result
+     - 
+     - 
+
 Records of the runs that decided something:
 
 - r01_accumulators.rst: the 56-bit single-cycle accumulators miss by 0.87 ns.
 - r03_fit_order.rst: the cell count at orders 3 and 2, and the choice of order 2.
 - r04_trial_placement.rst: the trial placement at order 2 within 5% of the period.
+- r05_first_route.rst: clock trees, routing and the sign-off timing and layout groups.
+- r06_decks.rst: the deck checks, which found the GDS incomplete.

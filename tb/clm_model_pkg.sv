@@ -198,6 +198,7 @@ package clm_model_pkg;
     int        capture_buffer;
     int        capture_address;
     bit [4:0]  status_set;                   // STATUS flags set at the last edge
+    longint    alarm_update_due [$];         // edges at which a start's alarm reaches STATUS
 
     function new();
       foreach (table_known[i]) table_known[i] = 0;
@@ -228,6 +229,7 @@ package clm_model_pkg;
     local function void reset_state();
       control = 0;
       status = 0;
+      alarm_update_due.delete();
       min_valid = 0;
       capture_drops = 0;
       misaligned = 0;
@@ -252,6 +254,12 @@ package clm_model_pkg;
       capture_address = 0;
       status_set = 0;
       ramp_read = 0;
+
+      // alarm_update from a start that met an update: STATUS two edges after the latch
+      while (alarm_update_due.size() != 0 && alarm_update_due[0] <= edge_count) begin
+        void'(alarm_update_due.pop_front());
+        set_status(1);
+      end
       fcw = 0;
       busy = 0;
       alarm_limit = 0;
@@ -325,7 +333,7 @@ package clm_model_pkg;
         stages[LATCH_STAGE].idle_word = profiles[stages[LATCH_STAGE].profile].start;
         if (stages[LATCH_STAGE].start) begin
           stages[LATCH_STAGE].latched = profiles[stages[LATCH_STAGE].profile];
-          if (busy_before) set_status(1);
+          if (update_in_progress()) alarm_update_due.push_back(edge_count + 2);
         end
       end
 
@@ -357,6 +365,14 @@ package clm_model_pkg;
       busy = busy_before;
       alarm_limit = status_before[0];
       alarm_update = status_before[1];
+    endfunction
+
+    // An update is in progress at edge m from its shadow transfer (X + 6) to the edge before
+    // its table write.
+    local function bit update_in_progress();
+      foreach (updates[u])
+        if (updates[u].shadow_edge <= edge_count && updates[u].write_edge > edge_count) return 1;
+      return 0;
     endfunction
 
     // RAMP GENERATOR

@@ -18,36 +18,43 @@ configuration brown; gates without a unit name grey.
 
 ## Targets and results
 
-Figures come from run r04 at commit 802edae (runs/README.rst) unless a row
-names another run.
+Figures come from the runs in runs/README.rst: r04 (trial placement, commit
+802edae), r05 (first routed layout and the sign-off command's timing and layout
+groups) and r06 (deck checks, commit 941a02f).
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| Ramp clock, setup at slow corner | 7.272 ns, WNS >= 0 | -0.014 ns placed, ideal clocks | open: not routed |
-| Trial placement within 5% of the period | WNS >= -0.36 ns | -0.014 ns | met |
-| Fabric clock | 20 ns | met placed | open: not routed |
-| Hold at fast and slow corners | >= 0 | not timed | open |
-| Size | about 31,000 cells before scan | 42,554 cells at FIT_ORDER 2 (46,292 at 3) | over the estimate, see runs/r03_fit_order.rst |
-| Utilization at placement | 46% | 46.91% | met |
-| Outline | about 1.4:1, width >= 1,820 um | 2032.80 x 1451.52 um (1.40) | met |
-| Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | met (placement) |
-| Congestion over the moment network | <= 85% per layer, no overflow | 17.2% worst (Metal4), 0 overflow | met at placement |
-| Update deadline at the ports | <= 64 cycles | 51 by design; bench figure not yet measured | open |
-| Throughput | 8 edges per cycle | bench figure not yet measured | open |
-| Static IR drop | <= 3% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| Sign-off | SIGNOFF PASS | lock and design pass; bench open | not signed off |
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.360 ns (sign-off, extracted) | r05 | met |
+| Hold, slow and fast corners | >= 0 | +0.058 ns (sign-off) | r05 | met |
+| Fabric clock | 20 ns | met (within the slack above) | r05 | met |
+| Trial placement within 5% of the period | WNS >= -0.36 ns | -0.014 ns | r04 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 4 limit-history `A_DOUT` nets at 67 to 79 fF against 64 fF | r05 | open |
+| Size | about 31,000 cells before scan | 42,554 cells at FIT_ORDER 2 (46,292 at 3) | r03, r04 | over the estimate, see runs/r03_fit_order.rst |
+| Utilization at placement | 46% | 46.91% | r04 | met |
+| Outline | about 1.4:1, width >= 1,820 um | 2032.80 x 1451.52 um (1.40) | r04 | met |
+| Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r04 | met |
+| Congestion over the moment network | <= 85% per layer, no overflow | 38.6% worst (Metal2), 0 overflow, routed database | r05 | met |
+| Placement, macros, grid, routing, antennas | sign-off items | pass | r06 | met |
+| DRC | no marker | no result yet | r06 | open |
+| LVS | clean | the GDS misses the routed vias, wires and fill | r06 | open |
+| Update deadline at the ports | <= 64 cycles | 51 by design; bench figure not yet measured | | open |
+| Throughput | 8 edges per cycle | bench figure not yet measured | | open |
+| Static IR drop | <= 3% per rail | not run | | open |
+| Sign-off | SIGNOFF PASS | lock and design pass; bench open | | not signed off |
 
 ## What is closed and what is open
 
 Closed: the specification, the review table, the full RTL of the six units, the
-reference model, constraints for both modes, and the flow through detailed
-placement with its checks (floorplan, SRAM reset rule, constraints, supplies,
-equivalence of the placed netlist, early sign-off).
+reference model, constraints for both modes, and the flow from synthesis to a
+routed, filled layout with its GDS and hand-off views (`make handoff`). The
+flow through placement is checked in CI (floorplan, SRAM reset rule,
+constraints, supplies, equivalence of the placed netlist, early sign-off). The
+routed layout passes the sign-off command's slack, clocks, sdc, constrained,
+exceptions, placement, macros, grid, routing and antenna checks.
 
-Open: the testbench's runs do not all pass yet (signoff/pending lists each
-miss), and nothing after placement has been run: clock trees, routing,
-parasitic timing, power, IR drop, DRC, LVS and the whole sign-off run. The
+Open, each listed in signoff/pending: testbench runs that do not pass yet,
+the capacitance of four limit-history read-data nets, the GDS merge (so LVS
+and DRC), power and IR drop, gate-level simulation, coverage and mutants. The
 design is not signed off.
 
 ## Running it
@@ -59,8 +66,9 @@ The test command, which CI runs from a clean checkout:
 It runs the sign-off command on lock, design and bench, the flow through
 detailed placement with its checks, equivalence of the placed netlist with the
 RTL, and the early sign-off on the placed layout. `make place` runs the flow
-alone, `make congestion` writes the congestion report, and `make picture`
-redraws the layout picture.
+through placement, `make gds` to the routed GDS, `make handoff` builds the
+hand-off views, `make congestion` and `make clocks` write the congestion and
+clock reports, and `make picture` redraws the layout picture.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and
