@@ -143,9 +143,11 @@ package clm_bench_pkg;
     endfunction
 
     function bit could_read(int key, bit [95:0] value);
+      bit [95:0] values [$];
       if (!seen.exists(key)) return 0;
-      foreach (seen[key][i])
-        if (seen[key][i] == value) return 1;
+      values = seen[key];
+      foreach (values[i])
+        if (values[i] == value) return 1;
       return 0;
     endfunction
   endclass
@@ -270,6 +272,7 @@ package clm_bench_pkg;
     int key;
     bit open;
     bit dead;
+    bit forked;
     realtime open_time;
 
     function new(cfg_packet packet, int index);
@@ -278,6 +281,7 @@ package clm_bench_pkg;
       key = packet.id * 512 + index;
       open = 0;
       dead = 0;
+      forked = 0;
     endfunction
   endclass
 

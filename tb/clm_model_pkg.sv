@@ -255,11 +255,6 @@ package clm_model_pkg;
       status_set = 0;
       ramp_read = 0;
 
-      // alarm_update from a start that met an update: STATUS two edges after the latch
-      while (alarm_update_due.size() != 0 && alarm_update_due[0] <= edge_count) begin
-        void'(alarm_update_due.pop_front());
-        set_status(1);
-      end
       fcw = 0;
       busy = 0;
       alarm_limit = 0;
@@ -322,6 +317,12 @@ package clm_model_pkg;
       status_before = status;
       status_set = 0;
       ramp_read = 0;
+
+      // alarm_update from a start that met an update: STATUS two edges after the latch
+      while (alarm_update_due.size() != 0 && alarm_update_due[0] <= edge_count) begin
+        void'(alarm_update_due.pop_front());
+        set_status(1);
+      end
 
       // sequencer pipeline
       for (int k = START_LATENCY; k > 0; k--) stages[k] = stages[k-1];

@@ -75,10 +75,111 @@ module tomato_clm_tb;
   int errors = 0;
   int printed_errors = 0;
   int print_limit = 40;
-  int release_wait = 60;
-  bit trace_outcomes = 0;
+  bit trace_outcomes = 0;               // +trace prints chirps, segments, resets and packets
+
+  // BENCH STATE
+  // ramp domain
+  realtime redge_time = 0;
+  int ramp_count = 0;                    // edges since rst_ramp_n rose, 0 while it is low
+  bit ramp_rose = 0;
+  bit ramp_in_reset = 1;
+  bit ramp_powered = 0;
+  int ramp_first_accept = 0;
+  realtime ramp_low_since = 0;
+  realtime zone_start [$];               // spans in which a packet may get code 6
+  realtime zone_end [$];
+  bit [11:0] recent_profiles = 0;        // seq_profile sampled at this edge and the two before
+  int last_unknown_uses = 0;
+
+  // fabric domain
+  int fedge = 0;
+  int fabric_count = 0;
+  bit fabric_rose = 0;
+  bit fabric_in_reset = 1;
+  bit fabric_powered = 0;
+  int fabric_first_accept = 0;
+
+  // chirps and lanes
+  chirp_record chirps [$];
+  chirp_record finished_chirps [$];
+  deadline_watch watches [$];
+  int chirp_number = 0;
+  int start_plan [int];
+  int hold_profile = 0;
+  bit [199:0] ts_plan [int];
+  clm_oscillator oscillator = new();
+  int ts_source = SOURCE_OSCILLATOR;
+  bit need_eight_edges = 0;
+  bit idle_junk = 0;
+  bit check_first_word = 1;
+
+  // lane pattern and its modifiers
+  int pattern_mode [16] = '{default: 1};
+  int pattern_seed = 1;
+  bit lane7_alternate = 0;
+  int invalid_segment = -1;
+  bit [7:0] misaligned_lanes = 0;
+  int late_lane = -1;
+  int future_lane = -1;
+  bit all_misaligned = 0;
+  bit [191:0] previous_times = 0;
+
+  // figures
+  longint driven_aligned = 0;
+  longint driven_misaligned = 0;
+  longint chirp_cycles_seen = 0;
+  int deadline_worst = 0;
+  int deadline_count = 0;
+  int deadline_at [int];
+  real chirp_errors [16][$];
+  int alarm_limit_rise = -1;
+  int alarm_update_rise = -1;
+  bit alarm_limit_before = 0;
+  bit alarm_update_before = 0;
+
+  // profile contents as written
+  bit [27:0] shadow_start [16];
+  int shadow_slope [16];
+  int shadow_shift [16];
+  int shadow_step [16];
+  int shadow_limit [16];
+
+  // configuration stream
+  cfg_packet tx_queue [$];
+  cfg_packet tx_packet = null;
+  bit [31:0] tx_words [$];
+  int tx_index = 0;
+  bit in_valid = 0;
+  int gap_count = 0;
+  int gap_percent = 30;
+  int ready_percent = 70;
+  int stall_count = 0;
+  cfg_packet open_packets [$];
+  bit out_holding = 0;
+  bit [31:0] out_held = 0;
+  int packet_counter = 0;
+  int answers_seen = 0;
+
+  // commit windows
+  write_window write_windows [$];
+  write_window track_windows [$];        // single-item windows whose every commit edge is followed
+  read_window read_windows [$];
+  int last_merge_try = 0;
+
+  // Open read items are kept as plain records because every ramp edge visits them.
+  typedef struct {
+    bit [3:0] target;
+    bit [7:0] address;
+    realtime open_time;
+  } read_slot_t;
+  read_slot_t read_slots [int];
+  int slots_of [7] = '{default: 0};     // open read items per target
+  bit busy_before = 0;
+  int monitor_quiet_from = 0;
 
   // ERRORS
+  int redge = 0;                         // ramp edges seen, for messages and timing
+
   function automatic void fail(string message);
     errors++;
     if (printed_errors < print_limit) begin
@@ -160,7 +261,7 @@ module tomato_clm_tb;
   end
 
   // MODEL CANDIDATES
-  bench_candidate cands [$];
+  bench_candidate outcomes [$];
 
   function automatic bit outputs_match(clm_model model);
     return pll_fcw === model.fcw && seq_update_busy === model.busy
@@ -169,20 +270,20 @@ module tomato_clm_tb;
 
   function automatic void compare_outputs();
     bench_candidate keep [$];
-    foreach (cands[i])
-      if (outputs_match(cands[i].model)) keep.push_back(cands[i]);
+    foreach (outcomes[i])
+      if (outputs_match(outcomes[i].model)) keep.push_back(outcomes[i]);
     if (keep.size() == 0)
       fail($sformatf("ports pll_fcw 0x%07h busy %b alarm_limit %b alarm_update %b, model 0x%07h %b %b %b (%0d outcomes open)",
-                     pll_fcw, seq_update_busy, alarm_limit, alarm_update, cands[0].model.fcw, cands[0].model.busy,
-                     cands[0].model.alarm_limit, cands[0].model.alarm_update, cands.size()));
-    else if (keep.size() < cands.size())
-      cands = keep;
+                     pll_fcw, seq_update_busy, alarm_limit, alarm_update, outcomes[0].model.fcw, outcomes[0].model.busy,
+                     outcomes[0].model.alarm_limit, outcomes[0].model.alarm_update, outcomes.size()));
+    else if (keep.size() < outcomes.size())
+      outcomes = keep;
   endfunction
 
   function automatic void limit_candidates();
-    if (cands.size() > MAX_CANDIDATES) begin
-      fail($sformatf("bench: %0d open outcomes of configuration commits, more than %0d", cands.size(), MAX_CANDIDATES));
-      while (cands.size() > MAX_CANDIDATES) cands.pop_back();
+    if (outcomes.size() > MAX_CANDIDATES) begin
+      fail($sformatf("bench: %0d open outcomes of configuration commits, more than %0d", outcomes.size(), MAX_CANDIDATES));
+      while (outcomes.size() > MAX_CANDIDATES) outcomes.pop_back();
     end
   endfunction
 
@@ -193,13 +294,13 @@ module tomato_clm_tb;
   endfunction
 
   function automatic void fork_window(write_window w, int stamp);
-    int n = cands.size();
+    int n = outcomes.size();
     for (int i = 0; i < n; i++) begin
       bench_candidate twin;
-      if (cands[i].applied.exists(w.key)) continue;
-      twin = cands[i].clone(redge);
+      if (outcomes[i].applied.exists(w.key)) continue;
+      twin = outcomes[i].clone(redge);
       apply_window(twin, w, stamp);
-      cands.push_back(twin);
+      outcomes.push_back(twin);
     end
     limit_candidates();
   endfunction
@@ -207,15 +308,15 @@ module tomato_clm_tb;
   // An interrupted packet leaves the items whose data had arrived either committed or not,
   // in order, so each prefix of them is a possible outcome.
   function automatic void fork_prefixes(write_window open_items [$]);
-    int n = cands.size();
+    int n = outcomes.size();
     if (open_items.size() == 0) return;
     if (open_items.size() > 4) fail($sformatf("bench: %0d items of one packet open at a reset", open_items.size()));
     for (int i = 0; i < n; i++) begin
       for (int j = 1; j <= open_items.size(); j++) begin
-        bench_candidate twin = cands[i].clone(redge);
+        bench_candidate twin = outcomes[i].clone(redge);
         for (int k = 0; k < j; k++)
           if (!twin.applied.exists(open_items[k].key)) apply_window(twin, open_items[k], redge);
-        cands.push_back(twin);
+        outcomes.push_back(twin);
       end
     end
     limit_candidates();
@@ -226,25 +327,25 @@ module tomato_clm_tb;
   function automatic void reduce_window(write_window w);
     bench_candidate keep [$];
     int groups [int];
-    foreach (cands[i]) groups[cands[i].group] = 1;
+    foreach (outcomes[i]) groups[outcomes[i].group] = 1;
     foreach (groups[g]) begin
       int first = -1;
       int last = -1;
       int unapplied = -1;
-      foreach (cands[i]) begin
-        if (cands[i].group != g) continue;
-        if (!cands[i].applied.exists(w.key)) begin
+      foreach (outcomes[i]) begin
+        if (outcomes[i].group != g) continue;
+        if (!outcomes[i].applied.exists(w.key)) begin
           if (unapplied < 0) unapplied = i;
         end else begin
-          if (first < 0 || cands[i].applied[w.key] < cands[first].applied[w.key]) first = i;
-          if (last < 0 || cands[i].applied[w.key] > cands[last].applied[w.key]) last = i;
+          if (first < 0 || outcomes[i].applied[w.key] < outcomes[first].applied[w.key]) first = i;
+          if (last < 0 || outcomes[i].applied[w.key] > outcomes[last].applied[w.key]) last = i;
         end
       end
-      if (unapplied >= 0) keep.push_back(cands[unapplied]);
-      if (first >= 0) keep.push_back(cands[first]);
-      if (last >= 0 && last != first) keep.push_back(cands[last]);
+      if (unapplied >= 0) keep.push_back(outcomes[unapplied]);
+      if (first >= 0) keep.push_back(outcomes[first]);
+      if (last >= 0 && last != first) keep.push_back(outcomes[last]);
     end
-    cands = keep;
+    outcomes = keep;
   endfunction
 
   function automatic bit [63:0] candidate_digest(bench_candidate cand);
@@ -268,12 +369,16 @@ module tomato_clm_tb;
   // Outcomes whose registers and memories agree are one when nothing inside can still tell them
   // apart: at a quiet point, or once the younger has matched the ports for longer than a segment
   // and an update take to show a difference in the prefetched or latched values.
-  int last_merge_try = 0;
 
+  // Only the items of packets still in flight matter once the states agree.
   function automatic bit same_windows(bench_candidate a, bench_candidate b);
-    if (a.applied.size() != b.applied.size() || a.seen.size() != b.seen.size()) return 0;
-    foreach (a.applied[key]) if (!b.applied.exists(key)) return 0;
-    foreach (a.seen[key]) if (!b.seen.exists(key) || a.seen[key] != b.seen[key]) return 0;
+    foreach (write_windows[i])
+      if (a.applied.exists(write_windows[i].key) != b.applied.exists(write_windows[i].key)) return 0;
+    foreach (read_windows[i]) begin
+      int key = read_windows[i].key;
+      if (a.seen.exists(key) != b.seen.exists(key)) return 0;
+      if (a.seen.exists(key) && a.seen[key] != b.seen[key]) return 0;
+    end
     return 1;
   endfunction
 
@@ -288,42 +393,36 @@ module tomato_clm_tb;
   function automatic void merge_candidates(int age = 0);
     bench_candidate keep [$];
     bit [63:0] digests [$];
-    if (cands.size() < 2) return;
-    foreach (cands[i]) begin
-      bit [63:0] digest = candidate_digest(cands[i]);
+    if (outcomes.size() < 2) return;
+    foreach (outcomes[i]) begin
+      bit [63:0] digest = candidate_digest(outcomes[i]);
       bit merged = 0;
       foreach (digests[k])
-        if (!merged && digests[k] == digest && same_windows(cands[i], keep[k])
-            && redge - (cands[i].born > keep[k].born ? cands[i].born : keep[k].born) >= age)
+        if (!merged && digests[k] == digest && same_windows(outcomes[i], keep[k])
+            && redge - (outcomes[i].born > keep[k].born ? outcomes[i].born : keep[k].born) >= age)
           merged = 1;
       if (merged) continue;
       digests.push_back(digest);
-      keep.push_back(cands[i]);
+      keep.push_back(outcomes[i]);
     end
-    cands = keep;
+    outcomes = keep;
   endfunction
 
   // RESET TRACKING
-  int redge = 0;
-  realtime redge_time = 0;
-  int ramp_count = 0;
-  bit ramp_rose = 0;
-  bit ramp_in_reset = 1;
-  int ramp_first_accept = 0;
-  realtime ramp_low_since = 0;
-  realtime zone_start [$];
-  realtime zone_end [$];
 
-  int fedge = 0;
-  int fabric_count = 0;
-  bit fabric_rose = 0;
-  bit fabric_in_reset = 1;
-  int fabric_first_accept = 0;
+  // Nothing is judged before each reset has acted once: the resets start released and fall
+  // at power-up.
 
   always @(posedge rst_ramp_n) ramp_rose = 1;
-  always @(negedge rst_ramp_n) ramp_reset_asserted();
+  always @(negedge rst_ramp_n) begin
+    ramp_powered = 1;
+    ramp_reset_asserted();
+  end
   always @(posedge rst_fabric_n) fabric_rose = 1;
-  always @(negedge rst_fabric_n) fabric_reset_asserted();
+  always @(negedge rst_fabric_n) begin
+    fabric_powered = 1;
+    fabric_reset_asserted();
+  end
 
   function automatic bit ramp_zone_overlaps(realtime from, realtime to);
     foreach (zone_start[i])
@@ -332,45 +431,6 @@ module tomato_clm_tb;
   endfunction
 
   // CHIRPS AND OSCILLATOR
-  chirp_record chirps [$];
-  chirp_record finished_chirps [$];
-  deadline_watch watches [$];
-  int chirp_number = 0;
-  int start_plan [int];
-  int hold_profile = 0;
-  bit [199:0] ts_plan [int];
-  clm_oscillator oscillator = new();
-  int ts_source = SOURCE_OSCILLATOR;
-  bit need_eight_edges = 0;
-  bit idle_junk = 0;
-  bit check_first_word = 1;
-
-  // lane pattern and its modifiers
-  int pattern_mode [16];
-  int pattern_seed = 1;
-  bit lane7_alternate = 0;
-  int invalid_segment = -1;
-  bit [7:0] misaligned_lanes = 0;
-  int late_lane = -1;
-  int future_lane = -1;
-  bit all_misaligned = 0;
-  bit [191:0] previous_times = 0;
-
-  // figures
-  longint driven_aligned = 0;
-  longint driven_misaligned = 0;
-  longint chirp_cycles_seen = 0;
-  int deadline_worst = 0;
-  int deadline_count = 0;
-  int deadline_at [int];
-  real chirp_errors [16][$];
-
-  // profile contents as written
-  bit [27:0] shadow_start [16];
-  int shadow_slope [16];
-  int shadow_shift [16];
-  int shadow_step [16];
-  int shadow_limit [16];
 
   function automatic void reset_shadow();
     for (int p = 0; p < 16; p++) begin
@@ -401,6 +461,7 @@ module tomato_clm_tb;
     end
     chirp_number++;
     record = new(chirp_number, n, profile, shadow_shift[profile], shadow_start[profile], shadow_slope[profile]);
+    if (trace_outcomes) $display("[ramp edge %0d] chirp %0d starts on profile %0d, shift %0d", n, chirp_number, profile, record.shift);
     chirps.push_back(record);
   endfunction
 
@@ -434,7 +495,7 @@ module tomato_clm_tb;
     if (c == 0) begin
       oscillator.restart();
       previous_times = 0;
-      if (check_first_word && ch.first_entry_known && cands.size() == 1) begin
+      if (check_first_word && ch.first_entry_known && outcomes.size() == 1) begin
         bit [27:0] expected = 28'(longint'(ch.start_word) + longint'(signed24(ch.first_entry[23:0])));
         if (pll_fcw !== expected)
           fail($sformatf("chirp %0d: pll_fcw 0x%07h at n + 8, expected start plus a0 of segment 0, 0x%07h",
@@ -487,6 +548,7 @@ module tomato_clm_tb;
     if ((c & (n - 1)) == n - 1) begin
       if (!(ch.truncated && redge == ch.last_edge)) begin
         deadline_watch w = new(redge + 3, ch.profile, k);
+        if (trace_outcomes) $display("[ramp edge %0d] segment %0d of chirp %0d ends, X = %0d", redge, k, ch.number, redge + 3);
         ch.segment_complete[k] = 1;
         watches.push_back(w);
       end
@@ -498,8 +560,8 @@ module tomato_clm_tb;
     foreach (chirps[i]) begin
       chirp_record ch = chirps[i];
       if (ch.cancelled) continue;
-      if (redge == ch.start_edge + 3 && cands.size() == 1) begin
-        ch.first_entry = cands[0].model.coefficients(ch.profile, 0);
+      if (redge == ch.start_edge + 3 && outcomes.size() == 1) begin
+        ch.first_entry = outcomes[0].model.coefficients(ch.profile, 0);
         ch.first_entry_known = 1;
       end
       if (redge >= ch.first_edge && redge <= ch.last_edge) chirp_cycle(ch, redge - ch.first_edge);
@@ -532,8 +594,8 @@ module tomato_clm_tb;
           if (deadline > 64) fail($sformatf("update deadline %0d cycles for profile %0d segment %0d", deadline, w.profile, w.segment));
           if (deadline != 51 && deadline != 52)
             fail($sformatf("seq_update_busy fell %0d cycles after the last timestamps, not 51 (52 when a ramp read meets the write)", deadline));
-          if (cands.size() == 1 && cands[0].model.last_deadline() != deadline)
-            fail($sformatf("model last_deadline %0d, ports show %0d", cands[0].model.last_deadline(), deadline));
+          if (outcomes.size() == 1 && outcomes[0].model.last_deadline() != deadline)
+            fail($sformatf("model last_deadline %0d, ports show %0d", outcomes[0].model.last_deadline(), deadline));
         end
       end
       if (!done && redge > x + 70) begin
@@ -568,7 +630,12 @@ module tomato_clm_tb;
   endfunction
 
   // RAMP EDGE
-  int last_unknown_uses = 0;
+
+  // The idle word and a chirp's latch read the profile on seq_profile two edges earlier.
+  function automatic bit profile_recent(int address);
+    for (int i = 0; i < 3; i++) if (int'(recent_profiles[4*i +: 4]) == address) return 1;
+    return 0;
+  endfunction
 
   function automatic void ramp_step();
     bit start = seq_chirp_start;
@@ -577,7 +644,7 @@ module tomato_clm_tb;
     bit [7:0] valid = ts_valid;
     redge++;
     redge_time = $realtime;
-    if (rst_ramp_n !== 1) ramp_count = 0;
+    if (rst_ramp_n !== 1 || !ramp_powered) ramp_count = 0;
     else if (ramp_rose) ramp_count = 1;
     else if (ramp_count < 1000) ramp_count++;
     ramp_rose = 0;
@@ -586,38 +653,57 @@ module tomato_clm_tb;
       ramp_first_accept = redge;
       if (zone_end.size() > 0 && zone_end[zone_end.size() - 1] > 1.0e17) zone_end[zone_end.size() - 1] = $realtime + 300.0;
     end
-    foreach (cands[i])
-      if (ramp_in_reset) cands[i].model.ramp_reset();
-      else cands[i].model.ramp_edge(start, profile, times, valid);
+    recent_profiles = {recent_profiles[7:0], profile};
+    foreach (outcomes[i])
+      if (ramp_in_reset) outcomes[i].model.ramp_reset();
+      else outcomes[i].model.ramp_edge(start, profile, times, valid);
     if (!ramp_in_reset && start) note_start(redge, profile);
   endfunction
 
   function automatic void ramp_check();
-    compare_outputs();
-    if (cands[0].model.unknown_uses != last_unknown_uses) begin
-      last_unknown_uses = cands[0].model.unknown_uses;
-      fail($sformatf("bench: the block used an unwritten entry (%s)", cands[0].model.unknown_note));
+    if (ramp_powered) compare_outputs();
+    if (alarm_limit === 1'b1 && !alarm_limit_before) alarm_limit_rise = redge;
+    if (alarm_update === 1'b1 && !alarm_update_before) alarm_update_rise = redge;
+    alarm_limit_before = alarm_limit === 1'b1;
+    alarm_update_before = alarm_update === 1'b1;
+    if (outcomes[0].model.unknown_uses != last_unknown_uses) begin
+      last_unknown_uses = outcomes[0].model.unknown_uses;
+      fail($sformatf("bench: the block used an unwritten entry (%s)", outcomes[0].model.unknown_note));
     end
     if (!ramp_in_reset) begin
-      foreach (write_windows[k]) begin
-        write_window w = write_windows[k];
-        if (w.open && !w.dead && w.packet.track && w.open_time < redge_time) fork_window(w, redge);
+      bit table_touched = 0;
+      foreach (outcomes[i]) table_touched |= outcomes[i].model.ramp_read | outcomes[i].model.busy;
+      foreach (track_windows[k]) begin
+        write_window w = track_windows[k];
+        if (!w.open || w.dead || w.open_time >= redge_time) continue;
+        // A commit after this edge differs from one after the previous edge only if this
+        // edge used the item.
+        if (w.forked)
+          case (w.packet.target)
+            TARGET_PROFILES: if (!profile_recent(int'(w.packet.item_address(w.index)))) continue;
+            TARGET_TABLE: if (!table_touched) continue;
+            default: ;
+          endcase
+        w.forked = 1;
+        fork_window(w, redge);
       end
       record_reads(redge_time, ramp_count == 3);
     end
     chirp_work();
     deadline_work();
     drive_ramp_inputs();
-    if (cands.size() > 1 && redge - last_merge_try >= 64) begin
+    if (outcomes.size() > 1 && redge - last_merge_try >= 64) begin
       last_merge_try = redge;
       merge_candidates(hidden_span());
     end
   endfunction
 
   initial begin
-    clm_model first_model = new();
-    bench_candidate first = new(first_model);
-    cands.push_back(first);
+    clm_model first_model;
+    bench_candidate first;
+    first_model = new();
+    first = new(first_model);
+    outcomes.push_back(first);
     reset_shadow();
     zone_start.push_back(0.0);
     zone_end.push_back(1.0e18);
@@ -628,6 +714,9 @@ module tomato_clm_tb;
       ramp_check();
     end
   end
+
+  always @(rst_ramp_n or rst_fabric_n)
+    if (trace_outcomes) $display("[%0t, ramp edge %0d] rst_ramp_n %b rst_fabric_n %b", $realtime, redge, rst_ramp_n, rst_fabric_n);
 
   function automatic void ramp_reset_asserted();
     cfg_packet open_now [$] = open_packets;
@@ -643,43 +732,23 @@ module tomato_clm_tb;
   endfunction
 
   // CONFIGURATION STREAM
-  cfg_packet tx_queue [$];
-  cfg_packet tx_packet = null;
-  bit [31:0] tx_words [$];
-  int tx_index = 0;
-  bit in_valid = 0;
-  int gap_count = 0;
-  int gap_percent = 30;
-  int ready_percent = 70;
-  int stall_count = 0;
-  cfg_packet open_packets [$];
-  write_window write_windows [$];
-  read_window read_windows [$];
-  bit out_holding = 0;
-  bit [31:0] out_held = 0;
-  int packet_counter = 0;
-  int answers_seen = 0;
-
-  // Open read items, kept as plain records because every ramp edge visits them.
-  typedef struct {
-    bit [3:0] target;
-    bit [7:0] address;
-    realtime open_time;
-  } read_slot_t;
-  read_slot_t read_slots [int];
 
   // An item is read again only where something can have changed it: the update engine writes
   // the table, the moments and the gains while busy, and the monitor writes histories and
   // captures during chirps. Profiles change only by configuration, one packet at a time.
-  bit busy_before = 0;
-  int monitor_quiet_from = 0;
 
   function automatic void record_reads(realtime cutoff, bit every = 1);
     bit busy_now = 0;
     bit monitor_active = chirps.size() != 0 || redge < monitor_quiet_from;
-    foreach (cands[i]) busy_now |= cands[i].model.busy;
-    foreach (cands[i]) begin
-      bench_candidate cand = cands[i];
+    foreach (outcomes[i]) busy_now |= outcomes[i].model.busy;
+    if (!every && slots_of[TARGET_REGISTERS] == 0
+        && (!(busy_now || busy_before) || slots_of[TARGET_TABLE] + slots_of[TARGET_MOMENTS] == 0)
+        && (!monitor_active || slots_of[TARGET_HISTORY] + slots_of[TARGET_CAPTURE0] + slots_of[TARGET_CAPTURE1] == 0)) begin
+      busy_before = busy_now;
+      return;
+    end
+    foreach (outcomes[i]) begin
+      bench_candidate cand = outcomes[i];
       clm_model model = cand.model;
       foreach (read_slots[key]) begin
         read_slot_t slot = read_slots[key];
@@ -696,6 +765,7 @@ module tomato_clm_tb;
         if (model.item_unknown) begin
           fail($sformatf("bench: a read of target %0d reaches unwritten item 0x%02h", slot.target, slot.address));
           read_slots.delete(key);
+          slots_of[slot.target]--;
           continue;
         end
         cand.note_read(key, value);
@@ -705,7 +775,9 @@ module tomato_clm_tb;
   endfunction
 
   function automatic void close_read(read_window r);
-    if (read_slots.exists(r.key)) read_slots.delete(r.key);
+    if (!read_slots.exists(r.key)) return;
+    slots_of[read_slots[r.key].target]--;
+    read_slots.delete(r.key);
   endfunction
 
   function automatic void open_write(cfg_packet p, int index);
@@ -713,8 +785,9 @@ module tomato_clm_tb;
     w.open = 1;
     w.open_time = $realtime;
     w.dead = p.poisoned;
-    if (p.track) foreach (cands[i]) cands[i].group = i;
+    if (p.track) foreach (outcomes[i]) outcomes[i].group = i;
     write_windows.push_back(w);
+    if (p.track) track_windows.push_back(w);
   endfunction
 
   function automatic void word_taken();
@@ -730,6 +803,7 @@ module tomato_clm_tb;
           r.open_time = $realtime;
           read_windows.push_back(r);
           read_slots[r.key] = '{target: p.target, address: p.item_address(i), open_time: $realtime};
+          slots_of[p.target]++;
         end
       if (p.is_read() && p.expected_code == CODE_DONE && !ramp_in_reset) record_reads($realtime + 1.0);
     end else begin
@@ -746,19 +820,22 @@ module tomato_clm_tb;
     if (tx_index == tx_words.size()) tx_packet = null;
   endfunction
 
-  function automatic void packet_windows(cfg_packet p, ref write_window ws [$], ref read_window rs [$]);
-    write_window wkeep [$];
-    read_window rkeep [$];
+  function automatic void packet_windows(cfg_packet p, ref write_window writes [$], ref read_window reads [$]);
+    write_window writes_kept [$];
+    read_window reads_kept [$];
     foreach (write_windows[i])
-      if (write_windows[i].packet == p) ws.push_back(write_windows[i]);
-      else wkeep.push_back(write_windows[i]);
+      if (write_windows[i].packet == p) writes.push_back(write_windows[i]);
+      else writes_kept.push_back(write_windows[i]);
     foreach (read_windows[i])
       if (read_windows[i].packet == p) begin
-        rs.push_back(read_windows[i]);
+        reads.push_back(read_windows[i]);
         close_read(read_windows[i]);
-      end else rkeep.push_back(read_windows[i]);
-    write_windows = wkeep;
-    read_windows = rkeep;
+      end else reads_kept.push_back(read_windows[i]);
+    write_windows = writes_kept;
+    read_windows = reads_kept;
+    writes_kept.delete();
+    foreach (track_windows[i]) if (track_windows[i].packet != p) writes_kept.push_back(track_windows[i]);
+    track_windows = writes_kept;
   endfunction
 
   function automatic void poison(cfg_packet p);
@@ -779,14 +856,14 @@ module tomato_clm_tb;
   endfunction
 
   function automatic void lose(cfg_packet p);
-    write_window ws [$];
-    read_window rs [$];
+    write_window writes [$];
+    read_window reads [$];
     write_window open_items [$];
-    packet_windows(p, ws, rs);
-    foreach (ws[i])
-      if (ws[i].open && !ws[i].dead && !p.track) open_items.push_back(ws[i]);
+    packet_windows(p, writes, reads);
+    foreach (writes[i])
+      if (writes[i].open && !writes[i].dead && !p.track) open_items.push_back(writes[i]);
     fork_prefixes(open_items);
-    foreach (cands[i]) foreach (rs[k]) cands[i].seen.delete(rs[k].key);
+    foreach (outcomes[i]) foreach (reads[k]) outcomes[i].seen.delete(reads[k].key);
     p.lost = 1;
     p.done = 1;
   endfunction
@@ -815,8 +892,8 @@ module tomato_clm_tb;
   endfunction
 
   function automatic void finish_packet(cfg_packet p, bit [31:0] status);
-    write_window ws [$];
-    read_window rs [$];
+    write_window writes [$];
+    read_window reads [$];
     bench_candidate keep [$];
     bit hit;
     int code = int'(status[7:0]);
@@ -832,66 +909,68 @@ module tomato_clm_tb;
         && (p.expected_code == CODE_DONE || p.expected_code == CODE_BAD_VALUE))
       fail($sformatf("%s: code %0d while the ramp domain is in reset", p.describe(), code));
 
-    packet_windows(p, ws, rs);
+    packet_windows(p, writes, reads);
 
     // items written
     if (code == CODE_DONE || code == CODE_BAD_VALUE) begin
-      foreach (ws[i]) begin
-        write_window w = ws[i];
+      foreach (writes[i]) begin
+        write_window w = writes[i];
         if (!w.open) continue;
         if (w.dead) begin
           keep.delete();
-          foreach (cands[k]) if (cands[k].applied.exists(w.key)) keep.push_back(cands[k]);
+          foreach (outcomes[k]) if (outcomes[k].applied.exists(w.key)) keep.push_back(outcomes[k]);
           if (keep.size() == 0) fail($sformatf("%s: answered done, but the item could not have committed", p.describe()));
-          else cands = keep;
+          else outcomes = keep;
         end else
-          foreach (cands[k]) if (!cands[k].applied.exists(w.key)) apply_window(cands[k], w, redge + 1);
+          foreach (outcomes[k]) if (!outcomes[k].applied.exists(w.key)) apply_window(outcomes[k], w, redge + 1);
       end
-      if (p.track) foreach (ws[i]) reduce_window(ws[i]);
+      if (p.track) foreach (writes[i]) reduce_window(writes[i]);
       if (p.target == TARGET_PROFILES && p.writes_items()) note_profile_items(p, p.good_items);
     end else if (code == CODE_RAMP_RESET && !p.poisoned) begin
       // A packet that began while the ramp domain was still in reset does nothing.
       keep.delete();
-      foreach (cands[k]) begin
+      foreach (outcomes[k]) begin
         bit clean = 1;
-        foreach (ws[i]) if (cands[k].applied.exists(ws[i].key)) clean = 0;
-        if (clean) keep.push_back(cands[k]);
+        foreach (writes[i]) if (outcomes[k].applied.exists(writes[i].key)) clean = 0;
+        if (clean) keep.push_back(outcomes[k]);
       end
       if (keep.size() == 0) fail($sformatf("%s: answered with code 6, but an item had already committed", p.describe()));
-      else cands = keep;
+      else outcomes = keep;
     end else if (code == CODE_RAMP_RESET && p.track)
-      foreach (ws[i]) reduce_window(ws[i]);
+      foreach (writes[i]) reduce_window(writes[i]);
 
     // items read
-    if (rs.size() > 0 && (code == CODE_DONE || code == CODE_RAMP_RESET)) begin
+    if (reads.size() > 0 && (code == CODE_DONE || code == CODE_RAMP_RESET)) begin
       keep.delete();
-      foreach (cands[k]) begin
+      foreach (outcomes[k]) begin
         bit good = 1;
-        foreach (rs[i]) begin
-          bit [95:0] value = p.answer_item(rs[i].index);
-          if (!cands[k].could_read(rs[i].key, value) && !(code == CODE_RAMP_RESET && value == 0)) good = 0;
+        foreach (reads[i]) begin
+          bit [95:0] value = p.answer_item(reads[i].index);
+          if (!outcomes[k].could_read(reads[i].key, value) && !(code == CODE_RAMP_RESET && value == 0)) good = 0;
         end
-        if (good) keep.push_back(cands[k]);
+        if (good) keep.push_back(outcomes[k]);
       end
       if (keep.size() == 0) begin
-        foreach (rs[i]) begin
-          bit [95:0] value = p.answer_item(rs[i].index);
-          if (!cands[0].could_read(rs[i].key, value)) begin
+        foreach (reads[i]) begin
+          bit [95:0] value = p.answer_item(reads[i].index);
+          if (!outcomes[0].could_read(reads[i].key, value)) begin
             string choices = "";
-            if (cands[0].seen.exists(rs[i].key))
-              foreach (cands[0].seen[rs[i].key][v]) choices = {choices, $sformatf(" 0x%0h", cands[0].seen[rs[i].key][v])};
-            fail($sformatf("%s: item %0d (address 0x%02h) reads 0x%0h, model gives%s", p.describe(), rs[i].index,
-                           p.item_address(rs[i].index), value, choices));
+            if (outcomes[0].seen.exists(reads[i].key)) begin
+              bit [95:0] values [$] = outcomes[0].seen[reads[i].key];
+              foreach (values[v]) choices = {choices, $sformatf(" 0x%0h", values[v])};
+            end
+            fail($sformatf("%s: item %0d (address 0x%02h) reads 0x%0h, model gives%s", p.describe(), reads[i].index,
+                           p.item_address(reads[i].index), value, choices));
             break;
           end
         end
       end else
-        cands = keep;
+        outcomes = keep;
     end
-    foreach (cands[k]) foreach (rs[i]) cands[k].seen.delete(rs[i].key);
+    foreach (outcomes[k]) foreach (reads[i]) outcomes[k].seen.delete(reads[i].key);
     p.done = 1;
-    if (trace_outcomes) $display("[ramp edge %0d] %s code %0d, %0d outcomes open", redge, p.describe(), code, cands.size());
-    if (cands.size() > 1 && chirps.size() == 0 && write_windows.size() == 0 && read_windows.size() == 0
+    if (trace_outcomes) $display("[ramp edge %0d] %s code %0d, %0d outcomes open", redge, p.describe(), code, outcomes.size());
+    if (outcomes.size() > 1 && chirps.size() == 0 && write_windows.size() == 0 && read_windows.size() == 0
         && seq_update_busy === 1'b0 && redge >= monitor_quiet_from)
       merge_candidates();
   endfunction
@@ -922,12 +1001,13 @@ module tomato_clm_tb;
 
   function automatic void fabric_step();
     fedge++;
-    if (rst_fabric_n !== 1) fabric_count = 0;
+    if (rst_fabric_n !== 1 || !fabric_powered) fabric_count = 0;
     else if (fabric_rose) fabric_count = 1;
     else if (fabric_count < 1000) fabric_count++;
     fabric_rose = 0;
     fabric_in_reset = fabric_count < 3;
     if (fabric_count == 3) fabric_first_accept = fedge;
+    if (!fabric_powered) return;
     if (fabric_in_reset) begin
       if (cfg_in_ready !== 1'b0) fail("cfg_in_ready high while the fabric domain is in reset");
       if (cfg_out_valid !== 1'b0) fail("cfg_out_valid high while the fabric domain is in reset");
@@ -1031,7 +1111,7 @@ module tomato_clm_tb;
       if (p.item_count() > 1 && p.op == OP_FILL) p.track = 0;
       packet_counter++;
       p.id = packet_counter;
-      p.predict(cands[0].model);
+      p.predict(outcomes[0].model);
       if (!raw) begin
         int size = item_size(p.target);
         p.data_words.delete();
@@ -1161,13 +1241,11 @@ module tomato_clm_tb;
     // The resets are released in either order, chosen at random.
     task automatic release_resets();
       bit ramp_first = $urandom_range(0, 1);
-      if ($test$plusargs("ramp_first")) ramp_first = 1;
-      if ($test$plusargs("fabric_first")) ramp_first = 0;
       #(37.0);
       reset_release(ramp_first);
       #(23.0);
       reset_release(!ramp_first);
-      wait_cycles(release_wait);
+      wait_cycles(60);
     endtask
 
     task automatic clear_history(int first, int count);
@@ -1296,7 +1374,7 @@ module tomato_clm_tb;
       first = chirp_errors[profile][0];
       reached = first / CONVERGENCE_FACTOR;
       line = $sformatf("profile %0d frequency error per chirp (word LSB):", profile);
-      foreach (chirp_errors[profile][k]) line = {line, $sformatf(" %0.1f", chirp_errors[profile][k])};
+      for (int k = 0; k < chirp_errors[profile].size(); k++) line = {line, $sformatf(" %0.1f", chirp_errors[profile][k])};
       $display("%s", line);
       for (int k = 1; k < chirp_errors[profile].size(); k++) begin
         real earlier = chirp_errors[profile][k - 1];
@@ -1342,7 +1420,7 @@ module tomato_clm_tb;
       hold_profile = 12;
       wait_idle();
 
-      edges_before = cands[0].model.edges_taken();
+      edges_before = outcomes[0].model.edges_taken();
       driven_before = driven_aligned;
       cycles_before = chirp_cycles_seen;
       deadlines_before = deadline_count;
@@ -1368,7 +1446,7 @@ module tomato_clm_tb;
       wait_idle();
 
       // figures
-      edges = cands[0].model.edges_taken() - edges_before;
+      edges = outcomes[0].model.edges_taken() - edges_before;
       driven = driven_aligned - driven_before;
       cycles = chirp_cycles_seen - cycles_before;
       expect_equal(edges, driven, "edges taken into the moment sums against valid aligned edges driven");
@@ -1756,7 +1834,7 @@ module tomato_clm_tb;
         read_items(TARGET_HISTORY, 16, 15, r, "history after the reset");
         read_items(TARGET_REGISTERS, 0, 5, r, "registers after the reset");
         merge_candidates();
-        if (cands.size() > 1) fail($sformatf("reset %0d left %0d possible outcomes after read-back", it, cands.size()));
+        if (outcomes.size() > 1) fail($sformatf("reset %0d left %0d possible outcomes after read-back", it, outcomes.size()));
       end
       restore_ramp_settings();
       hold_profile = 1;
@@ -1846,8 +1924,9 @@ module tomato_clm_tb;
       wait_idle();
       read_table(1);
       read_table(14);
+      read_table(15);
       read_items(TARGET_HISTORY, 16, 15, r, "history");
-      if (cands.size() > 1) fail($sformatf("%0d possible outcomes left after read-back", cands.size()));
+      if (outcomes.size() > 1) fail($sformatf("%0d possible outcomes left after read-back", outcomes.size()));
     endtask
 
     // SEQUENCER
@@ -1910,14 +1989,15 @@ module tomato_clm_tb;
       wait_idle();
 
       // a start while the last update runs
+      write_register(REG_STATUS, 32'h02, 1);
       hold_profile = 4;
       start_chirp(4, n);
       last = chirp_end(n, 4);
       wait_edge(last + 20);
       hold_profile = 6;
       start_chirp(6, n2);
-      wait_edge(n2 + 4);
-      expect_equal(alarm_update, 1, "alarm_update after a start during an update");
+      wait_edge(n2 + 8);
+      expect_equal(alarm_update_rise, n2 + 5, "edge at which alarm_update rises after a start at n during an update");
       wait_edge(chirp_end(n2, 6) + 150);
       wait_idle();
       write_register(REG_STATUS, 32'h02, 1);
@@ -2030,10 +2110,13 @@ module tomato_clm_tb;
       limit = peaks[5];
       write_profile(7, 8.2, 8.7, 6, 0, limit);
       run_chirp(7);
+      ch = last_chirp();
       read_history(7, h);
       any = 0;
       for (int k = 0; k < 16; k++) begin
         if (peaks[k] > limit) begin
+          if (!any) expect_equal(alarm_limit_rise, ch.first_edge + 64 * (k + 1) - 1 + 3 + 9,
+                                 $sformatf("edge at which alarm_limit rises after segment %0d, X + 9", k));
           exceed[k]++;
           any = 1;
         end
@@ -2387,7 +2470,7 @@ module tomato_clm_tb;
       end
       wait_edge(n + 8 + 16 * 64 + 150);
       wait_idle();
-      if (cands.size() > 1) fail("tearing: profile outcomes left open");
+      if (outcomes.size() > 1) fail("tearing: profile outcomes left open");
 
       // ramp reads swept across entry writes
       write_profile(1, 8.2, 8.6, 6, 0);
@@ -2405,7 +2488,7 @@ module tomato_clm_tb;
         end
         wait_edge(chirp_end(n, 1) + 150);
         wait_idle();
-        if (cands.size() > 1) fail("tearing: entry outcomes left open");
+        if (outcomes.size() > 1) fail("tearing: entry outcomes left open");
       end
 
       // the idle word follows a write from its commit
@@ -2416,7 +2499,7 @@ module tomato_clm_tb;
         p.track = 1;
         transact(p);
         wait_cycles(12);
-        if (cands.size() > 1) fail("tearing: idle word did not fix the commit edge");
+        if (outcomes.size() > 1) fail("tearing: idle word did not fix the commit edge");
       end
       read_table(1);
     endtask
@@ -2426,11 +2509,11 @@ module tomato_clm_tb;
   bench_program program_run;
 
   initial begin
-    real watchdog_ns = 30.0e6;
+    real watchdog_ns;
+    watchdog_ns = 30.0e6;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("print_limit=%d", print_limit));
-    void'($value$plusargs("release_wait=%d", release_wait));
-    trace_outcomes = $test$plusargs("trace_outcomes");
+    trace_outcomes = $test$plusargs("trace");
     fork
       begin
         #(watchdog_ns);
@@ -2466,8 +2549,8 @@ module tomato_clm_tb;
 
   task automatic finish_run();
     program_run.cfg_sync();
-    if (cands[0].model.unknown_uses != 0)
-      fail($sformatf("bench: %0d uses of unwritten entries", cands[0].model.unknown_uses));
+    if (outcomes[0].model.unknown_uses != 0)
+      fail($sformatf("bench: %0d uses of unwritten entries", outcomes[0].model.unknown_uses));
     $display("test %s: %0d ramp edges, %0d packets answered, %0d updates timed, worst deadline %0d cycles",
              test_name, redge, answers_seen, deadline_count, deadline_worst);
     if (errors == 0) $display("BENCH PASS");

@@ -40,7 +40,7 @@ groups) and r06 (deck checks, commit 941a02f).
 | Update deadline at the ports | <= 64 cycles | 51 by design; bench figure not yet measured | | open |
 | Throughput | 8 edges per cycle | bench figure not yet measured | | open |
 | Static IR drop | <= 3% per rail | not run | | open |
-| Sign-off | SIGNOFF PASS | lock and design pass; bench open | | not signed off |
+| Sign-off | SIGNOFF PASS | lock and design pass; bench 9 of 11 runs, 2 open | | not signed off |
 
 ## What is closed and what is open
 
