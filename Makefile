@@ -36,9 +36,11 @@ export DESIGN_TOP := $(call design_field,top)
 export DESIGN_FILES := $(call design_field,files)
 
 # BUILD FOLDERS
-STAMPS := build/stamps
-SYNTH_DIR := build/synth
-export FLOW_BUILD := build/pnr
+# BUILD can point a second working copy of the flow elsewhere.
+BUILD ?= build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+export FLOW_BUILD := $(BUILD)/pnr
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_SDC := constraints/tomato_clm_func.sdc
 export SYNTH_STAGES := $(SYNTH_DIR)/stages
@@ -135,7 +137,7 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sum
 
 # HAND-OFF
 # The views of the block for the transceiver, each timing view in a session of its own.
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 handoff: $(FLOW_BUILD)/final.gds flow/timing_view.tcl flow/block_views.tcl flow/handoff_sdc.tcl
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -176,7 +178,7 @@ congestion: $(FLOW_BUILD)/6_place.odb
 
 # The placed netlist against the RTL, in func.
 equiv: $(FLOW_BUILD)/6_place.odb
-	$(call run_equivalence,$(FLOW_BUILD)/6_place.v,build/equiv,build/equiv.log)
+	$(call run_equivalence,$(FLOW_BUILD)/6_place.v,$(BUILD)/equiv,$(BUILD)/equiv.log)
 
 # Layout picture for the README, from the placed DEF.
 picture: $(FLOW_BUILD)/6_place.odb
@@ -189,10 +191,10 @@ picture: $(FLOW_BUILD)/6_place.odb
 ci: function-ci flow-ci equiv early-ci
 
 function-ci:
-	signoff run signoff/tomato_clm.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/tomato_clm.toml --only lock,design,bench --out $(BUILD)/signoff/function
 
 early-ci: $(FLOW_BUILD)/6_place.odb
-	signoff run signoff/tomato_clm.toml --early $(FLOW_BUILD)/6_place.def --out build/signoff/early
+	signoff run signoff/tomato_clm.toml --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff/early
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) build/equiv build/equiv.log
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(BUILD)/equiv $(BUILD)/equiv.log
