@@ -200,10 +200,15 @@ Timestamps
 ----------
 
 The edges of chirp cycle ``c`` are sampled at edge ``n + 8 + c + 3``. Each lane
-carries a 24-bit timestamp: 14 integer bits of ramp cycles since chirp cycle 0
-(modulo 2^14) and 10 fraction bits. The block takes eight edges every cycle,
-with no back-pressure. Alignment and the phase error are defined in the
-specification, section Edge measurement.
+carries a 24-bit timestamp: 14 integer bits, the converter's own count of ramp
+cycles (free running, modulo 2^14, with any origin), and 10 fraction bits. The
+converter must keep counting through both resets of this block. The block
+learns the count from valid edges between chirps, so at least one valid edge
+must arrive after the ramp domain leaves reset and before the first chirp's
+first sampling edge. The block takes eight edges every cycle, with no
+back-pressure. Alignment and the phase error, which is referred to the first
+valid edge of each chirp, are defined in the specification, section Edge
+measurement.
 
 Packet stream
 -------------
@@ -570,7 +575,8 @@ Resets
    * - ``rst_ramp_n`` alone
      - every ramp register returns to reset: a running chirp stops,
        ``pll_fcw`` is 0, an update in progress is abandoned (its table write
-       does not happen), profiles, registers and gains take their reset values,
+       happens only if it was registered before the reset reached the
+       domain, see below), profiles, registers and gains take their reset values,
        capture and moment buffers are released and armed
      - the bridge's fabric half is reset; the engine answers the open packet
        and every packet until the ramp domain is out of reset with CODE 6;
@@ -583,11 +589,23 @@ Resets
        ``cfg_in_ready`` and ``cfg_out_valid`` are low until the domain is out of
        reset
 
-A domain accepts inputs from the third edge of its clock after its reset input
-rises. After a reset of either domain the bridge restarts from its idle state,
-so the first packet after the reset is answered normally (or with CODE 6 while
-the ramp domain is still in reset). Every packet that the engine accepts while
-its own domain is not reset gets exactly one answer.
+A reset input reaches its domain through a synchronizer on the domain's clock.
+With the input falling between edges ``k - 1`` and ``k`` of that clock, the
+domain works normally up to edge ``k + 1`` and is in reset just after it; an SRAM
+access registered by then is carried out at the next edge. With the input rising
+between edges ``k - 1`` and ``k``, the domain accepts inputs sampled from edge
+``k + 4``. The timing is given in the specification, section Clocks and resets.
+After a reset of either domain the bridge restarts from its idle state, so the
+first packet after the reset is answered normally (or with CODE 6 while the
+ramp domain is still in reset). Every packet that the engine accepts while its
+own domain is not reset gets exactly one answer.
+
+``rst_fabric_n`` is the reset of the fabric that carries the packet streams, and
+both stream partners must be reset with it. The engine drops an open packet
+without an answer and takes the first word that it accepts after the reset as a
+header, so a sender that went on with the data words of a packet begun before
+the reset would have them read as headers. A ramp reset alone leaves the
+streams running, and every open packet is answered.
 
 Collisions
 ----------

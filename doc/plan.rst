@@ -62,7 +62,7 @@ integer.
      - divided-oscillator cycles
    * - Timestamp ``T``
      - 24 bits, 14 integer and 10 fraction bits
-     - ramp cycles since chirp cycle 0, modulo 2^14
+     - ramp cycles of the converter's free-running count, modulo 2^14
    * - Phase error ``e``
      - 16 bits signed
      - 2^-16 divided-oscillator cycle
@@ -159,22 +159,48 @@ carries ``T_i = ts_time[24 i +: 24]`` and ``ts_valid[i]``. Lane 0 is the
 earliest edge of the cycle and lane 7 the latest. The converter fills lanes
 from 0 upward, but the block does not rely on that.
 
-The lanes keep the ideal word, ideal phase and cycle number of the last four
-chirp cycles in a history indexed by ``c mod 4``. For a timestamp with integer
-part ``I = T[23:10]`` and fraction ``f = T[9:0]``, the lane takes the history
-entry ``h = I mod 4``, which holds chirp cycle ``c' = c - ((c - I) mod 4)``. The
-edge is aligned when ``I[13:2] = c'[13:2]`` and ``c'`` is a cycle of the chirp in
-progress (``0 <= c' <= c``). The reference phase and the phase error are then
+The converter counts ramp cycles on its own, modulo 2^14, and never stops or
+restarts the count: ``I = T[23:10]`` is the converter's count of the ramp cycle
+in which the edge lies, and ``f = T[9:0]`` its position in that cycle. The
+block does not know the converter's origin and keeps a copy of the count, ``K``,
+one value for each sampling edge. ``K`` goes up by one (modulo 2^14) from each
+sampling edge to the next, except that at a sampling edge outside a chirp with at
+least one ``ts_valid`` bit set, ``K`` is the ``I`` of the highest-numbered lane
+with ``ts_valid`` set. So the copy follows the converter through every ramp
+reset between chirps, and runs on alone through a chirp. ``K_c`` is the value at
+edge ``E(c) + 3``, the count of chirp cycle ``c``. Neither reset restarts the
+converter, and after a ramp reset ``K`` starts at 0 until the first valid edge
+outside a chirp.
+
+The lanes keep the ideal word, ideal phase and ``K_c[13:2]`` of the last four
+chirp cycles in a history indexed by ``K_c mod 4``. For a timestamp the lane
+takes the history entry ``h = I mod 4``, which holds chirp cycle
+``c' = c - ((K_c - I) mod 4)``. The edge is aligned when
+``I[13:2] = K_c'[13:2]`` and ``c'`` is a cycle of the chirp in progress
+(``0 <= c' <= c``). The raw phase error is then
 
 .. code-block:: text
 
-   R = (PHI(c') * 2^10 + W(c') * f) mod 2^34
-   e = R[33:18], taken as signed
+   R     = (PHI(c') * 2^10 + W(c') * f) mod 2^34
+   e_raw = R[33:18]
 
-so ``e`` is the ideal phase at the edge minus the edge's own integer phase, in
-units of 2^-16 cycle. It is truncated, not rounded. The error is measured
-against the ideal word, never against ``pll_fcw``: against the corrected word
-the correction would cancel out of its own error.
+so ``e_raw`` is the ideal phase at the edge minus the edge's own integer phase,
+in units of 2^-16 cycle, truncated, not rounded. The oscillator runs on between
+chirps while ``PHI`` restarts at 0, so ``e_raw`` also holds the oscillator's
+phase at the chirp's start, which can be anything. The lanes remove it. The
+chirp's phase origin ``O`` is the ``e_raw`` of its first valid sample (the
+lowest-numbered valid lane at the first sampling edge of the chirp that has a
+valid lane), and every sample of the chirp, that first one included, reports
+
+.. code-block:: text
+
+   e = (e_raw - O) mod 2^16, taken as signed
+
+So ``e`` is the ramp's phase deviation since the first edge of the chirp, and a
+starting phase near half a cycle cannot make the error wrap between +32,767 and
+-32,768. The error is measured against the ideal word, never against
+``pll_fcw``: against the corrected word the correction would cancel out of its
+own error.
 
 A lane sample is valid when ``ts_valid[i]`` is 1, the sampling edge lies inside
 a chirp (edges ``E(0) + 3`` to ``E(16 N - 1) + 3``) and the edge is aligned. A
@@ -469,7 +495,9 @@ segment's table write lands 53 cycles after the edge that begins the chirp's
 last cycle, well inside the 138-cycle ramp reset.
 
 With CONTROL.LEARN at 0 the engine runs the same schedule and writes the moment
-buffer, but neither the table nor the gain estimate.
+buffer, but neither the table nor the gain estimate. Since there is no table
+write, a ramp read at edge ``X + 50`` delays nothing, and ``seq_update_busy``
+falls at ``X + 51``.
 
 Limit monitor
 -------------
@@ -567,15 +595,31 @@ acknowledge, each through a two-flop synchronizer (``clm_sync``), the payloads
 that they qualify, and the resets. Timing constrains every crossing with a
 bounded maximum delay of one period of the faster clock and no hold check.
 
-Each domain has its own reset synchronizer (``clm_reset_sync``), with
-asynchronous assertion and release on the second edge of its clock. A domain
-accepts inputs sampled from the third edge after its reset input rises. The
-bridge's two halves are reset while either reset is asserted: each reset reaches
-the other domain through its own asynchronous-assert synchronizer, so no pulse
-is too short to be seen. SRAM contents survive every reset, and no register
-that drives an SRAM pin has an asynchronous reset: a reset in the middle of an
-access cannot move an address or enable inside the macro's setup and hold
-window. The SRAM wrappers clear their enables synchronously.
+Each domain has its own reset synchronizer (``clm_reset_sync``) of four stages.
+The reset input clears the first two stages asynchronously, so no pulse is too
+short to be seen, and the last two stages, which have no reset of their own,
+pass it to the domain's registers on clock edges. Every register of the block
+therefore enters and leaves reset just after an edge of its own clock, never in
+the middle of a cycle. An asynchronous assertion that reached the registers
+directly would change their outputs at any time, and a register downstream that
+is not reset (an SRAM wrapper's address and enables, or a ramp register that the
+bridge writes during a fabric reset) could take some bits old and some new at
+its next edge. With the reset input falling between edges ``k - 1`` and ``k``:
+
+* edges up to ``k + 1`` work normally, and the registers take their reset
+  values just after ``k + 1`` (after ``k + 2`` when the fall meets the setup
+  window of edge ``k``, which only a simulation with delays can show),
+* an SRAM access whose inputs the wrapper registered at ``k + 1`` or earlier is
+  carried out by the macro at the next edge, and none after it,
+* with the input rising between edges ``k - 1`` and ``k``, the registers leave
+  reset just after ``k + 3``, and the domain accepts inputs sampled from edge
+  ``k + 4`` (the fifth edge after the rise).
+
+The bridge's two halves are reset while either reset input is low: each half has
+a synchronizer of its own, on its own clock, fed by both inputs. SRAM contents
+survive every reset. No register that drives an SRAM pin has a reset, and the
+wrappers clear their enables synchronously, so an access is either carried out
+whole or not at all.
 
 In scan mode (``scan_mode = 1``) the reset synchronizers are bypassed by the
 reset inputs, so the tester controls every reset, and the clock gates are held
