@@ -170,6 +170,7 @@ flow-ci: $(FLOW_BUILD)/6_place.odb
 	CHECK_STAGE=6_place CHECK_MODE=shift $(call run_layout,flow/check_stage.tcl,$(FLOW_BUILD)/check_shift.log)
 	checks/floorplan_check $(FLOW_BUILD)/6_place.def
 	checks/sram_async_reset $(SYNTH_NETLIST)
+	checks/reset_on_edges $(SYNTH_NETLIST)
 	$(call run_layout,flow/report_congestion.tcl,$(FLOW_BUILD)/congestion.log)
 
 # Global-route use over the moment network, per layer.

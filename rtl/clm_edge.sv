@@ -60,8 +60,38 @@ module clm_edge
 
   assign lane_info = info_q[5];
 
+  // CONVERTER COUNT
+  // The converter's cycle count runs free, with an origin of its own. Between chirps the copy
+  // follows the highest valid lane, and in a chirp it runs on by one per edge. The register
+  // holds the count of the timestamps in the input registers, and the history entry of a
+  // cycle is written with it at the same edge.
+  logic [13:0] stamp_count_q;
+  logic [13:0] stamp_count_next;
+  logic [13:0] latest_integer;
+  logic        count_follow;
+
+  always_comb begin
+    latest_integer = stamp_count_q;
+    for (int i = 0; i < LANES; i++) begin
+      if (stamp_valid_q[i]) begin
+        latest_integer = stamp_time_q[24*i + 10 +: 14];
+      end
+    end
+  end
+
+  assign count_follow = ~info_q[3].valid & (|stamp_valid_q);
+  assign stamp_count_next = (count_follow ? latest_integer : stamp_count_q) + 14'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_count_q <= '0;
+    end else begin
+      stamp_count_q <= stamp_count_next;
+    end
+  end
+
   // HISTORY
-  // Entry c mod 4 is written at E(c) + 3, so the lanes see cycles c - 3 to c with the
+  // Entry K mod 4 is written at E(c) + 3, so the lanes see cycles c - 3 to c with the
   // timestamps of cycle c. The first cycle of a chirp invalidates the other entries.
   logic [27:0] history_word [4];
   logic [23:0] history_phase [4];
@@ -70,7 +100,7 @@ module clm_edge
   logic [1:0]  write_slot;
   logic        chirp_begin;
 
-  assign write_slot = info_q[2].count[1:0];
+  assign write_slot = stamp_count_next[1:0];
   assign chirp_begin = info_q[2].valid & (info_q[2].count == 14'd0);
 
   for (genvar s = 0; s < 4; s++) begin : g_history
@@ -94,7 +124,7 @@ module clm_edge
       end else begin
         word_q <= delay_word_q[2];
         phase_q <= delay_phase_q[2];
-        count_q <= info_q[2].count[13:2];
+        count_q <= stamp_count_next[13:2];
       end
     end
 
@@ -107,14 +137,17 @@ module clm_edge
     if (!rst_n) begin
       history_valid <= '0;
     end else if (chirp_begin) begin
-      history_valid <= 4'b0001;
+      history_valid <= 4'b0001 << write_slot;
     end else if (info_q[2].valid) begin
       history_valid[write_slot] <= 1'b1;
     end
   end
 
   // LANES
-  logic [7:0] lane_misaligned;
+  logic [7:0]  lane_misaligned;
+  logic [15:0] raw_error [LANES];
+  logic [7:0]  raw_valid;
+  logic [15:0] origin;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     clm_edge_lane u_lane (
@@ -127,10 +160,45 @@ module clm_edge
       .history_phase(history_phase),
       .history_count(history_count),
       .history_valid(history_valid),
+      .origin(origin),
+      .raw_error(raw_error[i]),
+      .raw_valid(raw_valid[i]),
       .error(lane_error[16*i +: 16]),
       .valid(lane_valid[i]),
       .misaligned(lane_misaligned[i])
     );
+  end
+
+  // PHASE ORIGIN
+  // The oscillator's phase at a chirp's start is arbitrary, so the first valid sample of the
+  // chirp becomes the origin of all its errors, the samples of its own cycle included.
+  logic [15:0] first_error;
+  logic [15:0] origin_q;
+  logic        origin_known_q;
+  logic        chirp_first;
+  logic        origin_held;
+
+  always_comb begin
+    first_error = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (raw_valid[i]) begin
+        first_error = raw_error[i];
+      end
+    end
+  end
+
+  assign chirp_first = info_q[4].valid & (info_q[4].count == 14'd0);
+  assign origin_held = origin_known_q & ~chirp_first;
+  assign origin = origin_held ? origin_q : first_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      origin_q <= '0;
+      origin_known_q <= 1'b0;
+    end else if (!origin_held) begin
+      origin_q <= first_error;
+      origin_known_q <= |raw_valid;
+    end
   end
 
   // MISALIGNED COUNT

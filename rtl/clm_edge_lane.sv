@@ -9,6 +9,9 @@ module clm_edge_lane (
   input  logic [23:0] history_phase [4],
   input  logic [11:0] history_count [4],    // chirp cycle bits 13:2
   input  logic [3:0]  history_valid,        // entry belongs to the chirp in progress
+  input  logic [15:0] origin,               // phase origin of the chirp, for the raw error
+  output logic [15:0] raw_error,
+  output logic        raw_valid,
   output logic [15:0] error,
   output logic        valid,
   output logic        misaligned
@@ -49,6 +52,9 @@ module clm_edge_lane (
     end
   end
 
+  assign raw_error = phase_error_q;
+  assign raw_valid = valid_q;
+
   // OUTPUT REGISTER
   // A lane that is not valid shows an error of 0.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -56,7 +62,7 @@ module clm_edge_lane (
       error <= '0;
       valid <= 1'b0;
     end else begin
-      error <= valid_q ? phase_error_q : 16'd0;
+      error <= valid_q ? phase_error_q - origin : 16'd0;
       valid <= valid_q;
     end
   end

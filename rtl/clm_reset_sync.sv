@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and release on the second clock edge.
+// Reset synchronizer that catches the reset input at once and applies it on clock edges.
 module clm_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -6,20 +6,35 @@ module clm_reset_sync (
   output logic rst_out_n
 );
 
-  logic stage1_q;
-  logic stage2_q;
+  // CATCH STAGES
+  // Cleared by the input itself, so a pulse shorter than a cycle is still seen.
+  logic catch1_q;
+  logic catch2_q;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
+      catch1_q <= 1'b0;
+      catch2_q <= 1'b0;
     end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
+      catch1_q <= 1'b1;
+      catch2_q <= catch1_q;
     end
   end
 
+  // APPLY STAGES
+  // No reset here: the domain's registers must see the reset change only just after a clock
+  // edge, or a register downstream that keeps its state (an SRAM input register, or a ramp
+  // register that the bridge writes) could capture a half-changed input. The catch stages'
+  // fall is asynchronous, so it passes two flops before it drives the domain.
+  logic apply1_q;
+  logic apply2_q;
+
+  always_ff @(posedge clk) begin
+    apply1_q <= catch2_q;
+    apply2_q <= apply1_q;
+  end
+
   // Scan bypass: the tester drives every reset from the pin.
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+  assign rst_out_n = scan_mode ? rst_in_n : apply2_q;
 
 endmodule
