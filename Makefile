@@ -58,7 +58,8 @@ define content_stamp
 endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
-    ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed
+    ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
+    scan-shift reset-x
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -197,5 +198,33 @@ function-ci:
 early-ci: $(FLOW_BUILD)/6_place.odb
 	signoff run signoff/tomato_clm.toml --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff/early
 
+# NETLIST SIMULATION
+# The scan shift through every chain and the four-state reset run, on the routed netlist.
+# SIM_NETLIST and SCAN_CHAINS may name the files of another build; both must come from the
+# same run.
+SIM_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SIM_DIR := $(BUILD)/sim
+KIT_SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/5_stitch.odb
+
+# The testbench checks every listed flop by instance name, from a list written here each
+# run so that it always follows SCAN_CHAINS.
+scan-shift: $(SIM_NETLIST) $(SCAN_CHAINS) tb/netlist/scan_shift_tb.sv
+	@mkdir -p $(SIM_DIR)
+	awk '/^chain /{chain = $$2; position = 0} /^  /{printf "check_flop(%d, %d, dut.\\%s .Q);\n", chain, position++, $$1}' \
+	    $(SCAN_CHAINS) > $(SIM_DIR)/scan_flops.svh
+	$(call run_netlist_simulation,$(SIM_NETLIST),tb/netlist/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_CHAINS),$(SIM_DIR),$(SIM_DIR)/scan_shift.log)
+	grep -q '^SCAN SHIFT PASS' $(SIM_DIR)/scan_shift.log
+
+reset-x: $(SIM_NETLIST) tb/netlist/reset_x_tb.sv
+	@mkdir -p $(SIM_DIR)
+	$(call run_netlist_simulation,$(SIM_NETLIST),tb/netlist/reset_x_tb.sv,reset_x_tb,,$(SIM_DIR),$(SIM_DIR)/reset_x.log)
+	grep -q '^RESET X PASS' $(SIM_DIR)/reset_x.log
+
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(BUILD)/equiv $(BUILD)/equiv.log
+	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(BUILD)/equiv $(BUILD)/equiv.log $(SIM_DIR)
