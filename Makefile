@@ -59,7 +59,7 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
-    scan-shift reset-x
+    scan-shift reset-x signoff
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -225,6 +225,23 @@ reset-x: $(SIM_NETLIST) tb/netlist/reset_x_tb.sv
 	@mkdir -p $(SIM_DIR)
 	$(call run_netlist_simulation,$(SIM_NETLIST),tb/netlist/reset_x_tb.sv,reset_x_tb,,$(SIM_DIR),$(SIM_DIR)/reset_x.log)
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset_x.log
+
+# SIGN-OFF
+# Every result from the sources to GDS and the hand-off views, then the sign-off command
+# and the project's own checks on the routed design. Each step runs even when an earlier
+# one fails, and the target fails when any did. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(FLOW_BUILD)/final.gds
+	status=0; \
+	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 || { echo "FAIL: handoff views"; status=1; }; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) clocks || status=1; \
+	$(MAKE) congestion-routed || status=1; \
+	checks/floorplan_check $(FLOW_BUILD)/6_place.def || status=1; \
+	signoff run signoff/tomato_clm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(BUILD)/equiv $(BUILD)/equiv.log $(SIM_DIR)

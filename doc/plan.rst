@@ -425,6 +425,49 @@ scripts/gen_update_constants.py, which writes the package
 ``clm_update_const_pkg``. Every product and sum above is exact in the stated
 widths: ``|V_n| < 2^74``, ``|acc_k| < 2^55``, and ``r`` runs from 22 to 41.
 
+The weights ``W`` are exact at every segment length, because they turn the
+cascade's binomial sums into plain power moments of ``(2p + 1)``, and only the
+normalizing shift depends on ``N``. What does depend on ``N`` is the difference
+between the midpoint grid's Gram matrix and the Hilbert matrix, and it is small.
+scripts/fit_accuracy.py compares the increments above, at step 0, with an exact
+least-squares fit over the same sample points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error over the segment
+     - N = 64, engine
+     - N = 64, exact
+     - N = 1,024, engine
+     - N = 1,024, exact
+   * - constant 1
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - constant 30,000
+     - 7, -14
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - linear, -2,000 y
+     - -8,000, 0
+     - -7,999.98, 0
+     - -500, 0
+     - -500.00, 0
+   * - quadratic, 3,000 y^2
+     - 0, 23,998
+     - -0.05, 23,999.22
+     - 0, 1,500
+     - 0.00, 1,500.00
+
+So a constant error of the largest size leaves 7 and 14 LSB at 64-cycle
+segments and 1 and 2 LSB at 128, and from 256 cycles on the increments agree with
+the exact fit within one LSB. A matrix for each segment length would remove the
+64-cycle residue, but those segments do not learn usefully anyway (section
+Learning law), and the phase origin keeps a chirp's errors near zero at its
+start.
+
 The step is the profile's 4-bit field (0 to 15), latched with the segment.
 
 Gain estimate
