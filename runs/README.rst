@@ -83,6 +83,17 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 
      - 
 
+   * - r08
+     - a905b29 RTL, b8b66a2 stages
+     - routed, filled, GDS
+     - +0.384 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0 (router)
+     - 43,502
+     - 46.90%
+
 Records of the runs that decided something:
 
 - r01_accumulators.rst: the 56-bit single-cycle accumulators miss by 0.87 ns.
@@ -90,3 +101,4 @@ Records of the runs that decided something:
 - r04_trial_placement.rst: the trial placement at order 2 within 5% of the period.
 - r05_first_route.rst: clock trees, routing and the sign-off timing and layout groups.
 - r06_decks.rst: the deck checks, which found the GDS incomplete.
+- r08_reset_origin.rst: resets on clock edges, the converter count and the phase origin, to GDS and the timing groups.
