@@ -68,7 +68,8 @@
       "+test=cascade",
       "+test=offset",
       "+test=capture",
-      "+test=tearing"
+      "+test=tearing",
+      "+test=fit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -274,6 +274,7 @@ package clm_bench_pkg;
     bit dead;
     bit forked;
     realtime open_time;
+    int last_commit;                   // last ramp edge at which a reset still lets it commit
 
     function new(cfg_packet packet, int index);
       this.packet = packet;
@@ -282,6 +283,7 @@ package clm_bench_pkg;
       open = 0;
       dead = 0;
       forked = 0;
+      last_commit = 32'h7FFF_FFFF;
     endfunction
   endclass
 
@@ -321,10 +323,21 @@ package clm_bench_pkg;
     bit [95:0] first_entry;
     bit first_entry_known;
 
-    // ideal word and phase of the last four cycles, indexed by c mod 4
+    // ideal word, phase and count copy of the last four cycles, indexed by K mod 4
     bit [27:0] recent_word [4];
     bit [23:0] recent_phase [4];
+    bit [11:0] recent_high [4];
     bit [23:0] next_phase;
+    bit origin_set;
+    bit [15:0] origin;
+    int origin_cycle;
+
+    // samples kept for the bench's own fit, per segment
+    int sample_cycle [16][$];
+    int sample_lane [16][$];
+    int sample_error [16][$];
+    real segment_error_sum [16];
+    int segment_error_cycles [16];
 
     // expected monitor and moment figures per segment, from the errors the spec gives
     longint sums [16][10];
@@ -350,33 +363,45 @@ package clm_bench_pkg;
       misaligned_edges = 0;
       first_entry_known = 0;
       next_phase = 0;
+      origin_set = 0;
+      origin = 0;
+      origin_cycle = -1;
       for (int k = 0; k < 16; k++) begin
         for (int q = 0; q < 10; q++) sums[k][q] = 0;
         segment_min[k] = 32767;
         segment_max[k] = -32768;
         segment_count[k] = 0;
         segment_complete[k] = 0;
+        segment_error_sum[k] = 0.0;
+        segment_error_cycles[k] = 0;
       end
     endfunction
 
-    // Called once per chirp cycle, before the lanes of that cycle are judged.
-    function void advance(int c);
-      recent_word[c % 4] = ideal_word(c);
-      recent_phase[c % 4] = next_phase;
-      next_phase = 24'(longint'(next_phase) + longint'(recent_word[c % 4]));
+    // Called once per chirp cycle at its sampling edge, with the count copy K of that edge,
+    // before the lanes are judged.
+    function void advance(int c, bit [13:0] count);
+      recent_word[count % 4] = ideal_word(c);
+      recent_phase[count % 4] = next_phase;
+      recent_high[count % 4] = count[13:2];
+      next_phase = 24'(longint'(next_phase) + longint'(ideal_word(c)));
     endfunction
 
-    // Alignment and phase error of one timestamp sampled for cycle c.
-    function bit lane_error(int c, bit [23:0] timestamp, output int error);
+    // Alignment and phase error of one timestamp sampled for cycle c. The first aligned
+    // sample of the chirp sets the phase origin.
+    function bit lane_error(int c, bit [13:0] count, bit [23:0] timestamp, output int error);
       bit [13:0] whole = timestamp[23:10];
-      int back = (c - int'(whole)) & 3;
-      int previous = c - back;
+      int back = int'(2'(count - whole));
       bit [33:0] reference;
       error = 0;
-      if (previous < 0) return 0;
-      if (whole[13:2] != 12'(previous >> 2)) return 0;
-      reference = 34'({recent_phase[previous % 4], 10'd0}) + 34'(longint'(recent_word[previous % 4]) * longint'(timestamp[9:0]));
-      error = int'(signed'(reference[33:18]));
+      if (c - back < 0) return 0;
+      if (whole[13:2] != recent_high[whole % 4]) return 0;
+      reference = 34'({recent_phase[whole % 4], 10'd0}) + 34'(longint'(recent_word[whole % 4]) * longint'(timestamp[9:0]));
+      if (!origin_set) begin
+        origin = reference[33:18];
+        origin_set = 1;
+        origin_cycle = c;
+      end
+      error = int'(signed'(16'(reference[33:18] - origin)));
       return 1;
     endfunction
 
@@ -395,6 +420,9 @@ package clm_bench_pkg;
       power[2] = lane * lane;
       power[3] = lane * lane * lane;
       for (int q = 0; q < SUM_COUNT; q++) sums[k][q] += error * weight[sum_m(q)] * power[sum_j(q)];
+      sample_cycle[k].push_back(c & (n - 1));
+      sample_lane[k].push_back(lane);
+      sample_error[k].push_back(error);
       if (error < segment_min[k]) segment_min[k] = error;
       if (error > segment_max[k]) segment_max[k] = error;
       segment_count[k]++;
@@ -425,15 +453,19 @@ package clm_bench_pkg;
 
   // OSCILLATOR AND TIME-TO-DIGITAL CONVERTER
   // Frequency in 2^-24 divided cycles per ramp cycle. The phase is kept in the same unit and
-  // the edges of a cycle are the integer crossings inside it.
+  // the edges of a cycle are the integer crossings inside it. The phase runs on between chirps.
+  // While pll_fcw is 0 (ramp reset) the loop holds its last word, so the converter goes on
+  // delivering edges.
   class clm_oscillator;
     localparam longint ONE = 64'd1 << 24;
-    int kind;                          // 0 ideal, 1 tuning curve, 2 constant offset, 3 step down at center
+    int kind;                          // 0 ideal, 1 tuning curve, 2 constant offset, 3 step down at center,
+                                       // 4 offset in segment 0 only
     real amplitude;
     real center;
     real span;
     longint offset;
     longint phase;
+    bit [27:0] held_word;
 
     function new();
       kind = 0;
@@ -441,14 +473,16 @@ package clm_bench_pkg;
       center = 8.5;
       span = 0.5;
       offset = 0;
-      phase = 0;
+      phase = longint'($urandom) & (ONE - 1);
+      held_word = 28'h800_0000;
     endfunction
 
-    function void restart();
-      phase = 0;
+    // Moves the phase inside the current divided cycle to the given fraction.
+    function void set_fraction(real fraction);
+      phase = ((phase >>> 24) <<< 24) + longint'(fraction * real'(ONE));
     endfunction
 
-    function longint deviation(bit [27:0] word);
+    function longint deviation(bit [27:0] word, int segment);
       real u;
       case (kind)
         1: begin
@@ -457,15 +491,17 @@ package clm_bench_pkg;
         end
         2: return offset;
         3: return (real'(word) / real'(ONE) < center) ? offset : -offset;
+        4: return segment == 0 ? offset : 0;
         default: return 0;
       endcase
     endfunction
 
-    function void cycle(int c, bit [27:0] word, output bit [191:0] times, output bit [7:0] valid,
-                        output int edges, output longint frequency);
+    function void cycle(bit [13:0] count, bit [27:0] word, int segment, output bit [191:0] times,
+                        output bit [7:0] valid, output int edges, output longint frequency);
       longint crossing;
       longint position;
-      frequency = longint'(word) + deviation(word);
+      if (word != 0) held_word = word;
+      frequency = longint'(held_word) + deviation(held_word, segment);
       if (frequency < 1) frequency = 1;
       crossing = (phase + ONE - 1) >>> 24;
       times = 0;
@@ -474,7 +510,7 @@ package clm_bench_pkg;
       position = (crossing <<< 24) - phase;
       while (position < frequency && edges < 64) begin
         if (edges < 8) begin
-          times[24*edges +: 24] = {14'(c), 10'((position * 1024) / frequency)};
+          times[24*edges +: 24] = {count, 10'((position * 1024) / frequency)};
           valid[edges] = 1;
         end
         edges++;

@@ -88,6 +88,7 @@ package clm_model_pkg;
     int     maximum;
     int     peak;
     int     count;
+    int     verdict;                         // exceedance fixed at a reset, -1 before
   } segment_check_t;
 
   typedef enum int {MOMENT_WAIT, MOMENT_ARMED, MOMENT_HELD} moment_state_t;
@@ -176,6 +177,10 @@ package clm_model_pkg;
     shown_t    shown [TS_LATENCY+1];
     bit [27:0] lane_word [4];
     bit [23:0] lane_phase [4];
+    bit [13:0] count_copy;                   // K, the copy of the converter's count
+    bit [11:0] lane_high [4];                // K[13:2] of the last four chirp cycles
+    bit        origin_set;
+    bit [15:0] origin;                       // e_raw of the chirp's first valid sample
     longint    accumulator [SUMS];
     longint    taken;
     int        lane_error [LANES];           // errors of the last sampled cycle, 0 when not valid
@@ -195,6 +200,10 @@ package clm_model_pkg;
     int        segment_peak;
     int        segment_count;
     segment_check_t checks [$];
+    segment_check_t dropped_checks [$];      // read-modify-writes that a ramp reset cut off
+    segment_check_t recent_check;            // last history read-modify-write
+    bit [63:0] recent_history;               // its entry before the write
+    longint    recent_check_edge;
     int        capture_buffer;
     int        capture_address;
     bit [4:0]  status_set;                   // STATUS flags set at the last edge
@@ -213,6 +222,7 @@ package clm_model_pkg;
       unknown_note = "";
       item_unknown = 0;
       edge_count = 0;
+      recent_check_edge = -1000;
       taken = 0;
       updates_finished = 0;
       deadline = -1;
@@ -240,6 +250,9 @@ package clm_model_pkg;
       cycle = -1;
       foreach (shown[k]) shown[k].valid = 0;
       foreach (accumulator[q]) accumulator[q] = 0;
+      count_copy = 0;
+      origin_set = 0;
+      origin = 0;
       segment_min = 32767;
       segment_max = -32768;
       segment_peak = 0;
@@ -263,6 +276,33 @@ package clm_model_pkg;
 
     function void ramp_reset();
       edge_count++;
+      reset_state();
+    endfunction
+
+    // The domain enters reset just after this edge. SRAM accesses that the wrappers registered
+    // here are still carried out at the next edge, so the memories are taken from a copy run one
+    // edge further.
+    function void enter_reset();
+      clm_model ahead = copy();
+      ahead.ramp_edge(0, 0, 0, 0);
+      table_coef = ahead.table_coef;
+      table_known = ahead.table_known;
+      moment = ahead.moment;
+      moment_known = ahead.moment_known;
+      history = ahead.history;
+      history_known = ahead.history_known;
+      if (ahead.recent_check_edge == ahead.edge_count) begin
+        recent_check = ahead.recent_check;
+        recent_history = ahead.recent_history;
+        recent_check_edge = ahead.recent_check_edge;
+      end
+      dropped_checks.delete();
+      foreach (ahead.checks[i])
+        if (ahead.checks[i].due - longint'(LIMIT_DELAY) <= edge_count) begin
+          segment_check_t check = ahead.checks[i];
+          check.verdict = check.peak > check.limit || check.count < int'(min_valid);
+          dropped_checks.push_back(check);
+        end
       reset_state();
     endfunction
 
@@ -424,13 +464,27 @@ package clm_model_pkg;
 
       lane_valid = 0;
       foreach (lane_error[i]) lane_error[i] = 0;
-      if (!sc.valid) return;
+
+      // converter count copy, loaded from the highest valid lane between chirps
+      if (!sc.valid) begin
+        bit loaded = 0;
+        for (int i = LANES - 1; i >= 0 && !loaded; i--)
+          if (ts_valid[i]) begin
+            count_copy = ts_time[24*i + 10 +: 14];
+            loaded = 1;
+          end
+        if (!loaded) count_copy++;
+        return;
+      end
+      count_copy++;
 
       c = sc.cycle;
       length = 1 << sc.shift;
       t = c % length;
-      lane_word[c % 4] = sc.word;
-      lane_phase[c % 4] = sc.phase;
+      lane_word[count_copy % 4] = sc.word;
+      lane_phase[count_copy % 4] = sc.phase;
+      lane_high[count_copy % 4] = count_copy[13:2];
+      if (c == 0) origin_set = 0;
 
       // lanes
       if (t == 0) begin
@@ -443,19 +497,23 @@ package clm_model_pkg;
       valid_lanes = 0;
       for (int i = 0; i < LANES; i++) begin
         bit [23:0] stamp = ts_time[24*i +: 24];
-        int whole = {18'd0, stamp[23:10]};
+        bit [13:0] whole = stamp[23:10];
         int fraction = {22'd0, stamp[9:0]};
-        int aligned_cycle = c - ((c - whole) & 3);
+        int aligned_cycle = c - int'(2'(count_copy - whole));
         bit [33:0] reference;
         int e;
         longint weight;
         if (!ts_valid[i]) continue;
-        if (aligned_cycle < 0 || (whole >> 2) != (aligned_cycle >> 2)) begin
+        if (aligned_cycle < 0 || whole[13:2] != lane_high[whole % 4]) begin
           if (misaligned != 16'hFFFF) misaligned++;
           continue;
         end
         reference = {lane_phase[whole % 4], 10'd0} + 34'(lane_word[whole % 4]) * 34'(fraction);
-        e = int'(signed'(reference[33:18]));
+        if (!origin_set) begin
+          origin = reference[33:18];
+          origin_set = 1;
+        end
+        e = int'(signed'(16'(reference[33:18] - origin)));
         lane_valid[i] = 1;
         lane_error[i] = e;
         valid_lanes++;
@@ -524,6 +582,7 @@ package clm_model_pkg;
         check.maximum = segment_max;
         check.peak = segment_peak;
         check.count = segment_count;
+        check.verdict = -1;
         checks.push_back(check);
       end
     endfunction
@@ -564,7 +623,7 @@ package clm_model_pkg;
       end
       for (int n = 0; n < updates.size(); n++) begin
         if (updates[n].write_edge != edge_count) continue;
-        if (ramp_read) begin
+        if (ramp_read && control[0]) begin
           updates[n].write_edge++;
           continue;
         end
@@ -610,26 +669,45 @@ package clm_model_pkg;
     local function void run_checks();
       while (checks.size() > 0 && checks[0].due == edge_count) begin
         segment_check_t check = checks.pop_front();
-        int entry = check.profile * 16 + check.segment;
-        bit exceeded = check.peak > check.limit || check.count < int'(min_valid);
-        bit [15:0] low;
-        bit [15:0] high;
-        bit [15:0] exceedances;
-        bit [15:0] chirps;
-        if (exceeded) set_status(0);
-        if (!history_known[entry]) begin
-          note_unknown($sformatf("history update of unwritten entry 0x%02x at edge %0d", entry, edge_count));
-          continue;
-        end
-        {chirps, exceedances, high, low} = history[entry];
-        if (chirps != 16'hFFFF) chirps++;
-        if (exceeded && exceedances != 16'hFFFF) exceedances++;
-        if (check.count > 0) begin
-          if (check.minimum < int'(signed'(low))) low = 16'(check.minimum);
-          if (check.maximum > int'(signed'(high))) high = 16'(check.maximum);
-        end
-        history[entry] = {chirps, exceedances, high, low};
+        if (check.peak > check.limit || check.count < int'(min_valid)) set_status(0);
+        history_update(check);
       end
+    endfunction
+
+    function void history_update(segment_check_t check);
+      int entry = check.profile * 16 + check.segment;
+      bit exceeded = check.verdict >= 0 ? check.verdict != 0 : check.peak > check.limit || check.count < int'(min_valid);
+      bit [15:0] low;
+      bit [15:0] high;
+      bit [15:0] exceedances;
+      bit [15:0] chirps;
+      if (!history_known[entry]) begin
+        note_unknown($sformatf("history update of unwritten entry 0x%02x at edge %0d", entry, edge_count));
+        return;
+      end
+      recent_check = check;
+      recent_history = history[entry];
+      recent_check_edge = edge_count;
+      {chirps, exceedances, high, low} = history[entry];
+      if (chirps != 16'hFFFF) chirps++;
+      if (exceeded && exceedances != 16'hFFFF) exceedances++;
+      if (check.count > 0) begin
+        if (check.minimum < int'(signed'(low))) low = 16'(check.minimum);
+        if (check.maximum > int'(signed'(high))) high = 16'(check.maximum);
+      end
+      history[entry] = {chirps, exceedances, high, low};
+    endfunction
+
+    // The monitor's read-modify-write edge is not seen at the ports, so a reset near it may
+    // leave the entry old or new. These give the other outcome.
+    function void undo_recent_history();
+      history[recent_check.profile * 16 + recent_check.segment] = recent_history;
+      recent_check_edge = -1000;
+    endfunction
+
+    function void finish_dropped_history();
+      foreach (dropped_checks[i]) history_update(dropped_checks[i]);
+      dropped_checks.delete();
     endfunction
 
     // CONFIGURATION ITEMS

@@ -69,6 +69,17 @@ module tomato_clm_tb;
   localparam real CONVERGENCE_FACTOR = 4.0;
   localparam real CONVERGENCE_STEP = 0.75;
 
+  // RMS spread over 16 segments of one chirp's a0 around the offset and of a1 around 0 that the
+  // timestamp quantization leaves at 256-cycle segments and step 0, and at 1,024-cycle segments.
+  localparam real OFFSET_A0_RMS = 12.0;
+  localparam real OFFSET_A1_RMS = 24.0;
+  localparam real LONG_A0_RMS = 8.0;
+  localparam real LONG_A1_RMS = 16.0;
+
+  // Truncation of a timestamp to 1/1024 cycle at a word below 9 moves e by less than 64 x 9 units.
+  localparam int START_PHASE_ERROR = 600;
+  localparam int START_PHASE_LIMIT = 1100;
+
   real ramp_period = 7.272;
   real ramp_half = 3.636;
   string test_name = "workload";
@@ -80,11 +91,10 @@ module tomato_clm_tb;
   // BENCH STATE
   // ramp domain
   realtime redge_time = 0;
-  int ramp_count = 0;                    // edges since rst_ramp_n rose, 0 while it is low
-  bit ramp_rose = 0;
-  bit ramp_in_reset = 1;
+  int ramp_count = 0;                    // edges accepted since the domain left reset
+  bit [3:0] ramp_sync = 0;               // the domain's reset synchronizer, stage 4 in bit 3
+  bit ramp_in_reset = 1;                 // this edge's inputs are not accepted
   bit ramp_powered = 0;
-  int ramp_first_accept = 0;
   realtime ramp_low_since = 0;
   realtime zone_start [$];               // spans in which a packet may get code 6
   realtime zone_end [$];
@@ -93,11 +103,9 @@ module tomato_clm_tb;
 
   // fabric domain
   int fedge = 0;
-  int fabric_count = 0;
-  bit fabric_rose = 0;
+  bit [3:0] fabric_sync = 0;
   bit fabric_in_reset = 1;
   bit fabric_powered = 0;
-  int fabric_first_accept = 0;
 
   // chirps and lanes
   chirp_record chirps [$];
@@ -106,16 +114,32 @@ module tomato_clm_tb;
   int chirp_number = 0;
   int start_plan [int];
   int hold_profile = 0;
-  bit [199:0] ts_plan [int];
   clm_oscillator oscillator = new();
   int ts_source = SOURCE_OSCILLATOR;
   bit need_eight_edges = 0;
-  bit idle_junk = 0;
   bit check_first_word = 1;
+
+  // converter
+  typedef struct {
+    bit [7:0]    valid;
+    bit [191:0]  times;
+    chirp_record chirp;                  // null between chirps
+    int          cycle;
+  } lane_plan_t;
+  lane_plan_t ts_plan [int];             // by the edge that samples it
+  int converter_origin = 0;              // converter count at ramp edge 0
+  bit idle_edges = 1;                    // the converter delivers edges between chirps
+  bit idle_lane_subsets = 0;             // only a random subset of them flagged valid
+  bit [13:0] count_copy = 0;             // K, followed from the lanes driven
+  real start_fraction = -1.0;            // oscillator phase forced at the next chirp's cycle 0
+  real every_start_fraction = -1.0;      // the same at every chirp, for repeated identical chirps
 
   // lane pattern and its modifiers
   int pattern_mode [16] = '{default: 1};
   int pattern_seed = 1;
+  int pattern_level = 0;                 // level of mode 4
+  int spike_position [16][2];            // modes 6 and 7: sample positions 2p + 1 of the fit set apart
+  int spike_level [16][2];
   bit lane7_alternate = 0;
   int invalid_segment = -1;
   bit [7:0] misaligned_lanes = 0;
@@ -131,6 +155,7 @@ module tomato_clm_tb;
   int deadline_worst = 0;
   int deadline_count = 0;
   int deadline_at [int];
+  bit ramp_reads [int];                  // edges at which the ramp reads the correction table
   real chirp_errors [16][$];
   int alarm_limit_rise = -1;
   int alarm_update_rise = -1;
@@ -413,14 +438,14 @@ module tomato_clm_tb;
   // Nothing is judged before each reset has acted once: the resets start released and fall
   // at power-up.
 
-  always @(posedge rst_ramp_n) ramp_rose = 1;
   always @(negedge rst_ramp_n) begin
     ramp_powered = 1;
+    ramp_sync[1:0] = 0;
     ramp_reset_asserted();
   end
-  always @(posedge rst_fabric_n) fabric_rose = 1;
   always @(negedge rst_fabric_n) begin
     fabric_powered = 1;
+    fabric_sync[1:0] = 0;
     fabric_reset_asserted();
   end
 
@@ -460,12 +485,16 @@ module tomato_clm_tb;
       end
     end
     chirp_number++;
+    ramp_reads[n + 4] = 1;
     record = new(chirp_number, n, profile, shadow_shift[profile], shadow_start[profile], shadow_slope[profile]);
     if (trace_outcomes) $display("[ramp edge %0d] chirp %0d starts on profile %0d, shift %0d", n, chirp_number, profile, record.shift);
     chirps.push_back(record);
   endfunction
 
-  function automatic void pattern_lanes(chirp_record ch, int c, output bit [191:0] times, output bit [7:0] valid);
+  // At the word 8.0 a fraction of 128 i + 64 + level gives e_raw = 32768 + 512 level. The chirp's
+  // first edge carries level 0, so the origin sits at half a cycle and every error is 512 level.
+  function automatic void pattern_lanes(chirp_record ch, int c, bit [13:0] count, output bit [191:0] times,
+                                        output bit [7:0] valid);
     int k = c >> ch.shift;
     for (int i = 0; i < 8; i++) begin
       int level;
@@ -473,27 +502,37 @@ module tomato_clm_tb;
         0: level = 0;
         1: level = 1;
         3: level = i == 0 ? 127 : -1;
+        4: level = pattern_level;
+        5: level = pattern_level * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - pattern_level / 2;
+        6, 7: begin
+          int position = 2 * (8 * ((1 << ch.shift) - 1 - (c & ((1 << ch.shift) - 1))) + 7 - i) + 1;
+          level = pattern_mode[k] == 7 ? pattern_level * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - pattern_level / 2 : 0;
+          for (int j = 0; j < 2; j++) if (position == spike_position[k][j]) level = spike_level[k][j];
+        end
         default: begin
           level = mix(pattern_seed, ch.number, c, i) % 121 - 60;
           if (i == 0 && level < 0) level = -level;
         end
       endcase
-      times[24*i +: 24] = {14'(c), 10'(128 * i + level)};
+      if (c == 0 && i == 0) level = 0;
+      times[24*i +: 24] = {count, 10'(128 * i + 64 + level)};
       valid[i] = 1;
     end
   endfunction
 
-  function automatic void chirp_cycle(chirp_record ch, int c);
-    bit [191:0] times;
+  function automatic bit [13:0] converter_count(int ramp_edge);
+    return 14'(ramp_edge + converter_origin);
+  endfunction
+
+  // Chirp-specific lanes: timestamp patterns, lane faults and the frequency error figures.
+  function automatic void chirp_cycle(chirp_record ch, int c, bit [13:0] count, ref bit [191:0] times,
+                                      ref bit [7:0] valid, input int edges, input longint frequency);
     bit [191:0] raw;
-    bit [7:0] valid;
-    int edges;
-    longint frequency;
     int k = c >> ch.shift;
     int n = 1 << ch.shift;
+    real error;
 
     if (c == 0) begin
-      oscillator.restart();
       previous_times = 0;
       if (check_first_word && ch.first_entry_known && outcomes.size() == 1) begin
         bit [27:0] expected = 28'(longint'(ch.start_word) + longint'(signed24(ch.first_entry[23:0])));
@@ -502,48 +541,32 @@ module tomato_clm_tb;
                          ch.number, pll_fcw, expected));
       end
     end
-    ch.advance(c);
     chirp_cycles_seen++;
+    if ((c & (n - 1)) == 1 && k < 15) ramp_reads[redge] = 1;
 
     if (ts_source == SOURCE_OSCILLATOR) begin
-      oscillator.cycle(c, pll_fcw, times, valid, edges, frequency);
       if (need_eight_edges && edges < 8)
         fail($sformatf("oscillator gave %0d edges in chirp cycle %0d (word 0x%07h)", edges, c, pll_fcw));
-      ch.error_sum += real'(frequency > longint'(ch.ideal_word(c)) ? frequency - longint'(ch.ideal_word(c))
-                                                                  : longint'(ch.ideal_word(c)) - frequency);
+      error = real'(frequency > longint'(ch.ideal_word(c)) ? frequency - longint'(ch.ideal_word(c))
+                                                          : longint'(ch.ideal_word(c)) - frequency);
+      ch.error_sum += error;
       ch.error_cycles++;
+      ch.segment_error_sum[k] += error;
+      ch.segment_error_cycles[k]++;
     end else
-      pattern_lanes(ch, c, times, valid);
+      pattern_lanes(ch, c, count, times, valid);
     raw = times;
 
     // lane modifiers
     if (lane7_alternate && c[0]) valid[7] = 0;
     if (k == invalid_segment) valid = 0;
     for (int i = 0; i < 8; i++) begin
-      if (misaligned_lanes[i]) times[24*i + 10 +: 14] = 14'(c - 4);
-      if (all_misaligned) times[24*i + 10 +: 14] = 14'(c + 4);
+      if (misaligned_lanes[i]) times[24*i + 10 +: 14] = count - 14'd4;
+      if (all_misaligned) times[24*i + 10 +: 14] = count + 14'd4;
     end
-    if (late_lane >= 0) times[24*late_lane +: 24] = c == 0 ? {14'(c - 1), 10'(raw[9:0])} : previous_times[24*7 +: 24];
-    if (future_lane >= 0) times[24*future_lane + 10 +: 14] = 14'(c + 1);
+    if (late_lane >= 0) times[24*late_lane +: 24] = c == 0 ? {count - 14'd1, raw[9:0]} : previous_times[24*7 +: 24];
+    if (future_lane >= 0) times[24*future_lane + 10 +: 14] = count + 14'd1;
     previous_times = raw;
-
-    // what the lanes must make of it
-    for (int i = 0; i < 8; i++) begin
-      int error;
-      if (!valid[i]) continue;
-      if (ch.lane_error(c, times[24*i +: 24], error)) begin
-        ch.aligned_edges++;
-        driven_aligned++;
-        ch.add_sample(c, i, error);
-      end else begin
-        ch.misaligned_edges++;
-        driven_misaligned++;
-      end
-    end
-
-    for (int i = 0; i < 8; i++)
-      if (!valid[i]) times[24*i +: 24] = 24'($urandom);
-    ts_plan[redge + 3] = {valid, times};
 
     if ((c & (n - 1)) == n - 1) begin
       if (!(ch.truncated && redge == ch.last_edge)) begin
@@ -551,6 +574,74 @@ module tomato_clm_tb;
         if (trace_outcomes) $display("[ramp edge %0d] segment %0d of chirp %0d ends, X = %0d", redge, k, ch.number, redge + 3);
         ch.segment_complete[k] = 1;
         watches.push_back(w);
+      end
+    end
+  endfunction
+
+  // The converter delivers the edges of the cycle that begins at this edge for sampling three
+  // edges later, with its own free-running count.
+  function automatic void converter_cycle();
+    chirp_record ch = null;
+    int c = -1;
+    bit [13:0] count = converter_count(redge);
+    bit [191:0] times;
+    bit [7:0] valid;
+    int edges;
+    longint frequency;
+    foreach (chirps[i])
+      if (!chirps[i].cancelled && redge >= chirps[i].first_edge && redge <= chirps[i].last_edge) begin
+        ch = chirps[i];
+        c = redge - ch.first_edge;
+      end
+    if (ch != null && c == 0 && start_fraction >= 0.0) begin
+      oscillator.set_fraction(start_fraction);
+      start_fraction = -1.0;
+    end else if (ch != null && c == 0 && every_start_fraction >= 0.0)
+      oscillator.set_fraction(every_start_fraction);
+    oscillator.cycle(count, pll_fcw, ch != null ? c >> ch.shift : -1, times, valid, edges, frequency);
+    if (ch != null) chirp_cycle(ch, c, count, times, valid, edges, frequency);
+    else if (!idle_edges) valid = 0;
+    else if (idle_lane_subsets) valid &= 8'($urandom);
+    for (int i = 0; i < 8; i++)
+      if (!valid[i]) times[24*i +: 24] = 24'($urandom);
+    ts_plan[redge + 3] = '{valid: valid, times: times, chirp: ch, cycle: c};
+  endfunction
+
+  // At the sampling edge: the count copy, then alignment and error of every valid lane.
+  function automatic void sample_lanes(bit [191:0] times, bit [7:0] valid);
+    lane_plan_t plan;
+    chirp_record ch;
+    int c;
+    bit in_chirp = 0;
+    if (ts_plan.exists(redge)) begin
+      plan = ts_plan[redge];
+      ts_plan.delete(redge);
+      in_chirp = plan.chirp != null && !plan.chirp.cancelled;
+    end
+    if (!in_chirp) begin
+      bit loaded = 0;
+      for (int i = 7; i >= 0 && !loaded; i--)
+        if (valid[i]) begin
+          count_copy = times[24*i + 10 +: 14];
+          loaded = 1;
+        end
+      if (!loaded) count_copy++;
+      return;
+    end
+    count_copy++;
+    ch = plan.chirp;
+    c = plan.cycle;
+    ch.advance(c, count_copy);
+    for (int i = 0; i < 8; i++) begin
+      int error;
+      if (!valid[i]) continue;
+      if (ch.lane_error(c, count_copy, times[24*i +: 24], error)) begin
+        ch.aligned_edges++;
+        driven_aligned++;
+        ch.add_sample(c, i, error);
+      end else begin
+        ch.misaligned_edges++;
+        driven_misaligned++;
       end
     end
   endfunction
@@ -564,7 +655,6 @@ module tomato_clm_tb;
         ch.first_entry = outcomes[0].model.coefficients(ch.profile, 0);
         ch.first_entry_known = 1;
       end
-      if (redge >= ch.first_edge && redge <= ch.last_edge) chirp_cycle(ch, redge - ch.first_edge);
       if (redge == ch.last_edge && !ch.truncated && ch.error_cycles > 0)
         chirp_errors[ch.profile].push_back(ch.error_sum / real'(ch.error_cycles));
       if (redge <= ch.last_edge + 200) monitor_quiet_from = ch.last_edge + 200;
@@ -573,6 +663,14 @@ module tomato_clm_tb;
     end
     chirps = keep;
     while (finished_chirps.size() > 64) void'(finished_chirps.pop_front());
+  endfunction
+
+  // 51 cycles, and one more for each ramp read that meets the table write when it is due.
+  function automatic int expected_deadline(int x);
+    int write_edge = x + 50;
+    if (outcomes[0].model.control[0])
+      while (ramp_reads.exists(write_edge)) write_edge++;
+    return write_edge + 1 - x;
   endfunction
 
   function automatic void deadline_work();
@@ -592,8 +690,8 @@ module tomato_clm_tb;
           deadline_count++;
           if (deadline > deadline_worst) deadline_worst = deadline;
           if (deadline > 64) fail($sformatf("update deadline %0d cycles for profile %0d segment %0d", deadline, w.profile, w.segment));
-          if (deadline != 51 && deadline != 52)
-            fail($sformatf("seq_update_busy fell %0d cycles after the last timestamps, not 51 (52 when a ramp read meets the write)", deadline));
+          if (deadline != expected_deadline(x))
+            fail($sformatf("seq_update_busy fell %0d cycles after the last timestamps, not %0d", deadline, expected_deadline(x)));
           if (outcomes.size() == 1 && outcomes[0].model.last_deadline() != deadline)
             fail($sformatf("model last_deadline %0d, ports show %0d", outcomes[0].model.last_deadline(), deadline));
         end
@@ -609,7 +707,6 @@ module tomato_clm_tb;
 
   function automatic void drive_ramp_inputs();
     int next = redge + 1;
-    bit [199:0] lanes;
     if (start_plan.exists(next)) begin
       seq_chirp_start = 1;
       seq_profile = 4'(start_plan[next]);
@@ -619,12 +716,10 @@ module tomato_clm_tb;
       seq_profile = 4'(hold_profile);
     end
     if (ts_plan.exists(next)) begin
-      lanes = ts_plan[next];
-      ts_plan.delete(next);
-      ts_valid = lanes[199:192];
-      ts_time = lanes[191:0];
+      ts_valid = ts_plan[next].valid;
+      ts_time = ts_plan[next].times;
     end else begin
-      ts_valid = idle_junk ? 8'($urandom) : 8'd0;
+      ts_valid = 0;
       ts_time = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
   endfunction
@@ -637,27 +732,36 @@ module tomato_clm_tb;
     return 0;
   endfunction
 
+  // A reset input clears the synchronizer's first two stages at once and reaches the domain on
+  // clock edges: the domain is in reset after the edge at which stage 4 is low.
   function automatic void ramp_step();
     bit start = seq_chirp_start;
     bit [3:0] profile = seq_profile;
     bit [191:0] times = ts_time;
     bit [7:0] valid = ts_valid;
+    bit active_before = ramp_sync[3];
     redge++;
     redge_time = $realtime;
-    if (rst_ramp_n !== 1 || !ramp_powered) ramp_count = 0;
-    else if (ramp_rose) ramp_count = 1;
+    ramp_sync = {ramp_sync[2:0], rst_ramp_n === 1'b1};
+    if (rst_ramp_n !== 1'b1) ramp_sync[1:0] = 0;
+    if (!ramp_powered) ramp_sync = 0;
+    ramp_in_reset = !active_before;
+    if (!active_before) ramp_count = 0;
     else if (ramp_count < 1000) ramp_count++;
-    ramp_rose = 0;
-    ramp_in_reset = ramp_count < 3;
-    if (ramp_count == 3) begin
-      ramp_first_accept = redge;
-      if (zone_end.size() > 0 && zone_end[zone_end.size() - 1] > 1.0e17) zone_end[zone_end.size() - 1] = $realtime + 300.0;
-    end
+    if (ramp_count == 1 && zone_end.size() > 0 && zone_end[zone_end.size() - 1] > 1.0e17)
+      zone_end[zone_end.size() - 1] = $realtime + 300.0;
     recent_profiles = {recent_profiles[7:0], profile};
     foreach (outcomes[i])
-      if (ramp_in_reset) outcomes[i].model.ramp_reset();
-      else outcomes[i].model.ramp_edge(start, profile, times, valid);
-    if (!ramp_in_reset && start) note_start(redge, profile);
+      if (!active_before) outcomes[i].model.ramp_reset();
+      else begin
+        outcomes[i].model.ramp_edge(start, profile, times, valid);
+        if (!ramp_sync[3]) outcomes[i].model.enter_reset();
+      end
+    if (active_before) begin
+      sample_lanes(times, valid);
+      if (start) note_start(redge, profile);
+      if (!ramp_sync[3]) ramp_domain_reset();
+    end
   endfunction
 
   function automatic void ramp_check();
@@ -675,7 +779,9 @@ module tomato_clm_tb;
       foreach (outcomes[i]) table_touched |= outcomes[i].model.ramp_read | outcomes[i].model.busy;
       foreach (track_windows[k]) begin
         write_window w = track_windows[k];
-        if (!w.open || w.dead || w.open_time >= redge_time) continue;
+        if (!w.open || redge > w.last_commit || w.open_time >= redge_time) continue;
+        // a profile or register committed at the edge that enters reset is reset with the domain
+        if (!ramp_sync[3] && (w.packet.target == TARGET_PROFILES || w.packet.target == TARGET_REGISTERS)) continue;
         // A commit after this edge differs from one after the previous edge only if this
         // edge used the item.
         if (w.forked)
@@ -687,11 +793,18 @@ module tomato_clm_tb;
         w.forked = 1;
         fork_window(w, redge);
       end
-      record_reads(redge_time, ramp_count == 3);
+      record_reads(redge_time, ramp_count == 1);
     end
     chirp_work();
+    converter_cycle();
     deadline_work();
     drive_ramp_inputs();
+    if (redge % 4096 == 0) foreach (ramp_reads[e]) if (e < redge - 200) ramp_reads.delete(e);
+    if (track_windows.size() > 0) begin
+      write_window kept [$];
+      foreach (track_windows[k]) if (redge <= track_windows[k].last_commit) kept.push_back(track_windows[k]);
+      track_windows = kept;
+    end
     if (outcomes.size() > 1 && redge - last_merge_try >= 64) begin
       last_merge_try = redge;
       merge_candidates(hidden_span());
@@ -725,10 +838,33 @@ module tomato_clm_tb;
     ramp_low_since = $realtime;
     foreach (open_now[i]) poison(open_now[i]);
     if (tx_packet != null && tx_packet.accepted && !tx_packet.done) poison(tx_packet);
+  endfunction
+
+  // Just after the edge at which the ramp domain enters reset.
+  localparam int HISTORY_WINDOW = 8;     // edges around the monitor's write that a reset may meet
+
+  function automatic void ramp_domain_reset();
+    int n = outcomes.size();
     foreach (chirps[i]) chirps[i].cancelled = 1;
-    ts_plan.delete();
     watches.delete();
     reset_shadow();
+    count_copy = 0;
+    for (int i = 0; i < n; i++) begin
+      clm_model model = outcomes[i].model;
+      bench_candidate twin;
+      if (model.dropped_checks.size() > 0) begin
+        twin = outcomes[i].clone(redge);
+        twin.model.finish_dropped_history();
+        outcomes.push_back(twin);
+      end
+      if (model.recent_check_edge >= model.edge_count - HISTORY_WINDOW) begin
+        twin = outcomes[i].clone(redge);
+        twin.model.undo_recent_history();
+        outcomes.push_back(twin);
+      end
+      model.dropped_checks.delete();
+    end
+    limit_candidates();
   endfunction
 
   // CONFIGURATION STREAM
@@ -846,6 +982,7 @@ module tomato_clm_tb;
       if (w.packet != p || !w.open || w.dead) continue;
       if (!p.track) open_items.push_back(w);
       w.dead = 1;
+      w.last_commit = redge + 2;
     end
     fork_prefixes(open_items);
     foreach (read_windows[i])
@@ -855,7 +992,13 @@ module tomato_clm_tb;
       end
   endfunction
 
-  function automatic void lose(cfg_packet p);
+  // A short rst_fabric_n pulse resets the bridge's ramp half for two ramp edges only, while the
+  // fabric half keeps its request until two fabric edges after the fall. The ramp half can then
+  // take the request once out of reset, so an item whose data had arrived may commit up to
+  // about ten ramp edges after the fall.
+  localparam int FABRIC_COMMIT_EDGES = 10;
+
+  function automatic void lose(cfg_packet p, int commit_edges = 2);
     write_window writes [$];
     read_window reads [$];
     write_window open_items [$];
@@ -863,19 +1006,28 @@ module tomato_clm_tb;
     foreach (writes[i])
       if (writes[i].open && !writes[i].dead && !p.track) open_items.push_back(writes[i]);
     fork_prefixes(open_items);
+    foreach (writes[i])
+      if (writes[i].open && p.track && writes[i].last_commit > redge + commit_edges) begin
+        writes[i].last_commit = redge + commit_edges;
+        track_windows.push_back(writes[i]);
+      end
     foreach (outcomes[i]) foreach (reads[k]) outcomes[i].seen.delete(reads[k].key);
     p.lost = 1;
     p.done = 1;
   endfunction
 
+  // Both stream partners are reset with the fabric: the sender drops the packet it had begun
+  // and the receiver stops taking words.
   function automatic void fabric_reset_asserted();
-    foreach (open_packets[i]) lose(open_packets[i]);
+    foreach (open_packets[i]) lose(open_packets[i], FABRIC_COMMIT_EDGES);
     open_packets.delete();
     if (tx_packet != null && tx_packet.accepted) begin
-      if (!tx_packet.done) lose(tx_packet);
+      if (!tx_packet.done) lose(tx_packet, FABRIC_COMMIT_EDGES);
       tx_packet = null;
-      in_valid = 0;
     end
+    in_valid = 0;
+    cfg_in_valid = 0;
+    cfg_out_ready = 0;
     out_holding = 0;
   endfunction
 
@@ -1000,19 +1152,19 @@ module tomato_clm_tb;
   endfunction
 
   function automatic void fabric_step();
+    bit active_before = fabric_sync[3];
     fedge++;
-    if (rst_fabric_n !== 1 || !fabric_powered) fabric_count = 0;
-    else if (fabric_rose) fabric_count = 1;
-    else if (fabric_count < 1000) fabric_count++;
-    fabric_rose = 0;
-    fabric_in_reset = fabric_count < 3;
-    if (fabric_count == 3) fabric_first_accept = fedge;
+    fabric_sync = {fabric_sync[2:0], rst_fabric_n === 1'b1};
+    if (rst_fabric_n !== 1'b1) fabric_sync[1:0] = 0;
+    if (!fabric_powered) fabric_sync = 0;
+    fabric_in_reset = !fabric_sync[3];
     if (!fabric_powered) return;
-    if (fabric_in_reset) begin
+    if (!active_before) begin
       if (cfg_in_ready !== 1'b0) fail("cfg_in_ready high while the fabric domain is in reset");
       if (cfg_out_valid !== 1'b0) fail("cfg_out_valid high while the fabric domain is in reset");
       return;
     end
+    if (rst_fabric_n !== 1'b1) return;
     if (in_valid && cfg_in_ready === 1'b1) word_taken();
     if (cfg_out_valid === 1'b1) begin
       if (!out_holding) begin
@@ -1038,6 +1190,13 @@ module tomato_clm_tb;
   endfunction
 
   function automatic void fabric_drive();
+    if (rst_fabric_n !== 1'b1) begin
+      in_valid = 0;
+      cfg_in_valid = 0;
+      cfg_in_data = $urandom;
+      cfg_out_ready = 0;
+      return;
+    end
     if (!in_valid) begin
       if (tx_packet == null && tx_queue.size() > 0) begin
         tx_packet = tx_queue.pop_front();
@@ -1413,10 +1572,10 @@ module tomato_clm_tb;
       write_profile(5, 8.0, 8.0, 6, 0);
       write_register(REG_MIN_VALID, 500);
       set_control(1, 1, 3, 5);
+      fill_items(TARGET_REGISTERS, REG_GAIN, 15, {64'd0, 32'h7FFF}, 0, "gains at the upper limit");
       oscillator.kind = 1;
       oscillator.amplitude = 10000.0;
       need_eight_edges = 1;
-      idle_junk = 1;
       hold_profile = 12;
       wait_idle();
 
@@ -1438,6 +1597,7 @@ module tomato_clm_tb;
         if (i == 3 || i == 6) begin
           pause_background();
           write_register(REG_STATUS, 32'h1C);
+          if (i == 6) fill_items(TARGET_REGISTERS, REG_GAIN, 15, {64'd0, 32'h8000}, 0, "gains at the lower limit");
           background_pause = 0;
         end
       end
@@ -1795,7 +1955,6 @@ module tomato_clm_tb;
       bring_up();
       oscillator.kind = 1;
       oscillator.amplitude = 6000.0;
-      idle_junk = 1;
       for (int it = 0; it < 12; it++) begin
         restore_ramp_settings();
         hold_profile = 1;
@@ -1841,6 +2000,62 @@ module tomato_clm_tb;
       run_chirp(1);
       wait_idle();
       read_table(1);
+
+      // The fall swept over each edge around a table write at X + 50: with the fall between
+      // edges k - 1 and k the write lands when it was registered by k + 1, so from k = X + 48.
+      oscillator.kind = 2;
+      oscillator.offset = 300;
+      for (int j = 44; j <= 52; j++) begin
+        cfg_packet earlier;
+        cfg_packet later;
+        bit landed;
+        restore_ramp_settings();
+        hold_profile = 1;
+        read_items(TARGET_TABLE, 16, 15, earlier, "table of profile 1 before");
+        wait_cycles(20);
+        start_chirp(1, n);
+        segment = 2 + j % 8;
+        x = n + 8 + 64 * segment - 1 + 3;
+        wait_edge(x + j - 1);
+        #(ramp_half);
+        reset_pulse(1, j % 2 ? 3.0 : 20.0);
+        wait_cycles(20);
+        read_items(TARGET_TABLE, 16, 15, later, "table of profile 1 after");
+        landed = later.answer_item(segment - 1) != earlier.answer_item(segment - 1);
+        expect_equal(landed, j >= 48, $sformatf("table write at X + 50 with rst_ramp_n falling between X + %0d and X + %0d", j - 1, j));
+        for (int k = segment; k < 16; k++)
+          expect_equal(later.answer_item(k), earlier.answer_item(k), $sformatf("entry of segment %0d after a reset in segment %0d", k, segment));
+      end
+
+      // The same over the monitor's read-modify-write of the history, whose edge the ports do not
+      // show: the entry is whole old or whole new, later ones are untouched.
+      for (int j = 1; j <= 12; j++) begin
+        cfg_packet earlier;
+        cfg_packet later;
+        restore_ramp_settings();
+        hold_profile = 1;
+        read_items(TARGET_HISTORY, 16, 15, earlier, "history of profile 1 before");
+        wait_cycles(20);
+        start_chirp(1, n);
+        segment = 1 + j % 9;
+        x = n + 8 + 64 * segment - 1 + 3;
+        wait_edge(x + j - 1);
+        #(ramp_half);
+        reset_pulse(1, j % 2 ? 20.0 : 3.0);
+        wait_cycles(20);
+        read_items(TARGET_HISTORY, 16, 15, later, "history of profile 1 after");
+        for (int k = 0; k < 16; k++) begin
+          bit [95:0] old_item = earlier.answer_item(k);
+          bit [95:0] new_item = later.answer_item(k);
+          int added = int'(new_item[63:48]) - int'(old_item[63:48]);
+          if (k < segment - 1) expect_equal(added, 1, $sformatf("chirps counted in segment %0d before the reset", k));
+          else if (k >= segment) expect_equal(new_item, old_item, $sformatf("history of segment %0d after the reset", k));
+          else if (added != 0 && added != 1)
+            fail($sformatf("history of segment %0d with the reset at X + %0d: chirp count moved by %0d", k, j, added));
+          else if (added == 0) expect_equal(new_item, old_item, "history entry left whole old");
+        end
+      end
+      read_items(TARGET_REGISTERS, 0, 5, r, "registers");
     endtask
 
     // FABRIC RESET
@@ -1864,7 +2079,6 @@ module tomato_clm_tb;
       set_control(1, 0);
       oscillator.kind = 1;
       oscillator.amplitude = 6000.0;
-      idle_junk = 1;
       hold_profile = 1;
       sequencer_on = 1;
       fork
@@ -1927,6 +2141,52 @@ module tomato_clm_tb;
       read_table(15);
       read_items(TARGET_HISTORY, 16, 15, r, "history");
       if (outcomes.size() > 1) fail($sformatf("%0d possible outcomes left after read-back", outcomes.size()));
+
+      // Profile registers written across a fabric reset, the fall swept over the commit. The idle
+      // word shows the start word at every edge, and a read-back the rest: whole old or whole new.
+      hold_profile = 7;
+      write_profile_words(7, 28'h840_0000, 100, 7, 2, 1000);
+      for (int it = 0; it < 16; it++) begin
+        cfg_packet earlier;
+        cfg_packet later;
+        bit [95:0] item = profile_item(28'h830_0000 + 28'(it * 28'h01_1111), it * 37 - 200, 6 + it % 5, it % 16, 2000 + it);
+        read_items(TARGET_PROFILES, 7, 0, earlier, "profile 7 before");
+        w = packet(OP_WRITE, TARGET_PROFILES, 0, 7, "profile 7 across a fabric reset");
+        w.items.push_back(item);
+        w.track = 1;
+        send(w);
+        wait_words(w, 3);
+        #(7.0 * it);
+        reset_pulse(0, widths[it % 8]);
+        wait_cycles(12);
+        read_items(TARGET_PROFILES, 7, 0, later, "profile 7 after");
+        if (later.answer_item(0) != earlier.answer_item(0) && later.answer_item(0) != item)
+          fail($sformatf("profile 7 after a fabric reset reads 0x%024h, neither old 0x%024h nor new 0x%024h",
+                         later.answer_item(0), earlier.answer_item(0), item));
+      end
+
+      // A fabric reset inside a write packet, the sender reset with it: no answer, the next packet
+      // is answered, and nothing of the cut packet is written.
+      for (int it = 0; it < 4; it++) begin
+        cfg_packet earlier;
+        cfg_packet later;
+        int target = it % 2 ? TARGET_TABLE : TARGET_PROFILES;
+        int address = it % 2 ? 14 * 16 + 4 : 8;
+        read_items(target, address, 2, earlier, "entries before a cut packet");
+        w = packet(OP_WRITE, target, 2, address, "packet cut by a fabric reset");
+        for (int i = 0; i < 3; i++) w.items.push_back(target == TARGET_PROFILES ? profile_item(28'($urandom), 5 * i, 8, 1, 700) : random_item());
+        send(w);
+        wait_words(w, 1 + it / 2);
+        reset_pulse(0, 50.0);
+        if (!w.lost) fail("the packet cut by a fabric reset was answered");
+        next = packet(OP_READ, TARGET_REGISTERS, 0, REG_ID, "first packet after the cut");
+        transact(next);
+        if (next.lost || next.code != CODE_DONE || next.answer[0] != BLOCK_IDENTITY)
+          fail($sformatf("first packet after a cut packet: lost %0b code %0d", next.lost, next.code));
+        read_items(target, address, 2, later, "entries after a cut packet");
+        for (int i = 0; i < 3; i++)
+          expect_equal(later.answer_item(i), earlier.answer_item(i), $sformatf("item %0d of a packet cut in its first item", i));
+      end
     endtask
 
     // SEQUENCER
@@ -2032,6 +2292,19 @@ module tomato_clm_tb;
       read_table(4);
       write_register(REG_STATUS, 32'h02, 1);
 
+      // a start held for three cycles: three segment-0 reads in a row meet the last table write
+      start_chirp(4, n);
+      x = chirp_end(n, 4) + 3;
+      start_plan[x + 46] = 4;
+      start_plan[x + 47] = 4;
+      start_plan[x + 48] = 4;
+      wait_edge(x + 70);
+      expect_equal(deadline_at.exists(x) ? deadline_at[x] : -1, 54, "deadline when three segment-0 reads meet the write");
+      wait_edge(chirp_end(x + 48, 4) + 150);
+      wait_idle();
+      read_table(4);
+      write_register(REG_STATUS, 32'h02, 1);
+
       // a restart whose segment-1 read meets an update write
       start_chirp(4, n);
       x = n + 8 + 3 * 64 - 1 + 3;
@@ -2061,6 +2334,66 @@ module tomato_clm_tb;
       read_items(TARGET_HISTORY, 4 * 16, 15, p, "history of profile 4");
       read_items(TARGET_REGISTERS, 0, 5, p, "registers");
       read_items(TARGET_REGISTERS, REG_GAIN, 15, p, "gains");
+
+      // The converter's count stands anywhere when the ramp domain alone leaves reset. The block
+      // learns it from the edges between chirps, so no edge of the next chirp is misaligned.
+      oscillator.kind = 2;
+      oscillator.offset = 60;
+      for (int o = 0; o < 3; o++) begin
+        int counts [3] = '{9000, 16384 - 200, 4000};
+        int a0 [16];
+        int a1 [16];
+        chirp_record ch;
+        reset_assert(1);
+        wait_cycles(3);
+        converter_origin = counts[o] - redge - 4;
+        reset_release(1);
+        wait_cycles(20);
+        sequencer_profiles();
+        write_profile(11, 8.3, 8.6, 10, 0);
+        wait_idle();
+        fill_items(TARGET_TABLE, 11 * 16, 15, 0, 0, "table of profile 11 cleared");
+        hold_profile = 11;
+        run_chirp(11);
+        ch = last_chirp();
+        read_register(REG_MISALIGNED, value);
+        expect_equal(value, 0, $sformatf("MISALIGNED after a release at converter count %0d", counts[o]));
+        expect_equal(ch.misaligned_edges, 0, "bench: misaligned edges driven");
+        read_coefficients(11, a0, a1);
+        for (int k = 0; k < 16; k++)
+          if (a0[k] > -30 || a0[k] < -90)
+            fail($sformatf("after a release at converter count %0d: a0 of segment %0d learned %0d against a +60 offset",
+                           counts[o], k, a0[k]));
+      end
+
+      // a ramp reset alone in mid-chirp while the converter counts on
+      hold_profile = 4;
+      start_chirp(4, n);
+      wait_edge(n + 8 + 500);
+      reset_pulse(1, 30.0);
+      wait_cycles(20);
+      sequencer_profiles();
+      wait_idle();
+      run_chirp(4);
+      read_register(REG_MISALIGNED, value);
+      expect_equal(value, 0, "MISALIGNED after a ramp reset in mid-chirp");
+
+      // no valid edge between the release and the chirp: its edges are misaligned and counted
+      idle_edges = 0;
+      reset_pulse(1, 30.0);
+      converter_origin = 9000 - redge;
+      wait_cycles(20);
+      sequencer_profiles();
+      wait_idle();
+      hold_profile = 4;
+      run_chirp(4);
+      idle_edges = 1;
+      expect_equal(last_chirp().aligned_edges, 0, "bench: aligned edges of a chirp with no count learned");
+      read_register(REG_MISALIGNED, value);
+      expect_equal(value, last_chirp().misaligned_edges, "MISALIGNED after a chirp with no count learned");
+      expect_equal(value, 8 * 1024, "MISALIGNED after eight edges in each of 1,024 cycles");
+      read_table(4);
+      read_items(TARGET_HISTORY, 4 * 16, 15, p, "history of profile 4");
     endtask
 
     // LIMITS
@@ -2089,6 +2422,7 @@ module tomato_clm_tb;
       set_control(0, 0);
       oscillator.kind = 1;
       oscillator.amplitude = 3000.0;
+      every_start_fraction = 0.25;
       hold_profile = 7;
       wait_cycles(10);
 
@@ -2174,6 +2508,43 @@ module tomato_clm_tb;
       read_history(7, h);
       wait_idle();
       read_items(TARGET_REGISTERS, 0, 5, h, "registers");
+
+      // The oscillator's phase at a chirp's start is free: errors are referred to the first edge.
+      // With an ideal oscillator only the timestamp truncation is left, less than 64 W units.
+      write_profile(9, 8.3, 8.8, 6, 0, START_PHASE_LIMIT);
+      fill_items(TARGET_TABLE, 9 * 16, 15, 0, 0, "table of profile 9");
+      write_register(REG_STATUS, 32'h01, 1);
+      oscillator.kind = 0;
+      every_start_fraction = -1.0;
+      hold_profile = 9;
+      wait_cycles(10);
+      for (int i = 0; i < 5; i++) begin
+        real fractions [4] = '{0.3, 0.5, 0.495, 0.505};
+        int n;
+        if (i < 4) begin
+          start_fraction = fractions[i];
+          run_chirp(9);
+        end else begin
+          // one ramp cycle later than a start would otherwise come
+          n = redge + 3;
+          start_plan[n] = 9;
+          wait_edge(chirp_end(n, 9) + 150);
+        end
+        ch = last_chirp();
+        expect_equal(ch.origin_cycle, 0, "bench: phase origin taken in chirp cycle 0");
+        for (int k = 0; k < 16; k++)
+          if (ch.segment_min[k] < -START_PHASE_ERROR || ch.segment_max[k] > START_PHASE_ERROR)
+            fail($sformatf("bench: start phase case %0d, segment %0d errors %0d to %0d", i, k, ch.segment_min[k], ch.segment_max[k]));
+      end
+      read_history(9, h);
+      for (int k = 0; k < 16; k++) begin
+        bit [95:0] item = h.answer_item(k);
+        if (signed16(item[15:0]) < -START_PHASE_ERROR || signed16(item[31:16]) > START_PHASE_ERROR)
+          fail($sformatf("start phase: history of segment %0d holds errors %0d to %0d", k, signed16(item[15:0]), signed16(item[31:16])));
+        expect_equal(item[47:32], 0, $sformatf("start phase: exceedances of segment %0d", k));
+        expect_equal(item[63:48], 5, $sformatf("start phase: chirps of segment %0d", k));
+      end
+      expect_equal(alarm_limit, 0, "alarm_limit after chirps of free start phase");
     endtask
 
     // LANES
@@ -2198,11 +2569,46 @@ module tomato_clm_tb;
       lane7_alternate = 0;
       ch = last_chirp();
       read_history(8, h);
+      // the chirp's first edge is the phase origin, so segment 0 also holds a zero error
       for (int k = 0; k < 16; k++) begin
-        expect_equal(ch.segment_min[k], 512, "bench: expected error of the pattern");
+        expect_equal(ch.segment_min[k], k == 0 ? 0 : 512, "bench: expected error of the pattern");
         expect_equal(ch.segment_count[k], 480, "bench: valid samples with lane 7 alternating");
-        check_history(h, k, 512, 512, 0, 1, "lane 7 invalid in alternate cycles");
+        check_history(h, k, k == 0 ? 0 : 512, 512, 0, 1, "lane 7 invalid in alternate cycles");
       end
+
+      // MIN_VALID one above and at the 480 valid samples of each segment
+      write_register(REG_MIN_VALID, 481);
+      lane7_alternate = 1;
+      run_chirp(8);
+      read_history(8, h);
+      for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 1, 2, "MIN_VALID 481 against 480 samples");
+      expect_equal(alarm_limit, 1, "alarm_limit with MIN_VALID one above the count");
+      write_register(REG_STATUS, 32'h01, 1);
+      write_register(REG_MIN_VALID, 480);
+      run_chirp(8);
+      lane7_alternate = 0;
+      read_history(8, h);
+      for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 1, 3, "MIN_VALID equal to the count");
+      expect_equal(alarm_limit, 0, "alarm_limit with MIN_VALID equal to the count");
+      write_register(REG_MIN_VALID, 0);
+      fill_items(TARGET_HISTORY, 8 * 16, 15, history_item(16'h7FFF, 16'h8000, 0, 1), 0, "history of profile 8 back to one chirp");
+
+      // The count copy follows the highest valid lane between chirps, whichever lanes are valid,
+      // at converter counts with every high bit set in turn.
+      write_register(REG_MISALIGNED, 0);
+      idle_lane_subsets = 1;
+      for (int o = 0; o < 6; o++) begin
+        int counts [6] = '{16'h0400, 16'h0C00, 16'h1800, 16'h2400, 16'h3F00, 16'h2BFF};
+        converter_origin = counts[o] - redge - 12;
+        start_plan[redge + 30] = 8;
+        wait_edge(redge + 30 + 8 + 1024 + 20);
+      end
+      idle_lane_subsets = 0;
+      read_register(REG_MISALIGNED, value);
+      expect_equal(value, 0, "MISALIGNED with idle edges on varying lanes");
+      read_history(8, h);
+      for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 0, 7, "chirps after idle edges on varying lanes");
+      fill_items(TARGET_HISTORY, 8 * 16, 15, history_item(16'h7FFF, 16'h8000, 0, 1), 0, "history of profile 8 back to one chirp");
 
       // misaligned, late and early timestamps
       write_register(REG_MISALIGNED, 0);
@@ -2217,7 +2623,7 @@ module tomato_clm_tb;
       read_register(REG_MISALIGNED, value);
       expect_equal(value, ch.misaligned_edges, "MISALIGNED against misaligned edges driven");
       read_history(8, h);
-      for (int k = 0; k < 16; k++) check_history(h, k, 512, 512, 0, 2, "with misaligned and late lanes");
+      for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 0, 2, "with misaligned and late lanes");
 
       // MISALIGNED stops at 65,535
       write_register(REG_MISALIGNED, 0);
@@ -2331,27 +2737,64 @@ module tomato_clm_tb;
     endtask
 
     // CONSTANT OFFSET
-    task automatic test_offset();
+    task automatic read_coefficients(int profile, output int a0 [16], output int a1 [16]);
       cfg_packet p;
+      read_items(TARGET_TABLE, profile * 16, 15, p, $sformatf("table of profile %0d", profile));
+      for (int k = 0; k < 16; k++) begin
+        a0[k] = signed24(p.answer_item(k)[23:0]);
+        a1[k] = signed24(p.answer_item(k)[47:24]);
+      end
+    endtask
+
+    function automatic string coefficient_line(string what, int values [16]);
+      string line = what;
+      foreach (values[k]) line = {line, $sformatf(" %0d", values[k])};
+      return line;
+    endfunction
+
+    function automatic real rms(int values [16], int centre, int first = 0);
+      real sum = 0.0;
+      for (int k = first; k < 16; k++) sum += real'(values[k] - centre) ** 2;
+      return (sum / real'(16 - first)) ** 0.5;
+    endfunction
+
+    task automatic test_offset();
+      int a0 [16];
+      int a1 [16];
       real mean_a0 [$];
       real sum;
+      real a1_sum = 0.0;
+      real residual [$];
+      real expected;
       int chirps = 6;
+      int offset = 40;
+      chirp_record ch;
 
       bring_up();
       write_profile(6, 8.283591, 8.283591, 8, 0);
+      write_profile(4, 8.2, 8.6, 10, 1);
       set_control(1, 0);
-      oscillator.kind = 2;
-      oscillator.offset = 16;
       hold_profile = 6;
       wait_cycles(10);
+
+      // the same offset in every segment: a0 goes to -16 and a1 stays near 0
+      oscillator.kind = 2;
+      oscillator.offset = 16;
       for (int i = 0; i < chirps; i++) begin
         run_chirp(6);
-        read_items(TARGET_TABLE, 6 * 16, 15, p, "table of profile 6");
+        read_coefficients(6, a0, a1);
         sum = 0.0;
-        for (int k = 0; k < 16; k++) sum += real'(signed24(p.answer_item(k)[23:0]));
+        foreach (a0[k]) sum += real'(a0[k]);
         mean_a0.push_back(sum / 16.0);
-        $display("offset chirp %0d: frequency error %0.2f LSB, mean a0 %0.2f LSB", i, chirp_errors[6][i], mean_a0[i]);
+        if (i >= 1) foreach (a1[k]) a1_sum += real'(a1[k]);
+        $display("offset chirp %0d: frequency error %0.2f LSB, mean a0 %0.2f LSB, rms a0 + 16 %0.1f, rms a1 %0.1f", i,
+                 chirp_errors[6][i], mean_a0[i], rms(a0, -16), rms(a1, 0));
+        if (i >= 1 && rms(a0, -16) > OFFSET_A0_RMS)
+          fail($sformatf("offset: chirp %0d a0 spread %0.1f LSB rms around -16", i, rms(a0, -16)));
+        if (rms(a1, 0) > OFFSET_A1_RMS) fail($sformatf("offset: chirp %0d a1 grew to %0.1f LSB rms", i, rms(a1, 0)));
       end
+      if (a1_sum / 80.0 > 6.0 || a1_sum / 80.0 < -6.0)
+        fail($sformatf("offset: mean a1 %0.2f LSB over the last five chirps", a1_sum / 80.0));
       if (chirp_errors[6].size() != chirps) fail("offset: chirps measured");
       else begin
         if (chirp_errors[6][0] != 16.0) fail($sformatf("offset: first chirp error %0.2f, expected 16", chirp_errors[6][0]));
@@ -2361,6 +2804,200 @@ module tomato_clm_tb;
         end
         if (mean_a0[chirps - 1] - mean_a0[2] > 10.0 || mean_a0[2] - mean_a0[chirps - 1] > 10.0)
           fail($sformatf("offset: mean a0 moved from %0.2f to %0.2f over the last chirps", mean_a0[2], mean_a0[chirps - 1]));
+      end
+
+      // An offset in segment 0 alone at 1,024-cycle segments and step 1: a0 of segment 0 halves
+      // its distance to -40 every chirp, and nothing else moves.
+      oscillator.kind = 4;
+      oscillator.offset = offset;
+      hold_profile = 4;
+      for (int i = 0; i < 5; i++) begin
+        run_chirp(4);
+        ch = last_chirp();
+        residual.push_back(ch.segment_error_sum[0] / real'(ch.segment_error_cycles[0]));
+        read_coefficients(4, a0, a1);
+        expected = -real'(offset) * (1.0 - 0.5 ** (i + 1));
+        $display("segment-0 offset chirp %0d: segment 0 frequency error %0.2f LSB, a0 %0d a1 %0d, rms a0 %0.1f a1 %0.1f elsewhere",
+                 i, residual[i], a0[0], a1[0], rms(a0, 0, 1), rms(a1, 0, 1));
+        if (distance(real'(a0[0]), expected) > LONG_A0_RMS)
+          fail($sformatf("segment-0 offset: chirp %0d a0 of segment 0 is %0d, not %0.1f +/- %0.0f", i, a0[0], expected, LONG_A0_RMS));
+        if (a1[0] > LONG_A1_RMS || a1[0] < -LONG_A1_RMS) fail($sformatf("segment-0 offset: chirp %0d a1 of segment 0 is %0d", i, a1[0]));
+        if (rms(a0, 0, 1) > LONG_A0_RMS) fail($sformatf("segment-0 offset: chirp %0d a0 of segments 1 to 15 moved, %0.1f LSB rms", i, rms(a0, 0, 1)));
+        if (rms(a1, 0, 1) > LONG_A1_RMS) fail($sformatf("segment-0 offset: chirp %0d a1 of segments 1 to 15 grew, %0.1f LSB rms", i, rms(a1, 0, 1)));
+      end
+      if (residual[0] != real'(offset)) fail($sformatf("segment-0 offset: first chirp error %0.2f, expected %0d", residual[0], offset));
+      if (residual[4] > real'(offset) / 8.0)
+        fail($sformatf("segment-0 offset: segment 0 frequency error still %0.2f LSB after five chirps", residual[4]));
+    endtask
+
+    // EXACT FIT
+    // Least squares in forward segment time y over the samples taken, then the increments of the
+    // learning law. Compared with the table entries that the chirp's updates wrote from zero.
+    function automatic void exact_increments(chirp_record ch, int segment, int step, output real delta [2]);
+      int n = 1 << ch.shift;
+      real gram [3][3];
+      real right [3];
+      real solution [3];
+      real power [5];
+      for (int r = 0; r < 3; r++) begin
+        right[r] = 0.0;
+        for (int c = 0; c < 3; c++) gram[r][c] = 0.0;
+      end
+      foreach (ch.sample_error[segment][j]) begin
+        int p = 8 * (n - 1 - ch.sample_cycle[segment][j]) + 7 - ch.sample_lane[segment][j];
+        real y = 1.0 - real'(2 * p + 1) / real'(16 * n);
+        power[0] = 1.0;
+        for (int m = 1; m < 5; m++) power[m] = power[m - 1] * y;
+        for (int r = 0; r < 3; r++) begin
+          right[r] += real'(ch.sample_error[segment][j]) * power[r];
+          for (int c = 0; c < 3; c++) gram[r][c] += power[r + c];
+        end
+      end
+
+      // Gaussian elimination, the Gram matrix being positive definite
+      for (int pivot = 0; pivot < 3; pivot++)
+        for (int r = pivot + 1; r < 3; r++) begin
+          real factor = gram[r][pivot] / gram[pivot][pivot];
+          for (int c = pivot; c < 3; c++) gram[r][c] -= factor * gram[pivot][c];
+          right[r] -= factor * right[pivot];
+        end
+      for (int r = 2; r >= 0; r--) begin
+        solution[r] = right[r];
+        for (int c = r + 1; c < 3; c++) solution[r] -= gram[r][c] * solution[c];
+        solution[r] /= gram[r][r];
+      end
+      delta[0] = solution[1] * (2.0 ** (8 - ch.shift - step));
+      delta[1] = 2.0 * solution[2] * (2.0 ** (8 - ch.shift - step));
+    endfunction
+
+    function automatic real distance(real a, real b);
+      return a > b ? a - b : b - a;
+    endfunction
+
+    // Stated accuracy against an exact fit: within one LSB from 256-cycle segments on. Shorter
+    // segments keep a residue that grows with the error's size, 7 and 14 LSB (a0, a1) for a
+    // constant 30,000 at 64 cycles and 1 and 2 LSB at 128, on top of the rounding.
+    function automatic real fit_tolerance(int shift, int coefficient, int peak);
+      real residue [2][2] = '{'{7.0, 14.0}, '{1.0, 2.0}};
+      if (shift >= 8) return 1.0;
+      return 0.5 + residue[shift - 6][coefficient] * real'(peak) / 30000.0;
+    endfunction
+
+    task automatic fit_case(int profile, string what);
+      chirp_record ch;
+      int a0 [16];
+      int a1 [16];
+      real delta [2];
+      real worst = 0.0;
+      fill_items(TARGET_TABLE, profile * 16, 15, 0, 0, "table cleared");
+      hold_profile = profile;
+      run_chirp(profile);
+      ch = last_chirp();
+      read_coefficients(profile, a0, a1);
+      for (int k = 0; k < 16; k++) begin
+        exact_increments(ch, k, 0, delta);
+        if (distance(real'(a0[k]), delta[0]) > worst) worst = distance(real'(a0[k]), delta[0]);
+        if (distance(real'(a1[k]), delta[1]) > worst) worst = distance(real'(a1[k]), delta[1]);
+      end
+      $display("fit %s: worst distance from the exact least-squares increments %0.4f LSB", what, worst);
+      for (int k = 0; k < 16; k++) begin
+        int peak = -ch.segment_min[k] > ch.segment_max[k] ? -ch.segment_min[k] : ch.segment_max[k];
+        exact_increments(ch, k, 0, delta);
+        if (distance(real'(a0[k]), delta[0]) > fit_tolerance(ch.shift, 0, peak)
+            || distance(real'(a1[k]), delta[1]) > fit_tolerance(ch.shift, 1, peak))
+          fail($sformatf("fit %s: segment %0d increments a0 %0d a1 %0d, exact least squares %0.4f %0.4f, allowed %0.2f and %0.2f",
+                         what, k, a0[k], a1[k], delta[0], delta[1], fit_tolerance(ch.shift, 0, peak), fit_tolerance(ch.shift, 1, peak)));
+      end
+    endtask
+
+    task automatic test_fit();
+      int a0 [16];
+      int a1 [16];
+
+      bring_up();
+      write_profile_words(2, 28'h800_0000, 0, 10, 0);
+      write_profile_words(3, 28'h800_0000, 0, 6, 0);
+      set_control(1, 0);
+      ts_source = SOURCE_PATTERN;
+      hold_profile = 2;
+      wait_cycles(10);
+
+      // a linear phase error restarting in every segment, then a constant step from segment 5 on
+      foreach (pattern_mode[k]) pattern_mode[k] = 5;
+      pattern_level = 8;
+      fit_case(2, "linear, 1024-cycle segments");
+      fit_case(3, "linear, 64-cycle segments");
+      foreach (pattern_mode[k]) pattern_mode[k] = k < 5 ? 0 : 4;
+      pattern_level = 40;
+      fit_case(2, "constant, 1024-cycle segments");
+      fit_case(3, "constant, 64-cycle segments");
+
+      // Every step from 0 to 15 against a strong tuning error, so that the rounding runs at every
+      // shift from 22 to 41. The model holds every entry and every word to the bit.
+      ts_source = SOURCE_OSCILLATOR;
+      oscillator.kind = 1;
+      oscillator.amplitude = 20000.0;
+      oscillator.amplitude = 8000.0;
+      for (int i = 0; i < 20; i++) begin
+        int shift = i < 16 ? 6 : i < 19 ? 9 : 10;
+        int step = i < 16 ? i : i < 19 ? i - 3 : 15;
+        write_profile(4, 8.2, 8.8, shift, step);
+        hold_profile = 4;
+        run_chirp(4);
+      end
+      read_table(4);
+
+      // Two errors in a segment placed so that acc is an exact tie, in a0 (segment 2) and in a1
+      // (segment 3), at every r from 22 to 33 (step 0 to 11 at 64-cycle segments). Each tie must
+      // go to the even quotient.
+      ts_source = SOURCE_PATTERN;
+      foreach (pattern_mode[k]) pattern_mode[k] = 0;
+      pattern_mode[2] = 6;
+      pattern_mode[3] = 6;
+      for (int step = 0; step < 12; step++) begin
+        int tie_position [12][2][2] = '{'{'{1, 775}, '{1, 155}}, '{'{1, 181}, '{1, 269}}, '{'{1, 183}, '{1, 167}},
+          '{'{1, 647}, '{1, 37}}, '{'{3, 625}, '{1, 301}}, '{'{1, 791}, '{3, 107}}, '{'{5, 933}, '{1, 277}},
+          '{'{1, 415}, '{1, 293}}, '{'{3, 355}, '{1, 439}}, '{'{39, 607}, '{5, 343}}, '{'{31, 1001}, '{25, 99}},
+          '{'{179, 1001}, '{0, 0}}};
+        int tie_level [12][2][2] = '{'{'{-54, 22}, '{-63, -41}}, '{'{-56, -8}, '{-60, -36}}, '{'{-62, -34}, '{-57, -55}},
+          '{'{44, 20}, '{-44, 12}}, '{'{-38, 22}, '{-63, -25}}, '{'{55, 57}, '{-55, -25}}, '{'{57, 7}, '{41, 15}},
+          '{'{-43, -21}, '{-9, 49}}, '{'{25, 39}, '{1, -49}}, '{'{-6, 38}, '{-4, 36}}, '{'{49, 31}, '{-44, 12}},
+          '{'{40, 24}, '{0, 0}}};
+        int tie_result [12][2] = '{'{5152, -17288}, '{2668, -6458}, '{1468, -3998}, '{-422, -1028}, '{286, -848},
+          '{-176, -488}, '{-92, 142}, '{22, -38}, '{-2, 22}, '{4, -8}, '{-8, -8}, '{-2, 0}};
+        for (int k = 0; k < 2; k++)
+          for (int j = 0; j < 2; j++) begin
+            spike_position[2 + k][j] = tie_position[step][k][j];
+            spike_level[2 + k][j] = tie_level[step][k][j];
+          end
+        write_profile_words(3, 28'h800_0000, 0, 6, step);
+        fill_items(TARGET_TABLE, 3 * 16, 15, 0, 0, "table cleared");
+        hold_profile = 3;
+        run_chirp(3);
+        read_coefficients(3, a0, a1);
+        expect_equal(a0[2], tie_result[step][0], $sformatf("a0 of an exact tie with r = %0d", 22 + step));
+        expect_equal(a1[3], tie_result[step][1], $sformatf("a1 of an exact tie with r = %0d", 22 + step));
+      end
+
+      // From r = 34 on the tie needs a larger acc: the two errors sit on a linear error of G
+      // levels per segment in segment 2. Each a0 is 4.5 before rounding.
+      pattern_mode[2] = 7;
+      pattern_mode[3] = 0;
+      for (int step = 12; step < 16; step++) begin
+        int tie_slope [4] = '{8, 16, 36, 72};
+        int tie_position [4][2] = '{'{755, 411}, '{821, 437}, '{867, 333}, '{779, 789}};
+        int tie_level [4][2] = '{'{26, 36}, '{-58, 54}, '{-22, -1}, '{27, -34}};
+        pattern_level = tie_slope[step - 12];
+        for (int j = 0; j < 2; j++) begin
+          spike_position[2][j] = tie_position[step - 12][j];
+          spike_level[2][j] = tie_level[step - 12][j];
+        end
+        write_profile_words(3, 28'h800_0000, 0, 6, step);
+        fill_items(TARGET_TABLE, 3 * 16, 15, 0, 0, "table cleared");
+        hold_profile = 3;
+        run_chirp(3);
+        read_coefficients(3, a0, a1);
+        expect_equal(a0[2], 4, $sformatf("a0 of an exact tie at 4.5 with r = %0d", 22 + step));
       end
     endtask
 
@@ -2436,6 +3073,33 @@ module tomato_clm_tb;
       write_register(REG_CAPTURE_DROPS, 0);
       read_register(REG_CAPTURE_DROPS, value);
       expect_equal(value, 0, "CAPTURE_DROPS after a write");
+
+      // buffer 1 read back while the monitor goes on writing it
+      set_control(0, 1, 0, 4);
+      write_register(REG_STATUS, 32'h0C);
+      start_chirp(3, n);
+      wait_edge(n + 8 + 256 + 40);
+      read_items(TARGET_CAPTURE1, 0, 15, p, "capture buffer 1 while it is written");
+      read_items(TARGET_CAPTURE1, 16, 15, p, "capture buffer 1 while it is written");
+      wait_edge(chirp_end(n, 3) + 150);
+      wait_idle();
+      read_items(TARGET_CAPTURE1, 0, 255, p, "capture buffer 1 after it filled");
+
+      // a ramp reset while buffer 1 takes the words: the next capture starts in buffer 0 again
+      write_register(REG_STATUS, 32'h0C);
+      set_control(0, 1, 1, 6);
+      start_chirp(3, n);
+      wait_edge(n + 8 + 2 * 256 + 100);
+      reset_pulse(1, 12.5);
+      wait_cycles(20);
+      write_profile(3, 8.2, 8.7, 6, 0);
+      set_control(0, 1, 0, 2);
+      run_chirp(3);
+      read_items(TARGET_CAPTURE0, 0, 255, p, "capture buffer 0 after a ramp reset");
+      check_capture(p, 0, "buffer 0 after a ramp reset");
+      read_items(TARGET_CAPTURE1, 0, 255, p, "capture buffer 1 after a ramp reset");
+      read_register(REG_STATUS, value);
+      expect_equal(value[3:2], 3, "capture full flags after a ramp reset and a whole chirp");
     endtask
 
     // TEARING
@@ -2542,6 +3206,7 @@ module tomato_clm_tb;
       "offset": program_run.test_offset();
       "capture": program_run.test_capture();
       "tearing": program_run.test_tearing();
+      "fit": program_run.test_fit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
