@@ -193,7 +193,7 @@ picture: $(FLOW_BUILD)/6_place.odb
 ci: function-ci flow-ci equiv early-ci
 
 function-ci:
-	signoff run signoff/tomato_clm.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/tomato_clm.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 early-ci: $(FLOW_BUILD)/6_place.odb
 	signoff run signoff/tomato_clm.toml --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff/early

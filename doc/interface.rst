@@ -582,9 +582,10 @@ Resets
        and every packet until the ramp domain is out of reset with CODE 6;
        ``cfg_in_ready`` stays usable
    * - ``rst_fabric_n`` alone
-     - only the bridge's ramp half is reset: an item access that has not
-       committed is dropped, one that has committed stands; chirps, learning,
-       monitoring and alarms go on
+     - only the bridge's ramp half is reset: chirps, learning, monitoring and
+       alarms go on; an item whose request was raised before the fall commits
+       whole or not at all (which one is free), until the fabric half is in
+       reset, and gets no answer
      - the packet engine is reset; the open packet gets no answer;
        ``cfg_in_ready`` and ``cfg_out_valid`` are low until the domain is out of
        reset
@@ -599,6 +600,10 @@ After a reset of either domain the bridge restarts from its idle state, so the
 first packet after the reset is answered normally (or with CODE 6 while the
 ramp domain is still in reset). Every packet that the engine accepts while its
 own domain is not reset gets exactly one answer.
+
+The item and answer registers that cross between the halves have no reset, so a
+request or acknowledge that is still in a synchronizer when one half is reset
+always qualifies the whole item or answer that it was raised for.
 
 ``rst_fabric_n`` is the reset of the fabric that carries the packet streams, and
 both stream partners must be reset with it. The engine drops an open packet

@@ -169,8 +169,10 @@ least one ``ts_valid`` bit set, ``K`` is the ``I`` of the highest-numbered lane
 with ``ts_valid`` set. So the copy follows the converter through every ramp
 reset between chirps, and runs on alone through a chirp. ``K_c`` is the value at
 edge ``E(c) + 3``, the count of chirp cycle ``c``. Neither reset restarts the
-converter, and after a ramp reset ``K`` starts at 0 until the first valid edge
-outside a chirp.
+converter. After a ramp reset ``K`` counts up from 0, one per edge, until a valid
+edge outside a chirp sets it, so at least one valid edge must be sampled between
+the release and the first chirp's first sampling edge. The converter delivers
+edges whenever the oscillator runs, ``pll_fcw = 0`` included.
 
 The lanes keep the ideal word, ideal phase and ``K_c[13:2]`` of the last four
 chirp cycles in a history indexed by ``K_c mod 4``. For a timestamp the lane
@@ -189,8 +191,9 @@ in units of 2^-16 cycle, truncated, not rounded. The oscillator runs on between
 chirps while ``PHI`` restarts at 0, so ``e_raw`` also holds the oscillator's
 phase at the chirp's start, which can be anything. The lanes remove it. The
 chirp's phase origin ``O`` is the ``e_raw`` of its first valid sample (the
-lowest-numbered valid lane at the first sampling edge of the chirp that has a
-valid lane), and every sample of the chirp, that first one included, reports
+lowest-numbered lane whose sample is valid, as defined below, at the first
+sampling edge of the chirp that has one), and every sample of the chirp, that
+first one included, reports
 
 .. code-block:: text
 
@@ -518,6 +521,8 @@ a chirp that starts meanwhile cannot change them. Timing at the ports:
      - X + 5
    * - shadow transfer
      - X + 6
+   * - moment buffer writes, one sum per edge (six at ``FIT_ORDER`` 2)
+     - X + 13 to X + 18
    * - moment products, shifts, increment products, pipeline
      - X + 6 to X + 47
    * - round, saturate, add, saturate
@@ -531,8 +536,10 @@ a chirp that starts meanwhile cannot change them. Timing at the ports:
 
 The deadline at the ports, from the last timestamp to the fall of
 ``seq_update_busy``, is therefore 51 cycles against the limit of 64. A ramp read
-at the same edge as the table write delays the write by one cycle, and
-``seq_update_busy`` with it. The update of a segment always ends before the
+at the edge where the table write is due delays the write by one cycle, and
+``seq_update_busy`` with it. Each further read that meets the delayed write
+delays it by one more cycle, which only a start pulse held high for several
+cycles can cause. The update of a segment always ends before the
 next segment's shadow transfer (at least 64 cycles later), and the last
 segment's table write lands 53 cycles after the edge that begins the chirp's
 last cycle, well inside the 138-cycle ramp reset.
@@ -553,7 +560,8 @@ when its count is below MIN_VALID. A stopped converter therefore raises the
 alarm rather than reading as a perfect ramp.
 
 At the segment's end the monitor read-modify-writes the history entry
-``{p, k}``: the chirp count and, for an exceedance, the exceedance count go up
+``{p, k}``, reading it at edge ``X + 9`` and writing it at ``X + 12`` (the
+macro's edges, ``X`` as in section Schedule and deadline): the chirp count and, for an exceedance, the exceedance count go up
 by one and stop at 65,535. If the segment had valid samples, the stored minimum
 and maximum take the new extremes. An exceedance sets ``alarm_limit``, which
 stays set until STATUS.ALARM_LIMIT is cleared.

@@ -77,12 +77,10 @@ module clm_cfg_bridge_ramp
     .gated_clk(answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      answer <= '0;
-    end else begin
-      answer <= item_read_data;
-    end
+  // No reset: the fabric half may still qualify the answer with an acknowledge that it
+  // synchronized before this half was reset.
+  always_ff @(posedge answer_clk) begin
+    answer <= item_read_data;
   end
 
 endmodule

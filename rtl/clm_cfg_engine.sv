@@ -125,16 +125,19 @@ module clm_cfg_engine
 
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_q <= '0;
-      target_q <= '0;
       count_q <= '0;
       address_q <= '0;
     end else begin
-      op_q <= word[31:28];
-      target_q <= word[27:24];
       count_q <= word[23:16];
       address_q <= word[15:0];
     end
+  end
+
+  // Operation and target travel to the ramp half with the item, so a reset of this domain
+  // must not change them while a request may still be seen there.
+  always_ff @(posedge header_clk) begin
+    op_q <= word[31:28];
+    target_q <= word[27:24];
   end
 
   // HEADER CHECKS
@@ -377,7 +380,6 @@ module clm_cfg_engine
       item_valid_q <= 1'b0;
       item_ok_q <= 1'b0;
       word_index_q <= '0;
-      item_address_q <= '0;
     end else begin
       state_q <= state_next;
       late_code_q <= late_code_next;
@@ -397,12 +399,16 @@ module clm_cfg_engine
       if ((state_q == COLLECT && consume) || send_load) begin
         word_index_q <= last_word ? 2'd0 : word_index_q + 2'd1;
       end
+    end
+  end
 
-      if (state_q == CHECK) begin
-        item_address_q <= address_q[7:0];
-      end else if (state_q == NEXT) begin
-        item_address_q <= item_address_q + 8'd1;
-      end
+  // ITEM ADDRESS
+  // No reset, as for the operation and target above.
+  always_ff @(posedge clk) begin
+    if (state_q == CHECK) begin
+      item_address_q <= address_q[7:0];
+    end else if (state_q == NEXT) begin
+      item_address_q <= item_address_q + 8'd1;
     end
   end
 
@@ -422,12 +428,9 @@ module clm_cfg_engine
       .gated_clk(word_clk)
     );
 
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word_q <= '0;
-      end else begin
-        word_q <= word;
-      end
+    // No reset, as for the operation and target above.
+    always_ff @(posedge word_clk) begin
+      word_q <= word;
     end
 
     assign item_data_q[32*index+:32] = word_q;
