@@ -133,6 +133,89 @@ Findings
        the built order 2) and the rest stay as configured.
      - ``workload`` and ``offset`` (convergence with the closed loop)
 
+Second review
+-------------
+
+A second reading of the plan against the block requirements worked six more
+cases through it. Each held for the plan as written; the table gives what the
+specification now says and what shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The lanes measure phase, but the fitted polynomial is added to the
+       frequency word: a constant frequency offset ``d`` gives a phase error
+       ``-d t``, so the fit moves ``a1`` while the cure is ``a0 = -d``, and
+       ``a1`` runs to saturation.
+     - high
+     - Already settled by DR-13: the engine adds the derivative of the phase
+       fit, so a linear phase error moves ``a0``. A fit of degree F yields F
+       frequency terms, so ``a0`` to ``a(F-1)`` are learned.
+     - ``offset`` (an offset in every segment and in segment 0 alone: ``a0`` moves to -19, -30, -38, -40, -42 and the residual error falls from 40 to 3 LSB)
+   * - DR-15
+     - The oscillator runs on between chirps while the ideal phase restarts at
+       0, so a chirp delayed by one cycle at a word of 7.3 reads a constant
+       error of 0.3 cycle, and near half a cycle the error wraps between
+       +32,767 and -32,768.
+     - high
+     - Each chirp's errors are referred to its first valid sample (phase
+       origin, section Edge measurement). The error then shows only the
+       ramp's deviation since that edge.
+     - ``limits`` (start phases of 0.3, 0.5, 0.495 and 0.505 cycle and a start one cycle late: every error within 600 units, no exceedance)
+   * - DR-16
+     - A reset asserted just before a ``clk_ramp`` edge clears the bridge's
+       ramp half (or, for ``rst_ramp_n``, the logic ahead of the SRAM
+       wrappers) in the middle of a cycle, so an SRAM input register or a
+       bridge-written ramp register can capture some bits old and some new,
+       and write a wrong entry.
+     - high
+     - Every reset reaches its domain through two catch stages and two apply
+       stages, so registers enter reset only just after a clock edge (section
+       Clocks and resets). ``checks/reset_on_edges`` in CI fails when any
+       register other than a catch stage is reset from a port: 5,647
+       registers on the previous netlist, none now (run r08). The item and
+       answer registers that cross between the bridge halves have no reset,
+       so a capture that a short fabric reset leaves late takes the whole
+       item.
+     - ``checks/reset_on_edges`` (``make flow-ci``), ``reset_ramp`` (fall swept over X+43 to X+52 around the table write and over the history write: the write lands exactly as the rule says, the entry is whole old or whole new), ``reset_fabric`` (a profile write swept across a fabric reset)
+   * - DR-17
+     - With binomial cascade weights, a matrix built for long segments
+       misreads a constant error at ``N = 64`` (sums 1, 0.4922, 0.1589,
+       0.0379 instead of 1, 1/2, 1/6, 1/24) and fits a false slope.
+     - medium
+     - Already settled: the weights ``W`` turn the binomial sums into exact
+       power moments at every ``N``, so only a shift depends on ``N``. The
+       remaining Gram-matrix difference leaves 7 and 14 LSB for a constant
+       error of 30,000 at ``N = 64`` and under one LSB from ``N = 256``
+       (section Fit).
+     - scripts/fit_accuracy.py, ``fit`` (segments of 64 to 1,024 cycles against an exact floating-point fit in the bench)
+   * - DR-18
+     - The timestamp's 14-bit cycle count has no stated origin: a free-running
+       converter at 9,000 when the block's own ramp reset is released makes
+       every edge misaligned, so learning stops and every segment alarms.
+     - high
+     - The converter's count is free running; the block keeps a copy that
+       follows the highest valid lane at every edge outside a chirp and runs
+       on through the chirp (section Edge measurement).
+     - ``sequencer`` (converter counts of 9,000, 16,184 and 4,000 at the release, a ramp reset in mid-chirp with the converter running on, a chirp with no valid edge since the reset)
+   * - DR-19
+     - A fabric reset in mid-packet clears the engine's word count; the sender
+       goes on with data word four, which is parsed as a header and can write
+       an arbitrary entry.
+     - medium
+     - ``rst_fabric_n`` resets both stream partners, an open packet is dropped
+       without an answer, and the first word after the reset is a header
+       (interface specification, section Resets). The one-answer rule holds
+       for packets accepted while the fabric domain is out of reset.
+     - ``reset_fabric`` (a write packet cut inside its first item with the sender reset: no answer, the next packet answered, nothing written)
+
 Points the specification settles
 --------------------------------
 
@@ -146,7 +229,7 @@ Points the specification settles
    * - Chirp start in the first cycle after a reset, or a profile change with
        the start pulse
      - Segment 0's entry is read at edge ``n + 4`` from the profile sampled
-       with the pulse; a domain accepts inputs from the third edge after its
+       with the pulse; a domain accepts inputs from the fifth edge after its
        reset rises.
      - ``sequencer``
    * - Early chirp start (inside the ramp reset or during an update)
