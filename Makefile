@@ -131,10 +131,18 @@ $(FLOW_BUILD)/9_route.odb: $(STAMPS)/9_route.sum
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sum
 	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final.log)
 
-# The GDS merges the final DEF with the kit's cell and SRAM layouts.
+# The GDS merges the final DEF with the kit's cell and SRAM layouts. The DEF reader only
+# warns where it drops a via, a wire or a cell's size, so every warning fails the merge but
+# those of the keep-out's blockages, which have no layer in the GDS.
 $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sum
 	GDS_DEF=$(FLOW_BUILD)/final.def GDS_OUT=$@ GDS_TOP=$(DESIGN_TOP) \
 	    $${PYTHON_EXE:-python3} flow/gds_merge.py > $(FLOW_BUILD)/gds.log 2>&1
+	@dropped=$$(grep '^Warning' $(FLOW_BUILD)/gds.log | grep -v -e "purpose 'BLK'" -e "purpose 'BLOCKAGE'" || true); \
+	if [ -n "$$dropped" ]; then \
+	    echo "$$dropped" | head -5; \
+	    echo "GDS merge: $$(echo "$$dropped" | wc -l) reader warnings in $(FLOW_BUILD)/gds.log"; \
+	    exit 1; \
+	fi
 
 # HAND-OFF
 # The views of the block for the transceiver, each timing view in a session of its own.

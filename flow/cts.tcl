@@ -60,9 +60,11 @@ foreach sram [sram_instances] {
         if {$value eq ""} continue
         dict set old_nets [[$iterm getNet] getName] 1
         $iterm disconnect
-        set name "sram_tie_[incr tie_count]"
-        set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-        set net [odb::dbNet_create $block $name]
+        # The cell and its net take different names, because a netlist that declares both
+        # under one name can't be read back.
+        incr tie_count
+        set tie [odb::dbInst_create $block [dict get $tie_masters $value] "sram_tie_$tie_count"]
+        set net [odb::dbNet_create $block "sram_tie_net_$tie_count"]
         [$tie findITerm [dict get $tie_pins $value]] connect $net
         $iterm connect $net
         set pin [$iterm getBBox]

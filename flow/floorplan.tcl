@@ -151,8 +151,17 @@ place_sram [lindex $correction 0] [expr {$keepout_x1 + $macro_gap}] [expr {$core
 place_sram [lindex $correction 1] [expr {$core_x1 - $correction_width}] [expr {$core_y1 - $macro_height}] R0
 place_sram $history [expr {$core_x1 - $wide_width}] $core_y0 MX
 place_sram $moment_buffer [expr {$core_x1 - 2 * $wide_width - $macro_gap}] $core_y0 MX
-place_sram [lindex $captures 0] [expr {$core_x1 - $capture_width}] [expr {$core_y0 + $macro_height + $macro_gap}] MX
-place_sram [lindex $captures 1] [expr {$core_x1 - $capture_width}] [expr {$core_y1 - 2 * $macro_height - $macro_gap}] R0
+
+# The limit history and the east correction bank face a capture across their pin edge.
+# With only the two halos between them, read data under a capture found its first row about
+# 450 um away, beyond the SRAM output's 64 fF limit, so each capture stands a band of rows
+# further off. The read registers take that band at placement.
+set band_bottom [expr {$core_y0 + $row_height * ceil(($macro_height + $macro_halo) / $row_height - 1e-6)}]
+set lower_capture_y [expr {$band_bottom + $read_band_rows * $row_height + $macro_halo}]
+set band_top [expr {$core_y0 + $row_height * floor(($core_y1 - $core_y0 - $macro_height - $macro_halo) / $row_height + 1e-6)}]
+set upper_capture_y [expr {$band_top - $read_band_rows * $row_height - $macro_halo - $macro_height}]
+place_sram [lindex $captures 0] [expr {$core_x1 - $capture_width}] $lower_capture_y MX
+place_sram [lindex $captures 1] [expr {$core_x1 - $capture_width}] $upper_capture_y R0
 
 set srams [sram_instances]
 foreach a $srams {

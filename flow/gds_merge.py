@@ -11,11 +11,16 @@ layouts = os.environ["KIT_CELL_GDS"].split()
 layer_map = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/sg13g2.map")
 
 # DEF WITH ITS LEF VIEWS
-# The reader looks for the LEF files from the DEF's folder, so the paths are given relative
-# to it; a path it can't resolve would lose the vias with a warning only.
+# The reader resolves a relative LEF path from the DEF's real folder, and the build folder
+# can be a link, so the LEF paths are given whole. A LEF it can't find costs every routed
+# via and the cells' sizes, with a warning only.
+missing = [lef for lef in lefs if not os.path.isfile(lef)]
+if missing:
+    sys.exit(f"LEF files not found: {' '.join(missing)}")
 options = kdb.LoadLayoutOptions()
 options.lefdef_config.map_file = layer_map
-options.lefdef_config.lef_files = [os.path.relpath(lef, os.path.dirname(os.path.abspath(def_path))) for lef in lefs]
+options.lefdef_config.lef_files = [os.path.realpath(lef) for lef in lefs]
+options.lefdef_config.via_cellname_prefix = "VIA_"
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = False
 options.lefdef_config.produce_placement_blockages = False
@@ -30,26 +35,10 @@ if top is None:
 # The cells made from LEF are emptied, and the kit's layouts fill them by name. The vias
 # that the DEF reader made stay as they are.
 for cell in merged.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for path in layouts:
     merged.read(path)
-
-# PINS
-# The port shapes stand on the pin datatype; the rule decks read metal on the drawing one,
-# so each pin shape is copied there too.
-pin_copies = 0
-for info in list(merged.layer_infos()):
-    if info.datatype != 2:
-        continue
-    pin_layer = merged.layer(info)
-    drawing_layer = merged.layer(info.layer, 0)
-    shapes = top.shapes(pin_layer)
-    for shape in shapes.each():
-        if shape.is_box() or shape.is_polygon() or shape.is_path():
-            top.shapes(drawing_layer).insert(shape)
-            pin_copies += 1
-print(f"pin shapes copied to the drawing datatype: {pin_copies}")
 
 # OUTPUT
 # Only the top cell and what it instantiates are written.

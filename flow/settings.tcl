@@ -12,6 +12,7 @@ set keepout_width_share 0.30
 set keepout_height_share 0.35
 set macro_halo 40.0
 set macro_gap 40.0
+set read_band_rows 6                    ;# rows beyond an SRAM's halo for its read registers, also between facing halos
 
 # PINS
 set pin_layer Metal3

@@ -60,10 +60,17 @@ reason = "read answer, held until the request falls and captured by the fabric h
 scheme = "reset"
 from = ["rst_ramp_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "asynchronous resets of the two domains, each released through its own synchronizers, and each reaching the other domain's bridge half through an asynchronous-assert synchronizer"
+reason = "asynchronous resets of the two domains: each synchronizer's two catch stages take the input at once, and two apply stages without reset pass it to the registers on clock edges; each bridge half has a synchronizer of its own on its own clock, fed by both inputs"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_ramp_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode bypasses the reset synchronizers so that the tester drives every reset from the pins; nothing is captured functionally while the chains shift"
+
+# DECKS
+# Over 10,000 cells the extra rules run on one core each and took over 80 minutes on this
+# layout, so a whole run leaves them out, as a release does. They are run on their own with
+# --only drc, and each such run is recorded.
+[decks]
+extra_rules = false
