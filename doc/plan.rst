@@ -666,6 +666,12 @@ its next edge. With the reset input falling between edges ``k - 1`` and ``k``:
   reset just after ``k + 3``, and the domain accepts inputs sampled from edge
   ``k + 4`` (the fifth edge after the rise).
 
+At power-up every register, the synchronizer's apply stages included, holds an
+arbitrary value, so the outputs of a domain are undefined until its first reset
+has reached the registers, just after edge ``k + 1`` of that first fall. The
+reset inputs must therefore be low for at least two edges of each clock at
+power-up.
+
 The bridge's two halves are reset while either reset input is low: each half has
 a synchronizer of its own, on its own clock, fed by both inputs. SRAM contents
 survive every reset. No register that drives an SRAM pin has a reset, and the
