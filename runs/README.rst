@@ -83,6 +83,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 
      - 
 
+   * - r07
+     - 2de8594 RTL, 815727f stages
+     - routed, filled, GDS
+     - +0.701 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 in the main rules and 5 of 7 extra-rule parts, 2 stopped unfinished
+     - 42,406
+     - 49.90% routed
    * - r08
      - a905b29 RTL, b8b66a2 stages
      - routed, filled, GDS
@@ -101,4 +111,5 @@ Records of the runs that decided something:
 - r04_trial_placement.rst: the trial placement at order 2 within 5% of the period.
 - r05_first_route.rst: clock trees, routing and the sign-off timing and layout groups.
 - r06_decks.rst: the deck checks, which found the GDS incomplete.
+- r07_gds_decks.rst: the complete GDS, read registers at the SRAM pins, and the deck checks.
 - r08_reset_origin.rst: resets on clock edges, the converter count and the phase origin, to GDS and the timing groups.
