@@ -753,6 +753,12 @@ Macros
 - Every macro is flush with a core edge, with a 40 um halo and at least 40 um to
   the next macro. Macros stay unrotated or mirrored. Only Metal5 crosses a
   macro.
+- An SRAM's read-data pin may load at most 64 fF. Each macro's read path, from
+  ``A_DOUT`` to its read register, is therefore held in the six rows beyond the
+  halo over its pins during global placement. The limit history and the east
+  correction bank face a capture across their pin edge, so each capture stands
+  those six rows (22.68 um) further off and the read registers of both fit
+  between the halos.
 - The west edge below the keep-out (65% of the height) carries the 200
   timestamp bits (lanes 0 to 7 from south to north), ``pll_fcw`` nearest the
   PLL and ``clk_ramp``, on Metal3. The lane input registers and the ``pll_fcw``
