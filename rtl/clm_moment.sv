@@ -355,7 +355,7 @@ module clm_moment
   logic shadow_clk;
   logic [LOW_BITS-1:0] shadow_low_q [NUM_SUMS];
   logic [HIGH_BITS-1:0] shadow_high_q [NUM_SUMS];
-  logic shadow_carry_q [NUM_SUMS];
+  logic [NUM_SUMS-1:0] shadow_carry_q;  // packed: tools name the bits of a 1-bit unpacked array differently
 
   clm_clock_gate u_shadow_gate (
     .clk(clk),
@@ -369,13 +369,15 @@ module clm_moment
       for (int q = 0; q < NUM_SUMS; q++) begin
         shadow_low_q[q] <= '0;
         shadow_high_q[q] <= '0;
-        shadow_carry_q[q] <= 1'b0;
       end
+      shadow_carry_q <= '0;
       shadow_job <= '0;
     end else begin
       shadow_low_q <= low_q;
       shadow_high_q <= high_q;
-      shadow_carry_q <= carry_q;
+      for (int q = 0; q < NUM_SUMS; q++) begin
+        shadow_carry_q[q] <= carry_q[q];
+      end
       shadow_job <= job_pending_q;
     end
   end
