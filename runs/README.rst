@@ -103,6 +103,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (router)
      - 43,502
      - 46.90%
+   * - r09
+     - 815727f
+     - whole sign-off run
+     - +0.740 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0 (main rules; extra rules not run)
+     - 43,345
+     - 47.00% placed
 
 Records of the runs that decided something:
 
@@ -113,3 +123,4 @@ Records of the runs that decided something:
 - r06_decks.rst: the deck checks, which found the GDS incomplete.
 - r07_gds_decks.rst: the complete GDS, read registers at the SRAM pins, and the deck checks.
 - r08_reset_origin.rst: resets on clock edges, the converter count and the phase origin, to GDS and the timing groups.
+- r09_first_whole_signoff.rst: the first whole sign-off run and its four failures.
