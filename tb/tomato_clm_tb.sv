@@ -92,9 +92,9 @@ module tomato_clm_tb;
   // ramp domain
   realtime redge_time = 0;
   int ramp_count = 0;                    // edges accepted since the domain left reset
-  bit [3:0] ramp_sync = 0;               // the domain's reset synchronizer, stage 4 in bit 3
+  bit [3:0] ramp_sync = 4'hF;            // the domain's reset synchronizer, stage 4 in bit 3
   bit ramp_in_reset = 1;                 // this edge's inputs are not accepted
-  bit ramp_powered = 0;
+  bit ramp_defined = 0;                  // the first reset has reached the registers
   realtime ramp_low_since = 0;
   realtime zone_start [$];               // spans in which a packet may get code 6
   realtime zone_end [$];
@@ -103,9 +103,9 @@ module tomato_clm_tb;
 
   // fabric domain
   int fedge = 0;
-  bit [3:0] fabric_sync = 0;
-  bit fabric_in_reset = 1;
-  bit fabric_powered = 0;
+  bit [3:0] fabric_sync = 4'hF;
+  bit fabric_defined = 0;
+  bit stream_on = 0;                     // the stream partners drove the last cycle
 
   // chirps and lanes
   chirp_record chirps [$];
@@ -209,7 +209,7 @@ module tomato_clm_tb;
     errors++;
     if (printed_errors < print_limit) begin
       printed_errors++;
-      $error("[%0t ns, ramp edge %0d] %s", $realtime, redge, message);
+      $error("[%0.3f ns, ramp edge %0d] %s", $realtime, redge, message);
     end
   endfunction
 
@@ -435,16 +435,15 @@ module tomato_clm_tb;
 
   // RESET TRACKING
 
-  // Nothing is judged before each reset has acted once: the resets start released and fall
-  // at power-up.
+  // Every register powers up arbitrary, the synchronizer's apply stages included, so a domain
+  // is judged only from the edge at which its first reset reaches the registers. Until then the
+  // apply stages are taken as released, which gives that edge as k + 1 after the first fall.
 
   always @(negedge rst_ramp_n) begin
-    ramp_powered = 1;
     ramp_sync[1:0] = 0;
     ramp_reset_asserted();
   end
   always @(negedge rst_fabric_n) begin
-    fabric_powered = 1;
     fabric_sync[1:0] = 0;
     fabric_reset_asserted();
   end
@@ -598,7 +597,8 @@ module tomato_clm_tb;
       start_fraction = -1.0;
     end else if (ch != null && c == 0 && every_start_fraction >= 0.0)
       oscillator.set_fraction(every_start_fraction);
-    oscillator.cycle(count, pll_fcw, ch != null ? c >> ch.shift : -1, times, valid, edges, frequency);
+    // The oscillator holds its last nonzero word, so it is not given the word of an undefined domain.
+    oscillator.cycle(count, ramp_defined ? pll_fcw : 28'd0, ch != null ? c >> ch.shift : -1, times, valid, edges, frequency);
     if (ch != null) chirp_cycle(ch, c, count, times, valid, edges, frequency);
     else if (!idle_edges) valid = 0;
     else if (idle_lane_subsets) valid &= 8'($urandom);
@@ -739,12 +739,11 @@ module tomato_clm_tb;
     bit [3:0] profile = seq_profile;
     bit [191:0] times = ts_time;
     bit [7:0] valid = ts_valid;
-    bit active_before = ramp_sync[3];
+    bit active_before = ramp_sync[3] && ramp_defined;
     redge++;
     redge_time = $realtime;
     ramp_sync = {ramp_sync[2:0], rst_ramp_n === 1'b1};
     if (rst_ramp_n !== 1'b1) ramp_sync[1:0] = 0;
-    if (!ramp_powered) ramp_sync = 0;
     ramp_in_reset = !active_before;
     if (!active_before) ramp_count = 0;
     else if (ramp_count < 1000) ramp_count++;
@@ -761,15 +760,18 @@ module tomato_clm_tb;
       sample_lanes(times, valid);
       if (start) note_start(redge, profile);
       if (!ramp_sync[3]) ramp_domain_reset();
+    end else if (!ramp_defined && !ramp_sync[3]) begin
+      ramp_defined = 1;
+      ramp_domain_reset();
     end
   endfunction
 
   function automatic void ramp_check();
-    if (ramp_powered) compare_outputs();
-    if (alarm_limit === 1'b1 && !alarm_limit_before) alarm_limit_rise = redge;
-    if (alarm_update === 1'b1 && !alarm_update_before) alarm_update_rise = redge;
-    alarm_limit_before = alarm_limit === 1'b1;
-    alarm_update_before = alarm_update === 1'b1;
+    if (ramp_defined) compare_outputs();
+    if (ramp_defined && alarm_limit === 1'b1 && !alarm_limit_before) alarm_limit_rise = redge;
+    if (ramp_defined && alarm_update === 1'b1 && !alarm_update_before) alarm_update_rise = redge;
+    alarm_limit_before = ramp_defined && alarm_limit === 1'b1;
+    alarm_update_before = ramp_defined && alarm_update === 1'b1;
     if (outcomes[0].model.unknown_uses != last_unknown_uses) begin
       last_unknown_uses = outcomes[0].model.unknown_uses;
       fail($sformatf("bench: the block used an unwritten entry (%s)", outcomes[0].model.unknown_note));
@@ -1029,6 +1031,7 @@ module tomato_clm_tb;
     cfg_in_valid = 0;
     cfg_out_ready = 0;
     out_holding = 0;
+    stream_on = 0;
   endfunction
 
   function automatic void note_profile_items(cfg_packet p, int items);
@@ -1156,15 +1159,16 @@ module tomato_clm_tb;
     fedge++;
     fabric_sync = {fabric_sync[2:0], rst_fabric_n === 1'b1};
     if (rst_fabric_n !== 1'b1) fabric_sync[1:0] = 0;
-    if (!fabric_powered) fabric_sync = 0;
-    fabric_in_reset = !fabric_sync[3];
-    if (!fabric_powered) return;
+    if (!fabric_defined) begin
+      fabric_defined = !fabric_sync[3];
+      return;
+    end
     if (!active_before) begin
       if (cfg_in_ready !== 1'b0) fail("cfg_in_ready high while the fabric domain is in reset");
       if (cfg_out_valid !== 1'b0) fail("cfg_out_valid high while the fabric domain is in reset");
       return;
     end
-    if (rst_fabric_n !== 1'b1) return;
+    if (!stream_on || rst_fabric_n !== 1'b1) return;
     if (in_valid && cfg_in_ready === 1'b1) word_taken();
     if (cfg_out_valid === 1'b1) begin
       if (!out_holding) begin
@@ -1189,8 +1193,12 @@ module tomato_clm_tb;
     end
   endfunction
 
+  // The stream partners stay in reset until the domain is out of it. Resumed any earlier, after
+  // a short pulse, they would transfer words at edges k and k + 1, which the engine still takes
+  // and then loses with the open packet.
   function automatic void fabric_drive();
-    if (rst_fabric_n !== 1'b1) begin
+    stream_on = rst_fabric_n === 1'b1 && fabric_sync == 4'hF;
+    if (!stream_on) begin
       in_valid = 0;
       cfg_in_valid = 0;
       cfg_in_data = $urandom;
@@ -1397,10 +1405,13 @@ module tomato_clm_tb;
     endtask
 
     // COMMON BRING-UP
-    // The resets are released in either order, chosen at random.
+    // The resets are released in either order, chosen at random. Both stay low until each
+    // domain's first reset has reached its registers, which covers the two edges of each clock
+    // that power-up needs.
     task automatic release_resets();
       bit ramp_first = $urandom_range(0, 1);
-      #(37.0);
+      wait (ramp_defined && fabric_defined);
+      #(1.0);
       reset_release(ramp_first);
       #(23.0);
       reset_release(!ramp_first);
