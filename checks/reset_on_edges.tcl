@@ -181,36 +181,51 @@ while {$changed} {
 }
 
 # CATCH STAGES
-# The only asynchronous registers allowed are the first stages of reset synchronizers: a
-# reset port reaches their asynchronous pin, and their data input is a constant or the
-# output of another catch stage.
-proc data_source {register} {
+# The only asynchronous registers allowed are the stages of reset synchronizers that a
+# reset port clears: their data input is a constant, or comes only from other registers of
+# the synchronizer, which themselves go back to a constant within a few stages.
+proc data_starts {register} {
     set pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == D"]
-    if {$pin eq ""} {
-        return ""
+    if {$pin eq "" || [held_constant $pin]} {
+        return {}
     }
-    if {[held_constant $pin]} {
-        return constant
+    lmap start [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled] {
+        if {[string first / [get_full_name $start]] < 0} {
+            string cat port: [get_full_name $start]
+        } else {
+            get_cells -of_objects $start
+        }
     }
-    set driver [driver_of [get_nets -quiet -of_objects $pin]]
-    if {$driver eq ""} {
-        return ""
-    }
-    return [get_full_name [get_cells -of_objects $driver]]
 }
 
-set catch {}
-set changed 1
-while {$changed} {
-    set changed 0
-    dict for {register -} $asynchronous {
-        if {[dict exists $catch $register]} continue
-        if {![llength [lsearch -all -glob [dict get $sources $register] port:*]]} continue
-        set source [data_source [dict get $objects $register]]
-        if {$source eq "constant" || [dict exists $catch $source]} {
-            dict set catch $register 1
-            set changed 1
+proc synchronizer_stage {register depth} {
+    set name [get_full_name $register]
+    if {[dict exists $::stage_memo $name]} {
+        return [dict get $::stage_memo $name]
+    }
+    set result 0
+    if {$depth < 6} {
+        set starts [data_starts $register]
+        if {[llength $starts] <= 4} {
+            set result 1
+            foreach start $starts {
+                if {[string match port:* $start] || ![synchronizer_stage $start [expr {$depth + 1}]]} {
+                    set result 0
+                    break
+                }
+            }
         }
+    }
+    dict set ::stage_memo $name $result
+    return $result
+}
+
+set stage_memo {}
+set catch {}
+dict for {register -} $asynchronous {
+    if {![llength [lsearch -all -glob [dict get $sources $register] port:*]]} continue
+    if {[synchronizer_stage [dict get $objects $register] 0]} {
+        dict set catch $register 1
     }
 }
 

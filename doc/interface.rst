@@ -583,12 +583,16 @@ Resets
        ``cfg_in_ready`` stays usable
    * - ``rst_fabric_n`` alone
      - only the bridge's ramp half is reset: chirps, learning, monitoring and
-       alarms go on; an item whose request was raised before the fall commits
-       whole or not at all (which one is free), until the fabric half is in
-       reset, and gets no answer
+       alarms go on; an item that has not committed by edge ``k + 1`` of the
+       ramp clock after the fall is dropped, one that has stands
      - the packet engine is reset; the open packet gets no answer;
        ``cfg_in_ready`` and ``cfg_out_valid`` are low until the domain is out of
        reset
+
+A stream partner neither offers nor takes a word from the fall of
+``rst_fabric_n`` until the fabric domain accepts inputs again. The bridge's ramp
+half stays in reset until its fabric half is out of reset, so no item commits
+after edge ``k + 1`` of the ramp clock after the fall of either reset input.
 
 A reset input reaches its domain through a synchronizer on the domain's clock.
 With the input falling between edges ``k - 1`` and ``k`` of that clock, the

@@ -673,7 +673,11 @@ reset inputs must therefore be low for at least two edges of each clock at
 power-up.
 
 The bridge's two halves are reset while either reset input is low: each half has
-a synchronizer of its own, on its own clock, fed by both inputs. SRAM contents
+a synchronizer of its own, on its own clock, fed by both inputs. The ramp half
+also stays in reset until the fabric half is out of it. After a pulse shorter
+than a few cycles the ramp half would otherwise leave reset before the fabric
+half has entered it, and could then take a request that the fabric half raised
+before the reset and commit an item that the engine answers as not done. SRAM contents
 survive every reset. No register that drives an SRAM pin has a reset, and the
 wrappers clear their enables synchronously, so an access is either carried out
 whole or not at all.

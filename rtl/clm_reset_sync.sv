@@ -1,9 +1,12 @@
 // Reset synchronizer that catches the reset input at once and applies it on clock edges.
-module clm_reset_sync (
+module clm_reset_sync #(
+  parameter bit HELD = 1'b0  // build the held_n output
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic held_n        // low from the input's fall until the domain is out of reset
 );
 
   // CATCH STAGES
@@ -36,5 +39,24 @@ module clm_reset_sync (
 
   // Scan bypass: the tester drives every reset from the pin.
   assign rst_out_n = scan_mode ? rst_in_n : apply2_q;
+
+  // RESET HELD
+  // Low at once when the input falls, and high again one edge after the apply stages have
+  // released the domain, with no glitch in between. Another domain's synchronizer waits on it.
+  if (HELD) begin : g_held
+    logic held_q;
+
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        held_q <= 1'b0;
+      end else begin
+        held_q <= catch2_q & apply2_q;
+      end
+    end
+
+    assign held_n = scan_mode ? rst_in_n : held_q;
+  end else begin : g_no_held
+    assign held_n = rst_out_n;
+  end
 
 endmodule

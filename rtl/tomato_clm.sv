@@ -28,40 +28,52 @@ module tomato_clm
 
   // RESETS
   // Each bridge half is held in reset while either domain is, through its own synchronizer.
+  // After a short pulse the ramp half would leave reset before the fabric half has entered
+  // it, and could then take a request that the fabric half raised before the reset, so the
+  // ramp half also waits until the fabric half is out of reset.
   logic ramp_rst_n;
   logic fabric_rst_n;
   logic bridge_ramp_rst_n;
   logic bridge_fabric_rst_n;
+  logic bridge_fabric_held_n;
   logic either_rst_n;
+  logic bridge_ramp_in_n;
 
   assign either_rst_n = rst_ramp_n & rst_fabric_n;
+  assign bridge_ramp_in_n = either_rst_n & bridge_fabric_held_n;
 
   clm_reset_sync u_rst_ramp (
     .clk(clk_ramp),
     .rst_in_n(rst_ramp_n),
     .scan_mode(scan_mode),
-    .rst_out_n(ramp_rst_n)
+    .rst_out_n(ramp_rst_n),
+    .held_n()
   );
 
   clm_reset_sync u_rst_fabric (
     .clk(clk_fabric),
     .rst_in_n(rst_fabric_n),
     .scan_mode(scan_mode),
-    .rst_out_n(fabric_rst_n)
+    .rst_out_n(fabric_rst_n),
+    .held_n()
   );
 
   clm_reset_sync u_rst_bridge_ramp (
     .clk(clk_ramp),
-    .rst_in_n(either_rst_n),
+    .rst_in_n(bridge_ramp_in_n),
     .scan_mode(scan_mode),
-    .rst_out_n(bridge_ramp_rst_n)
+    .rst_out_n(bridge_ramp_rst_n),
+    .held_n()
   );
 
-  clm_reset_sync u_rst_bridge_fabric (
+  clm_reset_sync #(
+    .HELD(1'b1)
+  ) u_rst_bridge_fabric (
     .clk(clk_fabric),
     .rst_in_n(either_rst_n),
     .scan_mode(scan_mode),
-    .rst_out_n(bridge_fabric_rst_n)
+    .rst_out_n(bridge_fabric_rst_n),
+    .held_n(bridge_fabric_held_n)
   );
 
   // SCAN

@@ -63,6 +63,12 @@ modes = ["func"]
 reason = "asynchronous resets of the two domains: each synchronizer's two catch stages take the input at once, and two apply stages without reset pass it to the registers on clock edges; each bridge half has a synchronizer of its own on its own clock, fed by both inputs"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_rst_bridge_fabric.g_held.held_q"]
+modes = ["func"]
+reason = "the bridge's fabric half, still or again in reset, holds the ramp half's synchronizer in reset through its catch stages, so the ramp half leaves reset only after the fabric half"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_ramp_n", "rst_fabric_n"]
 modes = ["shift"]
