@@ -113,6 +113,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules; extra rules not run)
      - 43,345
      - 47.00% placed
+   * - r10
+     - 5b535d2
+     - whole sign-off run, SIGNOFF PASS
+     - +0.702 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 (main rules; extra rules not run)
+     - 43,479
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -124,3 +134,4 @@ Records of the runs that decided something:
 - r07_gds_decks.rst: the complete GDS, read registers at the SRAM pins, and the deck checks.
 - r08_reset_origin.rst: resets on clock edges, the converter count and the phase origin, to GDS and the timing groups.
 - r09_first_whole_signoff.rst: the first whole sign-off run and its four failures.
+- r10_whole_signoff.rst: the whole sign-off run that passed, with the figures the outline needs.
