@@ -183,7 +183,8 @@ specification now says and what shows it.
        registers on the previous netlist, none now (run r08). The item and
        answer registers that cross between the bridge halves have no reset,
        so a capture that a short fabric reset leaves late takes the whole
-       item.
+       item, and the bridge's ramp half stays in reset until its fabric half
+       is out of it, so no item commits after edge ``k + 1``.
      - ``checks/reset_on_edges`` (``make flow-ci``), ``reset_ramp`` (fall swept over X+43 to X+52 around the table write and over the history write: the write lands exactly as the rule says, the entry is whole old or whole new), ``reset_fabric`` (a profile write swept across a fabric reset)
    * - DR-17
      - With binomial cascade weights, a matrix built for long segments
