@@ -130,6 +130,7 @@ module tomato_clm_tb;
   int converter_origin = 0;              // converter count at ramp edge 0
   bit idle_edges = 1;                    // the converter delivers edges between chirps
   bit idle_lane_subsets = 0;             // only a random subset of them flagged valid
+  int idle_top_lane = -1;                // only lanes 0 to this one flagged valid between chirps
   bit [13:0] count_copy = 0;             // K, followed from the lanes driven
   real start_fraction = -1.0;            // oscillator phase forced at the next chirp's cycle 0
   real every_start_fraction = -1.0;      // the same at every chirp, for repeated identical chirps
@@ -503,6 +504,10 @@ module tomato_clm_tb;
         3: level = i == 0 ? 127 : -1;
         4: level = pattern_level;
         5: level = pattern_level * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - pattern_level / 2;
+        8: begin
+          longint slot = 8 * (c & ((1 << ch.shift) - 1)) + i;
+          level = int'(longint'(pattern_level) * slot * slot / (longint'(64) << (2 * ch.shift))) - pattern_level / 2;
+        end
         6, 7: begin
           int position = 2 * (8 * ((1 << ch.shift) - 1 - (c & ((1 << ch.shift) - 1))) + 7 - i) + 1;
           level = pattern_mode[k] == 7 ? pattern_level * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - pattern_level / 2 : 0;
@@ -602,6 +607,7 @@ module tomato_clm_tb;
     if (ch != null) chirp_cycle(ch, c, count, times, valid, edges, frequency);
     else if (!idle_edges) valid = 0;
     else if (idle_lane_subsets) valid &= 8'($urandom);
+    else if (idle_top_lane >= 0) valid &= 8'((1 << (idle_top_lane + 1)) - 1);
     for (int i = 0; i < 8; i++)
       if (!valid[i]) times[24*i +: 24] = 24'($urandom);
     ts_plan[redge + 3] = '{valid: valid, times: times, chirp: ch, cycle: c};
@@ -2405,6 +2411,26 @@ module tomato_clm_tb;
       expect_equal(value, 8 * 1024, "MISALIGNED after eight edges in each of 1,024 cycles");
       read_table(4);
       read_items(TARGET_HISTORY, 4 * 16, 15, p, "history of profile 4");
+
+      // One start pulse at edge k + 1 to k + 4 of a release between k - 1 and k, after a long
+      // reset and after a 1 ns pulse. Of the pulses at k + 2 to k + 4 only the last starts a chirp.
+      for (int width = 0; width < 2; width++)
+        for (int offset = 1; offset <= 4; offset++) begin
+          int chirps_before = chirp_number;
+          if (width == 0) begin
+            reset_assert(1);
+            wait_cycles(6);
+            reset_release(1);
+          end else
+            reset_pulse(1, 1.0);
+          start_plan[redge + 1 + offset] = 4;
+          wait_cycles(8 + 16 * 64 + 100);
+          // the 1 ns pulse still takes a start at k + 1, which its reset then cancels
+          expect_equal(chirp_number - chirps_before, offset == 4 || (width == 1 && offset == 1) ? 1 : 0,
+                       "bench: chirps counted after the release");
+          sequencer_profiles();
+          wait_idle();
+        end
     endtask
 
     // LIMITS
@@ -2619,6 +2645,26 @@ module tomato_clm_tb;
       expect_equal(value, 0, "MISALIGNED with idle edges on varying lanes");
       read_history(8, h);
       for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 0, 7, "chirps after idle edges on varying lanes");
+      fill_items(TARGET_HISTORY, 8 * 16, 15, history_item(16'h7FFF, 16'h8000, 0, 1), 0, "history of profile 8 back to one chirp");
+
+      // Each lane in turn is the highest valid lane between chirps, at converter counts with bit
+      // 10 set (1,024 to 2,047 modulo 2,048) when the copy is last loaded.
+      write_register(REG_MISALIGNED, 0);
+      for (int top = 0; top < 8; top++) begin
+        int count = 1100 + 2048 * top;
+        idle_top_lane = top;
+        converter_origin = count - redge - 12;
+        start_plan[redge + 30] = 8;
+        wait_edge(redge + 30 + 8 + 1024 + 20);
+        ch = last_chirp();
+        expect_equal(ch.misaligned_edges, 0, "bench: misaligned edges after idle edges up to one lane");
+        expect_equal(ch.aligned_edges, 8192, "bench: aligned edges after idle edges up to one lane");
+        read_register(REG_MISALIGNED, value);
+        expect_equal(value, 0, $sformatf("MISALIGNED after idle edges on lanes 0 to %0d at count %0d", top, count + 25));
+      end
+      idle_top_lane = -1;
+      read_history(8, h);
+      for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 0, 9, "chirps after idle edges up to one lane");
       fill_items(TARGET_HISTORY, 8 * 16, 15, history_item(16'h7FFF, 16'h8000, 0, 1), 0, "history of profile 8 back to one chirp");
 
       // misaligned, late and early timestamps
@@ -3010,6 +3056,28 @@ module tomato_clm_tb;
         read_coefficients(3, a0, a1);
         expect_equal(a0[2], 4, $sformatf("a0 of an exact tie at 4.5 with r = %0d", 22 + step));
       end
+
+      // Gain estimates stepped down. A phase error that curves upward in every segment of a
+      // rising ramp gives a positive a1 increment, so every update moves G down by one.
+      foreach (pattern_mode[k]) pattern_mode[k] = 8;
+      pattern_level = 40;
+      write_profile_words(5, 28'h800_0000, 1, 6, 0);
+      hold_profile = 5;
+      for (int g = 0; g < 4; g++) begin
+        int start_gain [4] = '{100, 101, -32758, -32759};
+        int expected;
+        int moves = 0;
+        bit [31:0] value;
+        fill_items(TARGET_TABLE, 5 * 16, 15, 0, 0, "table cleared");
+        write_register(REG_GAIN + 5, 32'(start_gain[g]));
+        run_chirp(5);
+        read_coefficients(5, a0, a1);
+        for (int k = 0; k < 16; k++) moves += a1[k] > 0 ? 1 : a1[k] < 0 ? -1 : 0;
+        if (moves != 16) fail($sformatf("bench: %0d net steps down of the gain estimate, not 16", moves));
+        expected = start_gain[g] - moves < -32768 ? -32768 : start_gain[g] - moves;
+        read_register(REG_GAIN + 5, value);
+        expect_equal(signed16(value[15:0]), expected, $sformatf("GAIN[5] stepped down %0d times from %0d", moves, start_gain[g]));
+      end
     endtask
 
     // CAPTURE
@@ -3095,6 +3163,20 @@ module tomato_clm_tb;
       wait_edge(chirp_end(n, 3) + 150);
       wait_idle();
       read_items(TARGET_CAPTURE1, 0, 255, p, "capture buffer 1 after it filled");
+
+      // At decimation 1 and 2 the reads of buffer 1 fall between the monitor's writes to it
+      write_profile(3, 8.2, 8.7, 7, 0);
+      for (int d = 1; d <= 2; d++) begin
+        set_control(0, 1, d, 5);
+        write_register(REG_STATUS, 32'h0C);
+        start_chirp(3, n);
+        wait_edge(n + 8 + (256 << d) + 20);
+        for (int a = 0; a < 64; a += 16)
+          read_items(TARGET_CAPTURE1, a, 15, p, $sformatf("capture buffer 1 at decimation %0d while it is written", d));
+        wait_edge(chirp_end(n, 3) + 150);
+        wait_idle();
+      end
+      write_profile(3, 8.2, 8.7, 6, 0);
 
       // a ramp reset while buffer 1 takes the words: the next capture starts in buffer 0 again
       write_register(REG_STATUS, 32'h0C);
