@@ -38,7 +38,7 @@ Figures come from run r10, the whole sign-off run `make signoff` at commit
 | DRC | no marker | 0, main rules; the kit's extra rules and density not run | r10 | met, with the gap stated |
 | LVS | clean | 12 of 12 items | r10 | met |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | r10 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85.0% (seven survivors) | r10 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in r10; 93.3%, 85.0% with the bench of commit 790d0b4 (`--only mutants` on the same RTL) | r10 | met |
 | Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r10 | met |
 | Scan shift, four-state reset run | every chain, no unknown control output | pass | r10 | met |
 | Size | about 31,000 cells before scan | 43,479 cells at FIT_ORDER 2 (46,292 at 3) | r03, r10 | over the estimate, see runs/r03_fit_order.rst |
@@ -62,8 +62,9 @@ Gaps that the pass leaves, stated plainly:
   100 minutes. Density rules were not checked.
 - The sign-off rtl check rests on 20,000 random cycles for 128 compare points
   of the lanes' phase-error multiplier, which its proof did not decide.
-- Seven mutants survive within the check's bars; the testbench notes say what
-  is known of each.
+- Five mutants survive within the check's bars with the bench of commit
+  790d0b4 (seven in r10); tb/README.rst says what was tried on each and why it
+  survives.
 - The block is 43,479 cells against the plan's estimate of 31,000 at the
   lowest fit order the requirements accept, with no function cut or padded.
 - Learning needs segments of 256 cycles or more (specification, section
