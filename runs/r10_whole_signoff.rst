@@ -101,3 +101,16 @@ in control logic): a bit of the gain estimate's step down, a capture buffer's
 read-pending bit, a bit of the rounding mask at large shifts, bit 10 of the
 count copy taken from a lane between chirps, and three registers that lose
 their reset. The testbench notes say what is known of each.
+
+Reproduction
+------------
+
+``make signoff SIGNOFF_FLAGS="-j 8"`` in a fresh clone of commit a6a2f59 (same
+RTL and flow, empty build folder) rebuilt everything and gave the same
+verdict, with the record check now comparing against runs/signoff.csv::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tomato_clm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal r10's (setup +0.70219 ns, hold +0.04445 ns, 43,479 cells,
+37.386 mW), and the project's own scripts passed again.

@@ -51,7 +51,9 @@ Figures come from run r10, the whole sign-off run `make signoff` at commit
 Signed off: run r10 (`make signoff` at commit 5b535d2) gave SIGNOFF PASS from
 the sign-off command, and the project's own scripts in the same run passed
 (scan shift, four-state reset run, clock report, routed congestion report,
-floorplan and utilization check). The hand-off views are built by
+floorplan and utilization check). `make signoff` in a fresh clone of commit
+a6a2f59 (the same RTL and flow) reproduced it: SIGNOFF PASS with 30 checks,
+the record check within 2% of runs/signoff.csv, and the same figures. The hand-off views are built by
 `make handoff` into build/handoff.
 
 Gaps that the pass leaves, stated plainly:
