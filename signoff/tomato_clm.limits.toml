@@ -76,3 +76,7 @@ min = 8.0
 [[goal]]
 figure = "bench_update_deadline_cycles"   # sustained run: worst last timestamp to last coefficient written
 max = 64
+
+[[goal]]
+figure = "die_area_um2"              # outline at the frozen RTL: 46% utilization of the core less the keep-out
+max = 3000000
