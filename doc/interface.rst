@@ -205,10 +205,15 @@ cycles (free running, modulo 2^14, with any origin), and 10 fraction bits. The
 converter must keep counting through both resets of this block. The block
 learns the count from valid edges between chirps, so at least one valid edge
 must arrive after the ramp domain leaves reset and before the first chirp's
-first sampling edge. The block takes eight edges every cycle, with no
+first sampling edge. Until one arrives, the block's copy of the count is 0 at
+edge ``k + 3`` of a release between edges ``k - 1`` and ``k`` and goes up by one
+at every later edge, and a chirp's edges align only where the converter's count
+equals that copy. The block takes eight edges every cycle, with no
 back-pressure. Alignment and the phase error, which is referred to the first
 valid edge of each chirp, are defined in the specification, section Edge
-measurement.
+measurement. That first valid edge is the first aligned one: an edge with
+``ts_valid`` set that is not aligned is counted in MISALIGNED and never gives the
+phase origin.
 
 Packet stream
 -------------
@@ -249,6 +254,15 @@ Header
 A write carries ``items * size`` data words after the header. A fill carries one
 item (``size`` words), written to every item address of the packet. A read
 carries none. Items go to consecutive addresses from ADDR.
+
+A packet's size follows from its operation and target, so a header with an
+unknown operation (CODE 1) or an unknown target (CODE 2) carries no data words,
+whatever its operation field says: the engine answers it with its status word
+alone and takes the next word it accepts as the next header. A sender must not
+send data words after such a header, since they would be read as headers. A
+packet with a known operation and target carries its data words even when its
+header is refused for a read-only target (CODE 4) or a bad range (CODE 3), and
+is answered after they have been consumed.
 
 Targets
 ~~~~~~~
@@ -347,7 +361,11 @@ Status word
        items not done are 0
 
 Header errors are checked in the order 1, 2, 4, 3. A packet with a header error
-is answered with its status word after its data words have been consumed.
+is answered with its status word after its data words have been consumed (none
+for CODE 1 and 2, see above). A header error also comes before CODE 6: while the
+ramp domain is in reset, a packet with a header error is answered with its
+header error's code, and only a packet without one gets CODE 6. CODE 5 and CODE
+6 are later codes, and the first of them to arise stays.
 
 Register map (target 0)
 -----------------------
@@ -548,6 +566,11 @@ segment 0, so it always holds sums of one chirp.
      - exceedance count
 
 Firmware initializes an entry to minimum 0x7FFF, maximum 0x8000 and zero counts.
+The monitor widens the stored extremes and never replaces them: after a segment
+with valid samples the minimum becomes the lower of the stored minimum and the
+segment's minimum, and the maximum the higher of the stored maximum and the
+segment's maximum, so an entry holds the extremes of every chirp since it was
+last written. A segment without valid samples leaves both unchanged.
 
 .. list-table:: Capture word
    :header-rows: 1

@@ -170,8 +170,12 @@ with ``ts_valid`` set. So the copy follows the converter through every ramp
 reset between chirps, and runs on alone through a chirp. ``K_c`` is the value at
 edge ``E(c) + 3``, the count of chirp cycle ``c``. Neither reset restarts the
 converter. After a ramp reset ``K`` counts up from 0, one per edge, until a valid
-edge outside a chirp sets it, so at least one valid edge must be sampled between
-the release and the first chirp's first sampling edge. The converter delivers
+edge outside a chirp sets it: with the reset input rising between edges ``k - 1``
+and ``k``, ``K`` is 0 at edge ``k + 3`` and 1 at edge ``k + 4``, the first edge
+whose inputs the domain accepts, and goes up by one at every later edge. At least
+one valid edge must therefore be sampled between the release and the first
+chirp's first sampling edge; without one, a chirp's edges align only where the
+converter's count happens to equal that value. The converter delivers
 edges whenever the oscillator runs, ``pll_fcw = 0`` included.
 
 The lanes keep the ideal word, ideal phase and ``K_c[13:2]`` of the last four
@@ -192,8 +196,10 @@ chirps while ``PHI`` restarts at 0, so ``e_raw`` also holds the oscillator's
 phase at the chirp's start, which can be anything. The lanes remove it. The
 chirp's phase origin ``O`` is the ``e_raw`` of its first valid sample (the
 lowest-numbered lane whose sample is valid, as defined below, at the first
-sampling edge of the chirp that has one), and every sample of the chirp, that
-first one included, reports
+sampling edge of the chirp that has one). A valid sample is aligned, so an edge
+with ``ts_valid`` set that is not aligned never gives the origin, even where it
+comes earlier in the chirp or at a lower lane of the same edge. Every sample of
+the chirp, that first one included, reports
 
 .. code-block:: text
 
@@ -563,7 +569,9 @@ At the segment's end the monitor read-modify-writes the history entry
 ``{p, k}``, reading it at edge ``X + 9`` and writing it at ``X + 12`` (the
 macro's edges, ``X`` as in section Schedule and deadline): the chirp count and, for an exceedance, the exceedance count go up
 by one and stop at 65,535. If the segment had valid samples, the stored minimum
-and maximum take the new extremes. An exceedance sets ``alarm_limit``, which
+becomes the lower of itself and the segment's minimum, and the stored maximum the
+higher of itself and the segment's maximum: the extremes widen over the chirps and
+are never replaced, until the entry is written again. An exceedance sets ``alarm_limit``, which
 stays set until STATUS.ALARM_LIMIT is cleared.
 
 Capture
