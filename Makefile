@@ -59,7 +59,7 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
-    scan-shift reset-x signoff
+    scan-shift reset-x signoff equiv-final
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -186,9 +186,12 @@ flow-ci: $(FLOW_BUILD)/6_place.odb
 congestion: $(FLOW_BUILD)/6_place.odb
 	$(call run_layout,flow/report_congestion.tcl,$(FLOW_BUILD)/congestion.log)
 
-# The placed netlist against the RTL, in func.
+# The placed and the routed netlist against the RTL, in func.
 equiv: $(FLOW_BUILD)/6_place.odb
 	$(call run_equivalence,$(FLOW_BUILD)/6_place.v,$(BUILD)/equiv,$(BUILD)/equiv.log)
+
+equiv-final: $(FLOW_BUILD)/final.odb
+	$(call run_equivalence,$(FLOW_BUILD)/final.v,$(BUILD)/equiv_final,$(BUILD)/equiv_final.log)
 
 # Layout picture for the README, from the placed DEF.
 picture: $(FLOW_BUILD)/6_place.odb

@@ -62,7 +62,10 @@ latency at each corner is in the Liberty views, and the transceiver balances
 its own registers on these ports against it.
 
 Either reset may be asserted asynchronously at any time and for any length. Each
-is released inside the block on the second edge of its clock.
+passes a synchronizer on its own clock: with the input falling between edges
+``k - 1`` and ``k``, the domain is in reset just after edge ``k + 1``, and with
+the input rising between edges ``k - 1`` and ``k`` it accepts inputs from edge
+``k + 4`` (interface specification, section Resets).
 
 Supply and power grid
 ---------------------
@@ -75,6 +78,30 @@ pitch of 201.6 um (one ``VDD`` and one ``VSS`` strap in each pitch). The block
 holds its own drop to 3% of the supply on each rail from those crossings. The
 drop of the transceiver's TopMetal2 grid adds to it, so the transceiver's grid
 must keep its own share within the chip's total budget minus 3%.
+
+Fill and density
+----------------
+
+The macro carries standard-cell filler in its rows but no density fill on any
+layer, so the kit's density rules were not run on it, and its timing views and
+parasitics were extracted without fill. The transceiver's fill step is expected
+to treat the macro as follows:
+
+- Inside the outline outside the keep-out, fill every layer from Activ to
+  TopMetal2 as in the rest of the chip, keeping the kit's fill spacing to the
+  block's own shapes. The block's routing leaves room: global routing used at
+  most 38% of any layer's resources (run r10), and TopMetal1 holds only the
+  supply straps.
+- Inside the keep-out, follow the rules of the PLL beside it rather than the
+  block's. The keep-out holds no shape of the block, so the density windows over
+  it are the PLL's to fill.
+- Check density over the whole chip, with the macro's shapes merged.
+
+Fill adds coupling capacitance that the block's views do not hold. The chip's
+timing should be run once with fill extracted, and the block's margins (setup
++0.70 ns and hold +0.044 ns in run r10, slow and fast corner) are what that run
+draws on. The hold margin is small, so hold at the fast corner is the figure to
+watch.
 
 Scan
 ----
