@@ -59,7 +59,7 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
-    scan-shift reset-x signoff equiv-final
+    scan-shift reset-x signoff equiv-final worst-paths
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -252,7 +252,17 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) congestion-routed || status=1; \
 	checks/floorplan_check $(FLOW_BUILD)/6_place.def || status=1; \
 	signoff run signoff/tomato_clm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
+
+# The sign-off run's ten worst setup paths in func at the slow corner and five worst hold
+# paths at the fast corner, for the run record.
+worst-paths:
+	python3 scripts/worst_paths.py $(BUILD)/signoff/full --corner slow_1p08V_125C --delay max --count 10 \
+	    --log $(BUILD)/signoff/worst_setup.log > $(BUILD)/signoff/worst_setup.txt
+	python3 scripts/worst_paths.py $(BUILD)/signoff/full --corner fast_1p32V_m40C --delay min --count 5 \
+	    --log $(BUILD)/signoff/worst_hold.log > $(BUILD)/signoff/worst_hold.txt
+	cat $(BUILD)/signoff/worst_setup.txt $(BUILD)/signoff/worst_hold.txt
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(BUILD)/equiv $(BUILD)/equiv.log $(SIM_DIR)
