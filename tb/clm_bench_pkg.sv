@@ -331,6 +331,7 @@ package clm_bench_pkg;
     bit origin_set;
     bit [15:0] origin;
     int origin_cycle;
+    int origin_lane;
 
     // samples kept for the bench's own fit, per segment
     int sample_cycle [16][$];
@@ -366,6 +367,7 @@ package clm_bench_pkg;
       origin_set = 0;
       origin = 0;
       origin_cycle = -1;
+      origin_lane = -1;
       for (int k = 0; k < 16; k++) begin
         for (int q = 0; q < 10; q++) sums[k][q] = 0;
         segment_min[k] = 32767;
@@ -388,7 +390,7 @@ package clm_bench_pkg;
 
     // Alignment and phase error of one timestamp sampled for cycle c. The first aligned
     // sample of the chirp sets the phase origin.
-    function bit lane_error(int c, bit [13:0] count, bit [23:0] timestamp, output int error);
+    function bit lane_error(int c, int lane, bit [13:0] count, bit [23:0] timestamp, output int error);
       bit [13:0] whole = timestamp[23:10];
       int back = int'(2'(count - whole));
       bit [33:0] reference;
@@ -400,6 +402,7 @@ package clm_bench_pkg;
         origin = reference[33:18];
         origin_set = 1;
         origin_cycle = c;
+        origin_lane = lane;
       end
       error = int'(signed'(16'(reference[33:18] - origin)));
       return 1;

@@ -147,6 +147,8 @@ module tomato_clm_tb;
   int late_lane = -1;
   int future_lane = -1;
   bit all_misaligned = 0;
+  int early_misaligned_cycles = 0;       // chirp cycles from 0 whose early_misaligned_lanes are misaligned
+  bit [7:0] early_misaligned_lanes = 0;
   bit [191:0] previous_times = 0;
 
   // figures
@@ -567,6 +569,7 @@ module tomato_clm_tb;
     for (int i = 0; i < 8; i++) begin
       if (misaligned_lanes[i]) times[24*i + 10 +: 14] = count - 14'd4;
       if (all_misaligned) times[24*i + 10 +: 14] = count + 14'd4;
+      if (c < early_misaligned_cycles && early_misaligned_lanes[i]) times[24*i + 10 +: 14] = count + 14'd4;
     end
     if (late_lane >= 0) times[24*late_lane +: 24] = c == 0 ? {count - 14'd1, raw[9:0]} : previous_times[24*7 +: 24];
     if (future_lane >= 0) times[24*future_lane + 10 +: 14] = count + 14'd1;
@@ -641,7 +644,7 @@ module tomato_clm_tb;
     for (int i = 0; i < 8; i++) begin
       int error;
       if (!valid[i]) continue;
-      if (ch.lane_error(c, count_copy, times[24*i +: 24], error)) begin
+      if (ch.lane_error(c, i, count_copy, times[24*i +: 24], error)) begin
         ch.aligned_edges++;
         driven_aligned++;
         ch.add_sample(c, i, error);
@@ -1000,13 +1003,9 @@ module tomato_clm_tb;
       end
   endfunction
 
-  // A short rst_fabric_n pulse resets the bridge's ramp half for two ramp edges only, while the
-  // fabric half keeps its request until two fabric edges after the fall. The ramp half can then
-  // take the request once out of reset, so an item whose data had arrived may commit up to
-  // about ten ramp edges after the fall.
-  localparam int FABRIC_COMMIT_EDGES = 10;
-
-  function automatic void lose(cfg_packet p, int commit_edges = 2);
+  // At the fall of either reset input between edges k - 1 and k, redge is k - 1. No item of the
+  // lost packet commits after edge k + 1.
+  function automatic void lose(cfg_packet p);
     write_window writes [$];
     read_window reads [$];
     write_window open_items [$];
@@ -1015,8 +1014,8 @@ module tomato_clm_tb;
       if (writes[i].open && !writes[i].dead && !p.track) open_items.push_back(writes[i]);
     fork_prefixes(open_items);
     foreach (writes[i])
-      if (writes[i].open && p.track && writes[i].last_commit > redge + commit_edges) begin
-        writes[i].last_commit = redge + commit_edges;
+      if (writes[i].open && p.track && writes[i].last_commit > redge + 2) begin
+        writes[i].last_commit = redge + 2;
         track_windows.push_back(writes[i]);
       end
     foreach (outcomes[i]) foreach (reads[k]) outcomes[i].seen.delete(reads[k].key);
@@ -1027,10 +1026,10 @@ module tomato_clm_tb;
   // Both stream partners are reset with the fabric: the sender drops the packet it had begun
   // and the receiver stops taking words.
   function automatic void fabric_reset_asserted();
-    foreach (open_packets[i]) lose(open_packets[i], FABRIC_COMMIT_EDGES);
+    foreach (open_packets[i]) lose(open_packets[i]);
     open_packets.delete();
     if (tx_packet != null && tx_packet.accepted) begin
-      if (!tx_packet.done) lose(tx_packet, FABRIC_COMMIT_EDGES);
+      if (!tx_packet.done) lose(tx_packet);
       tx_packet = null;
     end
     in_valid = 0;
@@ -1057,13 +1056,16 @@ module tomato_clm_tb;
     read_window reads [$];
     bench_candidate keep [$];
     bit hit;
+    bit header_error;
     int code = int'(status[7:0]);
     p.code = code;
     p.status_time = $realtime;
     answers_seen++;
     if (status[31:8] != p.status_word(0) >> 8)
       fail($sformatf("%s: status word 0x%08h does not repeat the header", p.describe(), status));
-    hit = p.poisoned || ramp_zone_overlaps(p.header_time, $realtime);
+    // A header error keeps its own code in a ramp reset, so only a packet without one may get code 6.
+    header_error = p.expected_code >= CODE_BAD_OP && p.expected_code <= CODE_READ_ONLY;
+    hit = !header_error && (p.poisoned || ramp_zone_overlaps(p.header_time, $realtime));
     if (code != p.expected_code && !(code == CODE_RAMP_RESET && hit))
       fail($sformatf("%s: code %0d, expected %0d%s", p.describe(), code, p.expected_code, hit ? " or 6" : ""));
     if (rst_ramp_n === 0 && ramp_low_since < p.header_time - 100.0 && code != CODE_RAMP_RESET
@@ -1661,6 +1663,33 @@ module tomato_clm_tb;
       expect_equal(p.code, expected, {label, " code"});
     endtask
 
+    // The words after a header error of code 3 or 4 are read headers, so that any the engine left
+    // unconsumed would be answered as packets of their own.
+    function automatic cfg_packet refused_packet(int op, int target, int count, int address, int data_words, string label);
+      cfg_packet p = packet(op, target, count, address, label);
+      for (int i = 0; i < data_words; i++) p.data_words.push_back({4'(OP_READ), 4'(TARGET_REGISTERS), 8'd0, 16'(REG_ID)});
+      return p;
+    endfunction
+
+    // A packet with a header error, followed at once by a write of GAIN[2] and its read-back. A bad
+    // operation or target carries no data words, so the next word the engine takes is that
+    // write's header.
+    task automatic refused_then_write(int op, int target, int count, int address, int data_words, int code, string label);
+      cfg_packet refused = refused_packet(op, target, count, address, data_words, label);
+      cfg_packet next = packet(OP_WRITE, TARGET_REGISTERS, 0, REG_GAIN + 2, {label, ", then GAIN[2]"});
+      cfg_packet check;
+      bit [15:0] value = 16'($urandom);
+      next.items.push_back({80'd0, value});
+      send(refused, 1);
+      send(next);
+      await(refused);
+      await(next);
+      expect_equal(refused.code, code, {label, " code"});
+      expect_equal(next.code, CODE_DONE, {label, ": code of the write that follows"});
+      read_items(TARGET_REGISTERS, REG_GAIN + 2, 0, check, "GAIN[2] after a refused packet");
+      expect_equal(check.answer[0], value, {label, ": GAIN[2] written by the packet that follows"});
+    endtask
+
     task automatic random_packet(int n);
       cfg_packet p;
       int kind = $urandom_range(0, 9);
@@ -1668,14 +1697,16 @@ module tomato_clm_tb;
       int address;
       int count;
       case (kind)
+        // sent without waiting, so that the next packet's header follows at once
         0: begin
           int ops [5] = '{0, 4, 7, 12, 15};
           p = packet(ops[$urandom_range(0, 4)], $urandom_range(0, 15), $urandom_range(0, 255), $urandom_range(0, 65535), "bad op");
-          transact(p, 1);
+          send(p, 1);
         end
         1: begin
-          p = packet(OP_READ, $urandom_range(7, 15), $urandom_range(0, 255), $urandom_range(0, 65535), "bad target");
-          transact(p, 1);
+          p = packet($urandom_range(OP_WRITE, OP_FILL), $urandom_range(7, 15), $urandom_range(0, 255), $urandom_range(0, 65535),
+                     "bad target");
+          send(p, 1);
         end
         2: begin
           int ro [3] = '{TARGET_MOMENTS, TARGET_CAPTURE0, TARGET_CAPTURE1};
@@ -1885,6 +1916,34 @@ module tomato_clm_tb;
       send_raw(OP_FILL, TARGET_HISTORY, 1, 255, 2, CODE_BAD_RANGE, "history fill past entry 255");
       read_items(TARGET_TABLE, 0, 0, p, "table after refused writes");
 
+      // packet sizes after a header error
+      refused_then_write(OP_WRITE, 7, 0, 0, 0, CODE_BAD_TARGET, "write to target 7");
+      refused_then_write(OP_WRITE, 12, 5, 16'h0010, 0, CODE_BAD_TARGET, "write of six items to target 12");
+      refused_then_write(OP_FILL, 9, 255, 0, 0, CODE_BAD_TARGET, "fill of target 9");
+      refused_then_write(OP_FILL, 15, 0, 16'hFFFF, 0, CODE_BAD_TARGET, "fill of target 15");
+      refused_then_write(5, TARGET_TABLE, 2, 0, 0, CODE_BAD_OP, "operation 5 on the table");
+      refused_then_write(9, TARGET_PROFILES, 0, 3, 0, CODE_BAD_OP, "operation 9 on a profile");
+      refused_then_write(14, 11, 7, 0, 0, CODE_BAD_OP, "operation 14 on target 11");
+      refused_then_write(OP_WRITE, TARGET_MOMENTS, 1, 16, 4, CODE_READ_ONLY, "write of two moment sums");
+      refused_then_write(OP_FILL, TARGET_CAPTURE0, 5, 0, 1, CODE_READ_ONLY, "fill of capture 0");
+      refused_then_write(OP_WRITE, TARGET_TABLE, 1, 255, 6, CODE_BAD_RANGE, "table write past entry 255");
+      refused_then_write(OP_FILL, TARGET_REGISTERS, 0, 6, 1, CODE_BAD_RANGE, "fill of register 0x06");
+      refused_then_write(OP_WRITE, TARGET_PROFILES, 1, 15, 6, CODE_BAD_RANGE, "write of profiles 15 and 16");
+
+      // three refused headers in a row, then a read
+      begin
+        cfg_packet refused [3];
+        refused[0] = refused_packet(OP_WRITE, 8, 2, 0, 0, "write to target 8");
+        refused[1] = refused_packet(0, TARGET_HISTORY, 0, 0, 0, "operation 0 on the history");
+        refused[2] = refused_packet(OP_FILL, 13, 0, 0, 0, "fill of target 13");
+        foreach (refused[i]) send(refused[i], 1);
+        read_items(TARGET_REGISTERS, REG_ID, 0, p, "ID after three refused headers");
+        expect_equal(refused[0].code, CODE_BAD_TARGET, "write to target 8 code");
+        expect_equal(refused[1].code, CODE_BAD_OP, "operation 0 code");
+        expect_equal(refused[2].code, CODE_BAD_TARGET, "fill of target 13 code");
+        expect_equal(p.answer[0], BLOCK_IDENTITY, "ID after three refused headers");
+      end
+
       // events behind STATUS and the counters
       write_profile(2, 8.3, 8.6, 6, 1, 0);
       write_register(REG_MIN_VALID, 0);
@@ -2073,6 +2132,37 @@ module tomato_clm_tb;
         end
       end
       read_items(TARGET_REGISTERS, 0, 5, r, "registers");
+
+      // Header errors while rst_ramp_n holds the ramp domain in reset keep their own codes, and
+      // only the packets without one get code 6.
+      reset_assert(1);
+      wait_cycles(30);
+      begin
+        cfg_packet held [10];
+        int codes [10] = '{CODE_BAD_OP, CODE_BAD_OP, CODE_BAD_TARGET, CODE_BAD_TARGET, CODE_BAD_TARGET, CODE_READ_ONLY,
+                           CODE_READ_ONLY, CODE_BAD_RANGE, CODE_BAD_RANGE, CODE_RAMP_RESET};
+        held[0] = refused_packet(6, TARGET_TABLE, 0, 0, 0, "operation 6 in a ramp reset");
+        held[1] = refused_packet(13, 9, 4, 0, 0, "operation 13 on target 9 in a ramp reset");
+        held[2] = refused_packet(OP_WRITE, 10, 2, 0, 0, "write to target 10 in a ramp reset");
+        held[3] = refused_packet(OP_FILL, 8, 0, 0, 0, "fill of target 8 in a ramp reset");
+        held[4] = refused_packet(OP_READ, 14, 0, 0, 0, "read of target 14 in a ramp reset");
+        held[5] = refused_packet(OP_WRITE, TARGET_CAPTURE1, 1, 0, 2, "write of capture 1 in a ramp reset");
+        held[6] = refused_packet(OP_FILL, TARGET_MOMENTS, 3, 0, 2, "fill of the moment buffer in a ramp reset");
+        held[7] = refused_packet(OP_READ, TARGET_PROFILES, 0, 16, 0, "read of profile 16 in a ramp reset");
+        held[8] = refused_packet(OP_WRITE, TARGET_HISTORY, 0, 16'h0100, 2, "write of history 256 in a ramp reset");
+        held[9] = refused_packet(OP_READ, TARGET_REGISTERS, 0, REG_ID, 0, "read of ID in a ramp reset");
+        foreach (held[i]) send(held[i], 1);
+        first = packet(OP_WRITE, TARGET_REGISTERS, 0, REG_MIN_VALID, "write of MIN_VALID in a ramp reset");
+        first.items.push_back(96'd77);
+        send(first);
+        await(first);
+        foreach (held[i]) expect_equal(held[i].code, codes[i], {held[i].label, ": code"});
+        expect_equal(first.code, CODE_RAMP_RESET, "write of MIN_VALID in a ramp reset: code");
+        expect_equal(rst_ramp_n, 0, "bench: rst_ramp_n held low while the packets were answered");
+      end
+      reset_release(1);
+      wait_cycles(20);
+      read_items(TARGET_REGISTERS, 0, 5, r, "registers after the refused packets");
     endtask
 
     // FABRIC RESET
@@ -2412,6 +2502,41 @@ module tomato_clm_tb;
       read_table(4);
       read_items(TARGET_HISTORY, 4 * 16, 15, p, "history of profile 4");
 
+      // Without a valid edge since the release, the count copy is 0 at edge k + 3 of a rise between
+      // k - 1 and k and one more at every later edge. A converter count equal to it aligns every edge
+      // of the chirp. One cycle or four cycles ahead of it, no edge aligns.
+      idle_edges = 0;
+      for (int n = 0; n < 3; n++) begin
+        int aheads [3] = '{0, 1, 4};
+        int ahead = aheads[n];
+        chirp_record ch;
+        bit [95:0] item;
+        reset_assert(1);
+        wait_cycles(4);
+        reset_release(1);
+        converter_origin = ahead - (redge + 1);
+        wait_cycles(20);
+        sequencer_profiles();
+        clear_history(4 * 16, 16);
+        wait_idle();
+        hold_profile = 4;
+        run_chirp(4);
+        ch = last_chirp();
+        read_register(REG_MISALIGNED, value);
+        read_items(TARGET_HISTORY, 4 * 16, 15, p, "history of profile 4");
+        expect_equal(ch.aligned_edges, ahead == 0 ? 8 * 1024 : 0, $sformatf("bench: aligned edges with the count %0d ahead", ahead));
+        expect_equal(value, ahead == 0 ? 0 : 8 * 1024, $sformatf("MISALIGNED with the converter's count %0d ahead of the copy", ahead));
+        for (int k = 0; k < 16; k++) begin
+          item = p.answer_item(k);
+          expect_equal(signed16(item[15:0]), ahead == 0 ? ch.segment_min[k] : 32767,
+                       $sformatf("count %0d ahead of the copy: minimum of segment %0d", ahead, k));
+          expect_equal(signed16(item[31:16]), ahead == 0 ? ch.segment_max[k] : -32768,
+                       $sformatf("count %0d ahead of the copy: maximum of segment %0d", ahead, k));
+          expect_equal(item[63:48], 1, $sformatf("count %0d ahead of the copy: chirps of segment %0d", ahead, k));
+        end
+      end
+      idle_edges = 1;
+
       // One start pulse at edge k + 1 to k + 4 of a release between k - 1 and k, after a long
       // reset and after a 1 ns pulse. Of the pulses at k + 2 to k + 4 only the last starts a chirp.
       for (int width = 0; width < 2; width++)
@@ -2582,6 +2707,44 @@ module tomato_clm_tb;
         expect_equal(item[63:48], 5, $sformatf("start phase: chirps of segment %0d", k));
       end
       expect_equal(alarm_limit, 0, "alarm_limit after chirps of free start phase");
+
+      // The stored extremes widen and are never replaced. Timestamp patterns give known errors on
+      // profile 10: a wide range, a narrower one, one that reaches only further up, one that
+      // reaches only further down, and one higher again with segment 6 left without valid
+      // samples. After each chirp every entry must hold the running extremes kept here.
+      write_profile_words(10, 28'h800_0000, 0, 6, 0);
+      clear_history(10 * 16, 16);
+      ts_source = SOURCE_PATTERN;
+      hold_profile = 10;
+      wait_cycles(10);
+      for (int k = 0; k < 16; k++) begin
+        minimum[k] = 32767;
+        maximum[k] = -32768;
+      end
+      for (int i = 0; i < 5; i++) begin
+        int modes [5] = '{5, 5, 4, 4, 4};
+        int levels [5] = '{100, 40, 60, -60, 63};
+        foreach (pattern_mode[k]) pattern_mode[k] = modes[i];
+        pattern_level = levels[i];
+        invalid_segment = i == 4 ? 6 : -1;
+        run_chirp(10);
+        invalid_segment = -1;
+        ch = last_chirp();
+        for (int k = 0; k < 16; k++) begin
+          bit narrower = ch.segment_min[k] > minimum[k] && ch.segment_max[k] < maximum[k];
+          bit higher = ch.segment_min[k] > minimum[k] && ch.segment_max[k] > maximum[k];
+          bit lower = ch.segment_min[k] < minimum[k] && ch.segment_max[k] < maximum[k];
+          if ((i == 1 && !narrower) || (i == 2 && !higher) || (i == 3 && !lower) || (i == 4 && k != 6 && !higher)
+              || (i == 4 && k == 6 && ch.segment_count[k] != 0))
+            fail($sformatf("bench: extremes case %0d, segment %0d gives %0d to %0d against %0d to %0d stored", i, k,
+                           ch.segment_min[k], ch.segment_max[k], minimum[k], maximum[k]));
+          if (ch.segment_count[k] > 0 && ch.segment_min[k] < minimum[k]) minimum[k] = ch.segment_min[k];
+          if (ch.segment_count[k] > 0 && ch.segment_max[k] > maximum[k]) maximum[k] = ch.segment_max[k];
+        end
+        read_history(10, h);
+        for (int k = 0; k < 16; k++) check_history(h, k, minimum[k], maximum[k], 0, i + 1, $sformatf("extremes case %0d", i));
+      end
+      ts_source = SOURCE_OSCILLATOR;
     endtask
 
     // LANES
@@ -2681,6 +2844,34 @@ module tomato_clm_tb;
       expect_equal(value, ch.misaligned_edges, "MISALIGNED against misaligned edges driven");
       read_history(8, h);
       for (int k = 0; k < 16; k++) check_history(h, k, k == 0 ? 0 : 512, 512, 0, 2, "with misaligned and late lanes");
+
+      // The phase origin comes from the first aligned edge. In the first case every edge of cycles
+      // 0 to 2 is misaligned, in the second lanes 0 and 1 of cycle 0, and the origin must be lane 0
+      // of cycle 3 (level -19) or lane 2 of cycle 0 (level -20). Referred to the misaligned lane 0
+      // of cycle 0 instead, every error would be 512 x level, from -10,240 to 9,728.
+      foreach (pattern_mode[k]) pattern_mode[k] = 5;
+      pattern_level = 40;
+      for (int o = 0; o < 2; o++) begin
+        int origin_level = o == 0 ? -19 : -20;
+        fill_items(TARGET_HISTORY, 8 * 16, 15, history_item(16'h7FFF, 16'h8000, 0, 0), 0, "history of profile 8 cleared");
+        write_register(REG_MISALIGNED, 0);
+        early_misaligned_cycles = o == 0 ? 3 : 1;
+        early_misaligned_lanes = o == 0 ? 8'hFF : 8'h03;
+        run_chirp(8);
+        early_misaligned_cycles = 0;
+        ch = last_chirp();
+        expect_equal(ch.origin_cycle, o == 0 ? 3 : 0, "bench: cycle of the phase origin");
+        expect_equal(ch.origin_lane, o == 0 ? 0 : 2, "bench: lane of the phase origin");
+        read_register(REG_MISALIGNED, value);
+        expect_equal(value, o == 0 ? 24 : 2, "MISALIGNED with misaligned edges ahead of the phase origin");
+        read_history(8, h);
+        for (int k = 0; k < 16; k++) begin
+          expect_equal(ch.segment_min[k], 512 * ((k == 0 ? origin_level : -20) - origin_level), "bench: least error of a segment");
+          expect_equal(ch.segment_max[k], 512 * (19 - origin_level), "bench: largest error of a segment");
+          check_history(h, k, ch.segment_min[k], ch.segment_max[k], 0, 1, "phase origin after misaligned edges");
+        end
+      end
+      foreach (pattern_mode[k]) pattern_mode[k] = 1;
 
       // MISALIGNED stops at 65,535
       write_register(REG_MISALIGNED, 0);
