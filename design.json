@@ -4,6 +4,7 @@
     "rtl/clm_pkg.sv",
     "rtl/clm_update_const_pkg.sv",
     "rtl/clm_sync.sv",
+    "rtl/clm_reset_catch.sv",
     "rtl/clm_reset_sync.sv",
     "rtl/clm_clock_gate.sv",
     "rtl/clm_sram.sv",

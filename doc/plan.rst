@@ -654,10 +654,13 @@ acknowledge, each through a two-flop synchronizer (``clm_sync``), the payloads
 that they qualify, and the resets. Timing constrains every crossing with a
 bounded maximum delay of one period of the faster clock and no hold check.
 
-Each domain has its own reset synchronizer (``clm_reset_sync``) of four stages.
-The reset input clears the first two stages asynchronously, so no pulse is too
-short to be seen, and the last two stages, which have no reset of their own,
-pass it to the domain's registers on clock edges. Every register of the block
+Each domain has its own reset synchronizer of four stages. The reset input
+clears the first two, the catch stages (``clm_reset_catch``), asynchronously, so
+no pulse is too short to be seen, and the last two stages (``clm_reset_sync``),
+which have no reset of their own, pass it to the domain's registers on clock
+edges. A synchronizer fed by several inputs, such as each bridge half's, has a
+pair of catch stages for each input, cleared by that input directly and never
+through logic, and applies their AND. Every register of the block
 therefore enters and leaves reset just after an edge of its own clock, never in
 the middle of a cycle. An asynchronous assertion that reached the registers
 directly would change their outputs at any time, and a register downstream that

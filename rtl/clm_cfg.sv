@@ -40,10 +40,12 @@ module clm_cfg
   output logic                 update_item_valid,
   output item_request_t        update_item,
   input  logic                 update_item_ack,
+  input  logic                 update_item_taken,
   input  logic [ITEM_BITS-1:0] update_item_read_data,
   output logic                 limit_item_valid,
   output item_request_t        limit_item,
   input  logic                 limit_item_ack,
+  input  logic                 limit_item_taken,
   input  logic [ITEM_BITS-1:0] limit_item_read_data
 );
 
@@ -115,6 +117,7 @@ module clm_cfg
   clm_cfg_regs u_regs (
     .clk(clk_ramp),
     .rst_n(ramp_rst_n),
+    .bridge_rst_n(bridge_ramp_rst_n),
     .scan_en(scan_en),
     .item_start(item_start),
     .item(item),
@@ -146,10 +149,12 @@ module clm_cfg
     .update_item_valid(update_item_valid),
     .update_item(update_item),
     .update_item_ack(update_item_ack),
+    .update_item_taken(update_item_taken),
     .update_item_read_data(update_item_read_data),
     .limit_item_valid(limit_item_valid),
     .limit_item(limit_item),
     .limit_item_ack(limit_item_ack),
+    .limit_item_taken(limit_item_taken),
     .limit_item_read_data(limit_item_read_data)
   );
 

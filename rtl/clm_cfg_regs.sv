@@ -4,6 +4,7 @@ module clm_cfg_regs
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 bridge_rst_n,        // the bridge's ramp half, out of reset
   input  logic                 scan_en,
   input  logic                 item_start,
   input  item_request_t        item,
@@ -35,10 +36,12 @@ module clm_cfg_regs
   output logic                 update_item_valid,
   output item_request_t        update_item,
   input  logic                 update_item_ack,
+  input  logic                 update_item_taken,
   input  logic [ITEM_BITS-1:0] update_item_read_data,
   output logic                 limit_item_valid,
   output item_request_t        limit_item,
   input  logic                 limit_item_ack,
+  input  logic                 limit_item_taken,
   input  logic [ITEM_BITS-1:0] limit_item_read_data
 );
 
@@ -71,8 +74,10 @@ module clm_cfg_regs
   assign to_limit = item.target == TARGET_HISTORY || item.target == TARGET_CAPTURE0
                     || item.target == TARGET_CAPTURE1;
   assign to_local = register_item | profile_item;
-  assign register_write = request_q & register_item & item.write;
-  assign profile_write = request_q & profile_item & item.write;
+  // An item commits by the edge at which the bridge's ramp half enters reset, or never. A
+  // write still in this register, or waiting for a unit that has not taken it, is dropped.
+  assign register_write = request_q & register_item & item.write & bridge_rst_n;
+  assign profile_write = request_q & profile_item & item.write & bridge_rst_n;
 
   // UNIT ITEM PORTS
   // The valid flags reach SRAM inputs inside the units, so they clear
@@ -85,14 +90,16 @@ module clm_cfg_regs
       update_valid_q <= 1'b0;
       limit_valid_q <= 1'b0;
     end else begin
-      update_valid_q <= (request_q & to_update) | (update_valid_q & ~update_item_ack);
-      limit_valid_q <= (request_q & to_limit) | (limit_valid_q & ~limit_item_ack);
+      update_valid_q <= (request_q & to_update & bridge_rst_n)
+                        | (update_valid_q & ~update_item_ack & (bridge_rst_n | update_item_taken));
+      limit_valid_q <= (request_q & to_limit & bridge_rst_n)
+                       | (limit_valid_q & ~limit_item_ack & (bridge_rst_n | limit_item_taken));
     end
   end
 
-  assign update_item_valid = update_valid_q;
+  assign update_item_valid = update_valid_q & bridge_rst_n;
   assign update_item = item;
-  assign limit_item_valid = limit_valid_q;
+  assign limit_item_valid = limit_valid_q & bridge_rst_n;
   assign limit_item = item;
 
   assign item_busy = request_q | update_valid_q | limit_valid_q;

@@ -19,6 +19,7 @@ module clm_limit
   input  logic                         item_valid,
   input  item_request_t                item,
   output logic                         item_ack,
+  output logic                         item_taken,    // an item is taken and not yet acknowledged
   output logic [ITEM_BITS-1:0]         item_read_data
 );
 
@@ -350,6 +351,7 @@ module clm_limit
   end
 
   assign item_ack = item_ack_q;
+  assign item_taken = issued_q;
 
   // SRAMS
   logic        history_request;

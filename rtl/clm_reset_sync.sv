@@ -1,28 +1,14 @@
-// Reset synchronizer that catches the reset input at once and applies it on clock edges.
+// Reset synchronizer that applies the caught reset inputs to its domain on clock edges.
 module clm_reset_sync #(
-  parameter bit HELD = 1'b0  // build the held_n output
+  parameter int INPUTS = 1
 ) (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic scan_mode,
-  output logic rst_out_n,
-  output logic held_n        // low from the input's fall until the domain is out of reset
+  input  logic              clk,
+  input  logic [INPUTS-1:0] caught,      // catch stages of every input
+  input  logic              scan_rst_n,  // every input, for the scan bypass
+  input  logic              scan_mode,
+  output logic              rst_out_n,
+  output logic              released     // out of reset, and no input caught again
 );
-
-  // CATCH STAGES
-  // Cleared by the input itself, so a pulse shorter than a cycle is still seen.
-  logic catch1_q;
-  logic catch2_q;
-
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      catch1_q <= 1'b0;
-      catch2_q <= 1'b0;
-    end else begin
-      catch1_q <= 1'b1;
-      catch2_q <= catch1_q;
-    end
-  end
 
   // APPLY STAGES
   // No reset here: the domain's registers must see the reset change only just after a clock
@@ -33,30 +19,12 @@ module clm_reset_sync #(
   logic apply2_q;
 
   always_ff @(posedge clk) begin
-    apply1_q <= catch2_q;
+    apply1_q <= &caught;
     apply2_q <= apply1_q;
   end
 
-  // Scan bypass: the tester drives every reset from the pin.
-  assign rst_out_n = scan_mode ? rst_in_n : apply2_q;
-
-  // RESET HELD
-  // Low at once when the input falls, and high again one edge after the apply stages have
-  // released the domain, with no glitch in between. Another domain's synchronizer waits on it.
-  if (HELD) begin : g_held
-    logic held_q;
-
-    always_ff @(posedge clk or negedge rst_in_n) begin
-      if (!rst_in_n) begin
-        held_q <= 1'b0;
-      end else begin
-        held_q <= catch2_q & apply2_q;
-      end
-    end
-
-    assign held_n = scan_mode ? rst_in_n : held_q;
-  end else begin : g_no_held
-    assign held_n = rst_out_n;
-  end
+  // Scan bypass: the tester drives every reset from the pins.
+  assign rst_out_n = scan_mode ? scan_rst_n : apply2_q;
+  assign released = (&caught) & apply2_q;
 
 endmodule

@@ -21,6 +21,7 @@ module clm_update
   input  logic                          item_valid,
   input  item_request_t                 item,
   output logic                          item_ack,
+  output logic                          item_taken,   // an item is taken and not yet acknowledged
   output logic [ITEM_BITS-1:0]          item_read_data
 );
 
@@ -798,6 +799,8 @@ module clm_update
       item_ack <= ack_next;
     end
   end
+
+  assign item_taken = config_busy_q;
 
   always_comb begin
     if (config_table) begin

@@ -27,53 +27,115 @@ module tomato_clm
 );
 
   // RESETS
-  // Each bridge half is held in reset while either domain is, through its own synchronizer.
-  // After a short pulse the ramp half would leave reset before the fabric half has entered
-  // it, and could then take a request that the fabric half raised before the reset, so the
-  // ramp half also waits until the fabric half is out of reset.
-  logic ramp_rst_n;
-  logic fabric_rst_n;
-  logic bridge_ramp_rst_n;
-  logic bridge_fabric_rst_n;
-  logic bridge_fabric_held_n;
-  logic either_rst_n;
-  logic bridge_ramp_in_n;
+  // Each reset input passes catch stages on every clock that it reaches, and a synchronizer
+  // applies the caught inputs to its domain. Each bridge half is held in reset while either
+  // domain is. After a short pulse the ramp half would leave reset before the fabric half has
+  // entered it, and could then take a request that the fabric half raised before the reset,
+  // so the ramp half also waits until the fabric half is out of reset.
+  logic       ramp_caught;
+  logic       fabric_caught;
+  logic       ramp_caught_fabric;
+  logic       fabric_caught_ramp;
+  logic [1:0] held_caught_ramp;
+  logic [1:0] bridge_fabric_held_n;
+  logic       bridge_fabric_released;
+  logic       ramp_rst_n;
+  logic       fabric_rst_n;
+  logic       bridge_ramp_rst_n;
+  logic       bridge_fabric_rst_n;
 
-  assign either_rst_n = rst_ramp_n & rst_fabric_n;
-  assign bridge_ramp_in_n = either_rst_n & bridge_fabric_held_n;
-
-  clm_reset_sync u_rst_ramp (
+  // RAMP CLOCK CATCH STAGES
+  clm_reset_catch u_catch_ramp (
     .clk(clk_ramp),
     .rst_in_n(rst_ramp_n),
     .scan_mode(scan_mode),
-    .rst_out_n(ramp_rst_n),
+    .released(1'b0),
+    .caught(ramp_caught),
     .held_n()
+  );
+
+  clm_reset_catch u_catch_fabric_on_ramp (
+    .clk(clk_ramp),
+    .rst_in_n(rst_fabric_n),
+    .scan_mode(scan_mode),
+    .released(1'b0),
+    .caught(fabric_caught_ramp),
+    .held_n()
+  );
+
+  for (genvar index = 0; index < 2; index++) begin : g_held_catch
+    clm_reset_catch u_catch_held (
+      .clk(clk_ramp),
+      .rst_in_n(bridge_fabric_held_n[index]),
+      .scan_mode(scan_mode),
+      .released(1'b0),
+      .caught(held_caught_ramp[index]),
+      .held_n()
+    );
+  end
+
+  // FABRIC CLOCK CATCH STAGES
+  clm_reset_catch #(
+    .HELD(1'b1)
+  ) u_catch_fabric (
+    .clk(clk_fabric),
+    .rst_in_n(rst_fabric_n),
+    .scan_mode(scan_mode),
+    .released(bridge_fabric_released),
+    .caught(fabric_caught),
+    .held_n(bridge_fabric_held_n[0])
+  );
+
+  clm_reset_catch #(
+    .HELD(1'b1)
+  ) u_catch_ramp_on_fabric (
+    .clk(clk_fabric),
+    .rst_in_n(rst_ramp_n),
+    .scan_mode(scan_mode),
+    .released(bridge_fabric_released),
+    .caught(ramp_caught_fabric),
+    .held_n(bridge_fabric_held_n[1])
+  );
+
+  // SYNCHRONIZERS
+  clm_reset_sync u_rst_ramp (
+    .clk(clk_ramp),
+    .caught(ramp_caught),
+    .scan_rst_n(rst_ramp_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(ramp_rst_n),
+    .released()
   );
 
   clm_reset_sync u_rst_fabric (
     .clk(clk_fabric),
-    .rst_in_n(rst_fabric_n),
+    .caught(fabric_caught),
+    .scan_rst_n(rst_fabric_n),
     .scan_mode(scan_mode),
     .rst_out_n(fabric_rst_n),
-    .held_n()
-  );
-
-  clm_reset_sync u_rst_bridge_ramp (
-    .clk(clk_ramp),
-    .rst_in_n(bridge_ramp_in_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(bridge_ramp_rst_n),
-    .held_n()
+    .released()
   );
 
   clm_reset_sync #(
-    .HELD(1'b1)
+    .INPUTS(4)
+  ) u_rst_bridge_ramp (
+    .clk(clk_ramp),
+    .caught({held_caught_ramp, fabric_caught_ramp, ramp_caught}),
+    .scan_rst_n(rst_ramp_n & rst_fabric_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(bridge_ramp_rst_n),
+    .released()
+  );
+
+  clm_reset_sync #(
+    .INPUTS(2)
   ) u_rst_bridge_fabric (
     .clk(clk_fabric),
-    .rst_in_n(either_rst_n),
+    .caught({ramp_caught_fabric, fabric_caught}),
+    .scan_rst_n(rst_ramp_n & rst_fabric_n),
     .scan_mode(scan_mode),
     .rst_out_n(bridge_fabric_rst_n),
-    .held_n(bridge_fabric_held_n)
+    .released(bridge_fabric_released)
   );
 
   // SCAN
@@ -195,6 +257,7 @@ module tomato_clm
   logic          update_item_valid;
   item_request_t update_item;
   logic          update_item_ack;
+  logic          update_item_taken;
   logic [95:0]   update_item_read_data;
 
   clm_update u_update (
@@ -217,6 +280,7 @@ module tomato_clm
     .item_valid(update_item_valid),
     .item(update_item),
     .item_ack(update_item_ack),
+    .item_taken(update_item_taken),
     .item_read_data(update_item_read_data)
   );
 
@@ -227,6 +291,7 @@ module tomato_clm
   logic          limit_item_valid;
   item_request_t limit_item;
   logic          limit_item_ack;
+  logic          limit_item_taken;
   logic [95:0]   limit_item_read_data;
 
   clm_limit u_limit (
@@ -247,6 +312,7 @@ module tomato_clm
     .item_valid(limit_item_valid),
     .item(limit_item),
     .item_ack(limit_item_ack),
+    .item_taken(limit_item_taken),
     .item_read_data(limit_item_read_data)
   );
 
@@ -290,10 +356,12 @@ module tomato_clm
     .update_item_valid(update_item_valid),
     .update_item(update_item),
     .update_item_ack(update_item_ack),
+    .update_item_taken(update_item_taken),
     .update_item_read_data(update_item_read_data),
     .limit_item_valid(limit_item_valid),
     .limit_item(limit_item),
     .limit_item_ack(limit_item_ack),
+    .limit_item_taken(limit_item_taken),
     .limit_item_read_data(limit_item_read_data)
   );
 

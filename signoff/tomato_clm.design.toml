@@ -67,7 +67,7 @@ reason = "asynchronous resets of the two domains: each synchronizer's two catch 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_bridge_fabric.g_held.held_q"]
+from = ["u_catch_fabric.g_held.held_q", "u_catch_ramp_on_fabric.g_held.held_q"]
 modes = ["func"]
 reason = "the bridge's fabric half, still or again in reset, holds the ramp half's synchronizer in reset through its catch stages, so the ramp half leaves reset only after the fabric half"
 
