@@ -181,9 +181,10 @@ while {$changed} {
 }
 
 # CATCH STAGES
-# The only asynchronous registers allowed are the stages of reset synchronizers that a
-# reset port clears: their data input is a constant, or comes only from other registers of
-# the synchronizer, which themselves go back to a constant within a few stages.
+# The only asynchronous registers allowed are the catch stages of reset synchronizers,
+# cleared by a reset port or by another such stage: their data input is a constant, or
+# comes only from other registers of the synchronizer, which themselves go back to a
+# constant within a few stages.
 proc data_starts {register} {
     set pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == D"]
     if {$pin eq "" || [held_constant $pin]} {
@@ -223,7 +224,6 @@ proc synchronizer_stage {register depth} {
 set stage_memo {}
 set catch {}
 dict for {register -} $asynchronous {
-    if {![llength [lsearch -all -glob [dict get $sources $register] port:*]]} continue
     if {[synchronizer_stage [dict get $objects $register] 0]} {
         dict set catch $register 1
     }
