@@ -184,8 +184,11 @@ specification now says and what shows it.
        answer registers that cross between the bridge halves have no reset,
        so a capture that a short fabric reset leaves late takes the whole
        item, and the bridge's ramp half stays in reset until its fabric half
-       is out of it, so no item commits after edge ``k + 1``.
-     - ``checks/reset_on_edges`` (``make flow-ci``), ``reset_ramp`` (fall swept over X+43 to X+52 around the table write and over the history write: the write lands exactly as the rule says, the entry is whole old or whole new), ``reset_fabric`` (a profile write swept across a fabric reset)
+       is out of it. A write still in the register map, or waiting for a unit
+       that has not taken it, is dropped at the edge where the bridge's ramp
+       half enters reset, so no item commits after edge ``k + 1`` (run r11;
+       before that fix a profile write landed at ``k + 3``).
+     - ``checks/reset_on_edges`` (``make flow-ci``), ``reset_ramp`` (fall swept over X+43 to X+52 around the table write and over the history write: the write lands exactly as the rule says, the entry is whole old or whole new), ``reset_fabric`` (a profile write swept across a fabric reset, no commit allowed after ``k + 1``)
    * - DR-17
      - With binomial cascade weights, a matrix built for long segments
        misreads a constant error at ``N = 64`` (sums 1, 0.4922, 0.1589,
