@@ -62,7 +62,7 @@
       "+test=config",
       "+test=reset_ramp",
       "+test=reset_fabric",
-      "+test=sequencer",
+      "+test=sequencer +seed=11",
       "+test=limits",
       "+test=lanes",
       "+test=cascade",

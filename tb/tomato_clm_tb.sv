@@ -2213,6 +2213,47 @@ module tomato_clm_tb;
       set_control(1, 0);
     endtask
 
+    // One chirp of profile 11 (8.3 to 8.6 edges a cycle, 1,024-cycle segments, step 0) from a
+    // zero table against a 60 LSB offset. Where the edge period passes a whole number of
+    // timestamp steps (segments 1, 4, 8 and 12) every edge is truncated alike for some 30
+    // cycles, and the fit takes that as slope. Over the start phases the exact fit puts a
+    // segment's a0 within 41.4 LSB of -60 and the chirp's mean within 5.3. The bounds add one LSB
+    // for the engine and half an LSB for phases between those swept.
+    task automatic check_offset_learning(chirp_record ch, string what);
+      int expected = -60;
+      int spread = 43;
+      real mean_spread = 7.0;
+      int a0 [16];
+      int a1 [16];
+      real delta [2];
+      real sum = 0.0;
+      real worst = 0.0;
+      int lowest = expected;
+      int highest = expected;
+
+      read_coefficients(ch.profile, a0, a1);
+      for (int k = 0; k < 16; k++) begin
+        exact_increments(ch, k, 0, delta);
+        if (distance(real'(a0[k]), delta[0]) > worst) worst = distance(real'(a0[k]), delta[0]);
+        if (distance(real'(a1[k]), delta[1]) > worst) worst = distance(real'(a1[k]), delta[1]);
+        if (distance(real'(a0[k]), delta[0]) > fit_tolerance(ch.shift, 0, 0)
+            || distance(real'(a1[k]), delta[1]) > fit_tolerance(ch.shift, 1, 0))
+          fail($sformatf("%s: segment %0d learned a0 %0d a1 %0d, exact least squares %0.2f %0.2f", what, k, a0[k], a1[k],
+                         delta[0], delta[1]));
+        if (a0[k] < expected - spread || a0[k] > expected + spread)
+          fail($sformatf("%s: a0 of segment %0d learned %0d against a +60 offset, allowed %0d +/- %0d", what, k, a0[k],
+                         expected, spread));
+        if (a0[k] < lowest) lowest = a0[k];
+        if (a0[k] > highest) highest = a0[k];
+        sum += real'(a0[k]);
+      end
+      if (distance(sum / 16.0, real'(expected)) > mean_spread)
+        fail($sformatf("%s: mean a0 %0.2f against a +60 offset, allowed %0d +/- %0.1f", what, sum / 16.0, expected,
+                       mean_spread));
+      $display("%s: a0 from %0d to %0d, mean %0.2f, worst distance from the exact fit %0.2f LSB", what, lowest, highest,
+               sum / 16.0, worst);
+    endtask
+
     task automatic test_sequencer();
       int n;
       int n2;
@@ -2358,8 +2399,6 @@ module tomato_clm_tb;
       oscillator.offset = 60;
       for (int o = 0; o < 3; o++) begin
         int counts [3] = '{9000, 16384 - 200, 4000};
-        int a0 [16];
-        int a1 [16];
         chirp_record ch;
         reset_assert(1);
         wait_cycles(3);
@@ -2376,11 +2415,17 @@ module tomato_clm_tb;
         read_register(REG_MISALIGNED, value);
         expect_equal(value, 0, $sformatf("MISALIGNED after a release at converter count %0d", counts[o]));
         expect_equal(ch.misaligned_edges, 0, "bench: misaligned edges driven");
-        read_coefficients(11, a0, a1);
-        for (int k = 0; k < 16; k++)
-          if (a0[k] > -30 || a0[k] < -90)
-            fail($sformatf("after a release at converter count %0d: a0 of segment %0d learned %0d against a +60 offset",
-                           counts[o], k, a0[k]));
+        check_offset_learning(ch, $sformatf("after a release at converter count %0d", counts[o]));
+      end
+
+      // the start phases that move a0 the most: segment 4 highest and lowest, segment 12 lowest
+      for (int i = 0; i < 3; i++) begin
+        int phases [3] = '{6013910, 14369770, 2417564};
+        wait_idle();
+        fill_items(TARGET_TABLE, 11 * 16, 15, 0, 0, "table of profile 11 cleared");
+        start_fraction = real'(phases[i]) / 16777216.0;
+        run_chirp(11);
+        check_offset_learning(last_chirp(), $sformatf("start phase %0d / 2^24", phases[i]));
       end
 
       // a ramp reset alone in mid-chirp while the converter counts on
@@ -2421,8 +2466,13 @@ module tomato_clm_tb;
             reset_assert(1);
             wait_cycles(6);
             reset_release(1);
-          end else
+          end else begin
+            // The pulse starts 1 ns after a ramp edge, so that its fall and its release lie
+            // between the same two edges. One that holds an edge is reset one edge earlier.
+            wait_cycles(1);
+            #(1.0);
             reset_pulse(1, 1.0);
+          end
           start_plan[redge + 1 + offset] = 4;
           wait_cycles(8 + 16 * 64 + 100);
           // the 1 ns pulse still takes a start at k + 1, which its reset then cancels
@@ -3267,6 +3317,11 @@ module tomato_clm_tb;
 
   initial begin
     real watchdog_ns;
+    int seed;
+    // A seed restarts the random stream, whose first draw is the oscillator's phase. Under the
+    // open simulator +seed=N then gives the same stream as its own +verilator+seed+N.
+    if ($value$plusargs("seed=%d", seed))
+      oscillator.phase = longint'($urandom(seed)) & ((longint'(1) << 24) - 1);
     watchdog_ns = 30.0e6;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("print_limit=%d", print_limit));
