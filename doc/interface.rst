@@ -547,8 +547,11 @@ together.
 
 Sum numbers follow the specification's order ``q``; entries with ``q`` at 6 or
 above (at ``FIT_ORDER`` 2) are never written. The update engine writes the sums of every segment
-of a chirp while the buffer is armed. MOMENT_FULL is set when segment 15's sums
-have been written, and the buffer is then held until MOMENT_FULL is cleared.
+of a chirp while the buffer is armed. MOMENT_FULL is set at edge ``X + 16``
+of segment 15 (``X`` as in the specification, section Schedule and deadline),
+where the write of its last sum is registered, and the buffer is then held until
+MOMENT_FULL is cleared. That write reaches the macro at ``X + 18``, before any
+read that follows the flag can reach the buffer.
 After the clear (and after a ramp reset) the buffer is armed again at the next
 segment 0, so it always holds sums of one chirp.
 

@@ -335,6 +335,23 @@ segments the correction does not settle below the quantization noise, and
 firmware should run such profiles with LEARN at 0 or a table learned at a longer
 segment. The arithmetic, the deadline and the monitor do not depend on it.
 
+At 1,024-cycle segments the quantization is not independent noise everywhere.
+Where the edge period is a whole number of timestamp steps (``1024 / F`` an
+integer, with ``F`` edges in a ramp cycle), every edge is truncated by nearly
+the same fraction of a step. On a ramp that fraction drifts slowly: at 307 word
+LSB a cycle (8.3 to 8.6 edges a cycle over 16 segments of 1,024 cycles) it holds
+together for some 20 to 30 cycles either side of such a point. The phase error
+then leaves its mean truncation by up to half a step (``32 F`` units), by an
+amount that the oscillator's phase at the chirp's start decides, and the fit
+reads that as slope. scripts/learning_quantization.py sweeps the start phase
+for one chirp at step 0 on that ramp against a constant 60 LSB offset, which
+ideally learns ``a0 = -60``. Every segment's exact least-squares ``a0`` lies
+within 41.4 LSB of -60 (segment 4, which meets 122 steps near its end, from
+-86.8 to -18.6; segments away from such points spread about 3 LSB rms), and the
+mean over the 16 segments lies between -65.3 and -55.0. With the engine's one
+LSB (section Fit) and half an LSB for phases between those swept, a single
+segment's ``a0`` is within 43 LSB of -60 and the chirp's mean within 7 LSB.
+
 Fit
 ~~~
 
