@@ -29,17 +29,20 @@ module clm_reset_catch #(
   assign caught = catch2_q;
 
   // RESET HELD
-  // Low at once when the input falls, and high again one edge after the synchronizer has
+  // Low at once when the input falls, and high again two edges after the synchronizer has
   // released its domain, with no glitch in between. Another domain's synchronizer waits on it.
   // The tester drives every reset from the pins, so scan mode bypasses it.
   if (HELD) begin : g_held
+    logic hold_q;
     logic held_q;
 
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
+        hold_q <= 1'b0;
         held_q <= 1'b0;
       end else begin
-        held_q <= released;
+        hold_q <= released;
+        held_q <= hold_q;
       end
     end
 
