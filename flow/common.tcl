@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 set func_sdc constraints/tomato_clm_func.sdc
+set shift_sdc constraints/tomato_clm_shift.sdc
 
 proc read_timing_libraries {} {
     foreach lib $::env(KIT_SLOW_LIBS) {

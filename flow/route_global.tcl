@@ -41,6 +41,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The func constraints hold the scan inputs at 0, so the path from each scan_in to its
+# chain's first flop meets its hold check only in shift. It is repaired there too, and the
+# func constraints are read again after.
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $shift_sdc
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $func_sdc
 detailed_placement
 global_route -end_incremental
 
