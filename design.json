@@ -59,7 +59,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=20",
       "+test=config",
       "+test=reset_ramp",
       "+test=reset_fabric",

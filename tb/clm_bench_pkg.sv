@@ -176,6 +176,7 @@ package clm_bench_pkg;
     bit poisoned;                      // a ramp reset met the packet in flight
     realtime header_time;
     realtime status_time;
+    int header_edge;                   // last ramp edge before the header was taken
     int words_sent;
     bit [31:0] answer [$];
     int code;

@@ -13,6 +13,8 @@ package clm_model_pkg;
   localparam int TS_LATENCY = 3;
   localparam int SHADOW_DELAY = 6;
   localparam int WRITE_DELAY = 50;
+  localparam int MOMENT_WRITE_DELAY = 13;    // sum 0 reaches the moment buffer, one sum per edge after
+  localparam int MOMENT_FULL_DELAY = 16;     // MOMENT_FULL, from X of segment 15
   localparam int DEADLINE = 64;
   localparam bit [31:0] BLOCK_ID = 32'h434C_4D02;
 
@@ -77,6 +79,7 @@ package clm_model_pkg;
     int     slope;
     longint sums [SUMS];
     int     delta [LEARNED];
+    bit     store;                           // the moment buffer takes these sums
   } update_t;
 
   typedef struct {
@@ -619,7 +622,8 @@ package clm_model_pkg;
     // UPDATE ENGINE EVENTS
     local function void run_updates();
       for (int n = 0; n < updates.size(); n++) begin
-        if (updates[n].shadow_edge == edge_count) shadow_transfer(updates[n]);
+        if (updates[n].shadow_edge == edge_count) updates[n].store = moment_arm(updates[n].segment);
+        if (updates[n].store) moment_store(updates[n]);
       end
       for (int n = 0; n < updates.size(); n++) begin
         if (updates[n].write_edge != edge_count) continue;
@@ -633,16 +637,23 @@ package clm_model_pkg;
       end
     endfunction
 
-    local function void shadow_transfer(update_t u);
+    // MOMENT BUFFER
+    local function bit moment_arm(int segment);
+      if (moment_state == MOMENT_WAIT && segment == 0) moment_state = MOMENT_ARMED;
+      return moment_state == MOMENT_ARMED;
+    endfunction
+
+    // Sum q reaches the buffer at X + 13 + q. MOMENT_FULL rises at X + 16 of segment 15 with two
+    // writes still on their way, and those land even if the flag is cleared meanwhile.
+    local function void moment_store(update_t u);
+      longint step = edge_count - u.last_sample;
       int entry;
-      if (moment_state == MOMENT_WAIT && u.segment == 0) moment_state = MOMENT_ARMED;
-      if (moment_state != MOMENT_ARMED) return;
-      for (int q = 0; q < SUMS; q++) begin
-        entry = u.segment * 16 + q;
-        moment[entry] = u.sums[q];
+      if (step >= longint'(MOMENT_WRITE_DELAY) && step < longint'(MOMENT_WRITE_DELAY + SUMS)) begin
+        entry = u.segment * 16 + int'(step) - MOMENT_WRITE_DELAY;
+        moment[entry] = u.sums[int'(step) - MOMENT_WRITE_DELAY];
         moment_known[entry] = 1;
       end
-      if (u.segment == SEGMENTS - 1) begin
+      if (u.segment == SEGMENTS - 1 && step == longint'(MOMENT_FULL_DELAY)) begin
         moment_state = MOMENT_HELD;
         set_status(4);
       end

@@ -76,6 +76,10 @@ module tomato_clm_tb;
   localparam real LONG_A0_RMS = 8.0;
   localparam real LONG_A1_RMS = 16.0;
 
+  // STATUS reads swept across the last segment's update
+  localparam int FULL_SWEEP_STEPS = 16;
+  localparam int FULL_SWEEP_LEAD = 16;   // first STATUS read queued this many edges before X
+
   // Truncation of a timestamp to 1/1024 cycle at a word below 9 moves e by less than 64 x 9 units.
   localparam int START_PHASE_ERROR = 600;
   localparam int START_PHASE_LIMIT = 1100;
@@ -942,6 +946,7 @@ module tomato_clm_tb;
     if (tx_index == 0) begin
       p.accepted = 1;
       p.header_time = $realtime;
+      p.header_edge = redge;
       open_packets.push_back(p);
       if (p.is_read() && p.expected_code == CODE_DONE)
         for (int i = 0; i < p.item_count(); i++) begin
@@ -2976,6 +2981,43 @@ module tomato_clm_tb;
     endtask
 
     // MOMENT CASCADE
+    // One STATUS read per chirp, queued one edge later each chirp, across segment 15's update.
+    // The commit edge is not seen, but UPDATE_BUSY rises at X + 7 and MOMENT_FULL at X + 16, so
+    // busy without MOMENT_FULL shows a commit from X + 7 to X + 15, where a flag set at the
+    // shadow transfer would already read 1.
+    task automatic full_sweep();
+      int seen [2][2] = '{default: '{default: 0}};
+      int n;
+      int x;
+      cfg_packet p;
+      bit [31:0] value;
+      int gaps = gap_percent;
+      int readiness = ready_percent;
+      gap_percent = 0;
+      ready_percent = 100;
+      for (int step = 0; step < FULL_SWEEP_STEPS; step++) begin
+        write_register(REG_STATUS, 32'h10);
+        pattern_seed = 10 + step;
+        start_chirp(2, n);
+        x = chirp_end(n, 2) + 3;
+        wait_edge(x - FULL_SWEEP_LEAD + step);
+        read_items(TARGET_REGISTERS, REG_STATUS, 0, p, "STATUS in the last update");
+        value = p.answer.size() > 1 ? p.answer[0] : 0;
+        seen[value[5]][value[4]]++;
+        if (trace_outcomes) $display("[ramp edge %0d] STATUS 0x%02h, header at X + %0d", redge, value, p.header_edge - x);
+        wait_idle();
+      end
+      gap_percent = gaps;
+      ready_percent = readiness;
+      check_moments(last_chirp(), "chirp after the MOMENT_FULL sweep");
+      $display("MOMENT_FULL sweep: %0d reads before X + 7, %0d from X + 7 to X + 15, %0d from X + 16", seen[0][0],
+               seen[1][0], seen[1][1]);
+      if (seen[0][1] != 0) fail($sformatf("MOMENT_FULL sweep: %0d reads with MOMENT_FULL set before UPDATE_BUSY", seen[0][1]));
+      if (seen[1][0] < 2 || seen[1][1] < 2)
+        fail($sformatf("MOMENT_FULL sweep: %0d reads from X + 7 to X + 15 and %0d from X + 16, at least 2 of each needed",
+                       seen[1][0], seen[1][1]));
+    endtask
+
     task automatic test_cascade();
       chirp_record held;
       chirp_record ch;
@@ -3021,6 +3063,9 @@ module tomato_clm_tb;
       pattern_seed = 4;
       run_chirp(2);
       check_moments(last_chirp(), "next whole chirp");
+
+      // MOMENT_FULL and the last segment's writes
+      full_sweep();
 
       // a ramp reset arms the buffer
       wait_idle();
