@@ -2168,6 +2168,39 @@ module tomato_clm_tb;
       reset_release(1);
       wait_cycles(20);
       read_items(TARGET_REGISTERS, 0, 5, r, "registers after the refused packets");
+
+      // READ AT THE FIRST FABRIC EDGE OF A RELEASE
+      // The ramp domain leaves reset just after the fourth ramp edge of a release, at least
+      // 21.8 ns after the rise, so a read whose header is taken at the first fabric edge after the
+      // rise arrives while it is still in reset and must get code 6.
+      for (int it = 0; it < 9; it++) begin
+        real low_time [3] = '{40.0, 150.0, 1000.0};
+        real lead [3] = '{1.0, 9.0, 16.0};
+        realtime rise;
+        int rise_edge;
+        string what;
+        cfg_packet p;
+        reset_assert(1);
+        #(low_time[it % 3]);
+        do poll(); while (cfg_in_ready !== 1'b1 || tx_packet != null || tx_queue.size() != 0 || open_packets.size() != 0);
+        gap_count = 0;
+        p = packet(OP_READ, TARGET_REGISTERS, 0, REG_ID, "ID read at the first fabric edge after a ramp release");
+        send(p);
+        #(lead[it / 3]);
+        reset_release(1);
+        rise = $realtime;
+        rise_edge = redge;
+        await(p);
+        what = $sformatf("ID read %0.2f ns after a ramp release (low %0.1f ns)", p.header_time - rise, rise - ramp_low_since);
+        if (p.header_time <= rise || p.header_time > rise + FABRIC_PERIOD)
+          fail({"bench: ", what, ", not at the first fabric edge"});
+        if (p.header_edge > rise_edge + 3)
+          fail({"bench: ", what, ", after the ramp domain left reset"});
+        expect_equal(p.code, CODE_RAMP_RESET, {what, ": code"});
+        expect_equal(p.answer.size() > 1 ? p.answer[0] : 32'hFFFF_FFFF, 0, {what, ": data word"});
+        wait_cycles(20);
+      end
+      read_items(TARGET_REGISTERS, 0, 5, r, "registers after the reads at a release");
     endtask
 
     // FABRIC RESET
