@@ -604,9 +604,9 @@ Resets
        happens only if it was registered before the reset reached the
        domain, see below), profiles, registers and gains take their reset values,
        capture and moment buffers are released and armed
-     - the bridge's fabric half is reset; the engine answers the open packet
-       and every packet until the ramp domain is out of reset with CODE 6;
-       ``cfg_in_ready`` stays usable
+     - the bridge's fabric half is reset; the engine answers with CODE 6
+       every packet whose items meet the bridge down, and ``cfg_in_ready``
+       stays usable (see below)
    * - ``rst_fabric_n`` alone
      - only the bridge's ramp half is reset: chirps, learning, monitoring and
        alarms go on; an item that has not committed by edge ``k + 1`` of the
@@ -614,6 +614,14 @@ Resets
      - the packet engine is reset; the open packet gets no answer;
        ``cfg_in_ready`` and ``cfg_out_valid`` are low until the domain is out of
        reset
+
+The engine sees the bridge down from two edges of ``clk_fabric`` after the
+bridge's fabric half enters reset, and up again from edge ``k + 6`` of
+``clk_fabric`` after the input's rise (``k`` as below), so CODE 6 can still
+answer a packet taken up to six fabric edges after the rise, when the ramp
+domain itself may already be out of reset. A packet whose items all committed
+before the bridge went down is answered normally, and one taken at the first
+fabric edge after the rise always gets CODE 6.
 
 A stream partner neither offers nor takes a word from the fall of
 ``rst_fabric_n`` until the fabric domain accepts inputs again. The bridge's ramp
