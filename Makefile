@@ -59,7 +59,7 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
-    scan-shift reset-x signoff
+    scan-shift reset-x mutant-proofs signoff
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -233,6 +233,23 @@ reset-x: $(SIM_NETLIST) tb/netlist/reset_x_tb.sv
 	@mkdir -p $(SIM_DIR)
 	$(call run_netlist_simulation,$(SIM_NETLIST),tb/netlist/reset_x_tb.sv,reset_x_tb,,$(SIM_DIR),$(SIM_DIR)/reset_x.log)
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset_x.log
+
+# MUTANT PROOFS
+# Survivors of the sign-off's mutant draw that no test can reach, each proved equivalent to
+# the RTL, and wrong changes that the same proofs must find.
+PROOF_DIR := $(BUILD)/proofs
+PROVED_MUTANTS := capture_read_pending_1 limit_last_q2_unreset ramp_start_mid_unreset round_shift_bit31_0 \
+    round_scale_31_unreachable
+WRONG_MUTANTS := capture_read_pending_0 limit_last_q2_set ramp_start_mid_set round_shift_bit31_0_any_scale \
+    round_scale_26_unreachable
+
+mutant-proofs: $(PROVED_MUTANTS:%=$(PROOF_DIR)/%.equivalent) $(WRONG_MUTANTS:%=$(PROOF_DIR)/%.different)
+
+$(PROOF_DIR)/%.equivalent: FORCE
+	proofs/prove.sh $* $(PROOF_DIR)/$* equivalent
+
+$(PROOF_DIR)/%.different: FORCE
+	proofs/prove.sh $* $(PROOF_DIR)/$* different
 
 # SIGN-OFF
 # Every result from the sources to GDS and the hand-off views, then the sign-off command

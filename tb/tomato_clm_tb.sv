@@ -3097,6 +3097,16 @@ module tomato_clm_tb;
       end
     endtask
 
+    // Buffer of 256 words taken at decimation 0 from chirp cycle first_cycle on, at 64-cycle segments.
+    task automatic check_capture_cycles(cfg_packet p, int first_cycle, string what);
+      for (int i = 0; i < 256; i++) begin
+        int c = first_cycle + i;
+        expect_equal(p.answer[i][23:16], c % 256, $sformatf("%s: cycle bits of word %0d", what, i));
+        expect_equal(p.answer[i][31:28], c >> 6, $sformatf("%s: segment of word %0d", what, i));
+        expect_equal(p.answer[i][27:24], 8, $sformatf("%s: valid lanes of word %0d", what, i));
+      end
+    endtask
+
     task automatic test_capture();
       cfg_packet p;
       cfg_packet held;
@@ -3178,7 +3188,7 @@ module tomato_clm_tb;
       end
       write_profile(3, 8.2, 8.7, 6, 0);
 
-      // a ramp reset while buffer 1 takes the words: the next capture starts in buffer 0 again
+      // a ramp reset in mid-chirp: the next capture starts in buffer 0 again
       write_register(REG_STATUS, 32'h0C);
       set_control(0, 1, 1, 6);
       start_chirp(3, n);
@@ -3189,10 +3199,27 @@ module tomato_clm_tb;
       set_control(0, 1, 0, 2);
       run_chirp(3);
       read_items(TARGET_CAPTURE0, 0, 255, p, "capture buffer 0 after a ramp reset");
-      check_capture(p, 0, "buffer 0 after a ramp reset");
+      check_capture_cycles(p, 0, "buffer 0 after a ramp reset");
       read_items(TARGET_CAPTURE1, 0, 255, p, "capture buffer 1 after a ramp reset");
+      check_capture_cycles(p, 256, "buffer 1 after a ramp reset");
       read_register(REG_STATUS, value);
       expect_equal(value[3:2], 3, "capture full flags after a ramp reset and a whole chirp");
+
+      // A ramp reset at cycle 400, while buffer 1 takes the words. The chirp before
+      // filled both buffers from buffer 0, so this one starts there too, and after the
+      // reset the next chirp's first word must go to buffer 0 rather than on to buffer 1.
+      write_register(REG_STATUS, 32'h0C);
+      start_chirp(3, n);
+      wait_edge(n + 8 + 400);
+      reset_pulse(1, 12.5);
+      wait_cycles(20);
+      write_profile(3, 8.2, 8.7, 6, 0);
+      set_control(0, 1, 0, 2);
+      run_chirp(3);
+      read_items(TARGET_CAPTURE0, 0, 255, p, "capture buffer 0 after a reset in buffer 1");
+      check_capture_cycles(p, 0, "buffer 0 after a reset in buffer 1");
+      read_items(TARGET_CAPTURE1, 0, 255, p, "capture buffer 1 after a reset in buffer 1");
+      check_capture_cycles(p, 256, "buffer 1 after a reset in buffer 1");
     endtask
 
     // TEARING
