@@ -18,17 +18,30 @@ module limit_scope
   input  logic                         item_valid,
   input  item_request_t                item,
   output logic                         item_ack,
+  output logic                         item_taken,
   output logic [ITEM_BITS-1:0]         item_read_data
 );
 
   logic rst_n;
 
-  clm_reset_sync u_rst (
+  logic caught;
+
+  clm_reset_catch u_catch (
     .clk(clk),
     .rst_in_n(rst_in_n),
     .scan_mode(1'b0),
-    .rst_out_n(rst_n),
+    .released(1'b0),
+    .caught(caught),
     .held_n()
+  );
+
+  clm_reset_sync u_rst (
+    .clk(clk),
+    .caught(caught),
+    .scan_rst_n(rst_in_n),
+    .scan_mode(1'b0),
+    .rst_out_n(rst_n),
+    .released()
   );
 
   clm_limit u_limit (

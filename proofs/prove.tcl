@@ -1,10 +1,10 @@
 # SOURCES
 set proofs [file dirname [file normalize [info script]]]
 set rtl [file join [file dirname $proofs] rtl]
-set limit {clm_pkg.sv clm_reset_sync.sv clm_clock_gate.sv clm_sram.sv clm_limit.sv}
-set ramp {clm_pkg.sv clm_update_const_pkg.sv clm_reset_sync.sv clm_clock_gate.sv sram_cut.sv clm_ramp.sv
+set limit {clm_pkg.sv clm_reset_catch.sv clm_reset_sync.sv clm_clock_gate.sv clm_sram.sv clm_limit.sv}
+set ramp {clm_pkg.sv clm_update_const_pkg.sv clm_reset_catch.sv clm_reset_sync.sv clm_clock_gate.sv sram_cut.sv clm_ramp.sv
   clm_update_product.sv clm_update_round.sv clm_update.sv}
-set fit {clm_pkg.sv clm_update_const_pkg.sv clm_reset_sync.sv clm_clock_gate.sv sram_cut.sv clm_edge_lane.sv
+set fit {clm_pkg.sv clm_update_const_pkg.sv clm_reset_catch.sv clm_reset_sync.sv clm_clock_gate.sv sram_cut.sv clm_edge_lane.sv
   clm_edge.sv clm_ramp.sv clm_moment.sv clm_update_product.sv clm_update_round.sv clm_update.sv}
 set round {clm_pkg.sv clm_update_round.sv}
 

@@ -28,6 +28,7 @@ module ramp_scope
   input  logic                           item_valid_in,
   input  item_request_t                  item,
   output logic                           item_ack,
+  output logic                           item_taken,
   output logic [ITEM_BITS-1:0]           item_read_data
 );
 
@@ -66,12 +67,24 @@ module ramp_scope
   assign moment_release = rst_n & moment_release_in;
   assign item_valid = rst_n & item_valid_in;
 
-  clm_reset_sync u_rst (
+  logic caught;
+
+  clm_reset_catch u_catch (
     .clk(clk),
     .rst_in_n(rst_in_n),
     .scan_mode(1'b0),
-    .rst_out_n(rst_n),
+    .released(1'b0),
+    .caught(caught),
     .held_n()
+  );
+
+  clm_reset_sync u_rst (
+    .clk(clk),
+    .caught(caught),
+    .scan_rst_n(rst_in_n),
+    .scan_mode(1'b0),
+    .rst_out_n(rst_n),
+    .released()
   );
 
   assign start_q = rst_n & start_east;
