@@ -90,8 +90,9 @@ to treat the macro as follows:
 - Inside the outline outside the keep-out, fill every layer from Activ to
   TopMetal2 as in the rest of the chip, keeping the kit's fill spacing to the
   block's own shapes. The block's routing leaves room: global routing used at
-  most 38% of any layer's resources (run r10), and TopMetal1 holds only the
-  supply straps.
+  most 38.5% of any layer's resources over the moment network, its most crowded
+  region (run r12), and
+  TopMetal1 holds only the supply straps.
 - Inside the keep-out, follow the rules of the PLL beside it rather than the
   block's. The keep-out holds no shape of the block, so the density windows over
   it are the PLL's to fill.
@@ -99,7 +100,7 @@ to treat the macro as follows:
 
 Fill adds coupling capacitance that the block's views do not hold. The chip's
 timing should be run once with fill extracted, and the block's margins (setup
-+0.70 ns and hold +0.044 ns in run r10, slow and fast corner) are what that run
++0.67 ns and hold +0.053 ns in run r12, slow and fast corner) are what that run
 draws on. The hold margin is small, so hold at the fast corner is the figure to
 watch.
 

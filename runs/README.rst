@@ -123,6 +123,26 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules; extra rules not run)
      - 43,479
      - 47.02% placed
+   * - r11
+     - 2e4d2b3
+     - whole sign-off run, record check failed
+     - +0.666 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed
+   * - r12
+     - e6b2406
+     - whole sign-off run, SIGNOFF PASS
+     - +0.666 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (main rules); extra rules: 8 of 9 parts 0, one running
+     - 43,343
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -135,3 +155,5 @@ Records of the runs that decided something:
 - r08_reset_origin.rst: resets on clock edges, the converter count and the phase origin, to GDS and the timing groups.
 - r09_first_whole_signoff.rst: the first whole sign-off run and its four failures.
 - r10_whole_signoff.rst: the whole sign-off run that passed, with the figures the outline needs.
+- r11_commit_after_reset.rst: no commit after a fabric reset, reset catch stages, shift hold, and a whole run that failed only its record.
+- r12_closing_signoff.rst: the closing whole run that passed, its worst paths, the extra DRC rules and equivalence.

@@ -1,11 +1,41 @@
 r12: closing sign-off run
 =========================
 
-@INTRO@
+``make signoff SIGNOFF_FLAGS="--record -j 10"`` in a clean checkout of commit
+e6b2406, with an empty build folder: synthesis, layout, GDS and the hand-off
+views, the project's own scripts, the whole sign-off command with the locked
+outline goal, and the worst-path listing. The command took 22 minutes on 10
+cores. runs/signoff.csv holds the figures it recorded. The layout is the one of
+run r11: its DEF is the same line for line, and KLayout's layout comparison
+(scripts/gds_compare.py) finds the two GDS files identical, so the extra-rule
+DRC run below, made on r11's copy, judges this layout.
 
 .. code-block:: text
 
-@SUMMARY@
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  coverage     3 of 3 items passed, 189 s
+   PASS  slack        39 of 39 items passed, 310 s
+   PASS  gatesim      24 of 24 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 1033 s
+         note: survivor 8 (all): rtl/clm_sram.sv:61: u_limit.u_capture1.read_pending_q stuck at 1
+         note: survivor 11 (all): rtl/clm_update_round.sv:27: bit 31 of '(HIGH_BITS - 1)'(1) << scale' stuck at 0
+         note: survivor 96 (control): rtl/clm_ramp.sv:44: u_ramp.start_mid_q is never reset
+         note: survivor 106 (control): rtl/clm_limit.sv:82: u_limit.last_q2 is never reset
+   PASS  rtl          7 of 7 items passed, 1165 s
+         note: not a full proof: 128 of 21971 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 1172 s
+   PASS  lvs          12 of 12 items passed, 1239 s
+   PASS  drc          3 of 3 items passed, 1308 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+         note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tomato_clm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The other passing checks are lock, design, size, structure, equiv, crossings,
+antenna, placement, parasitics, electrical, corners, grid, constrained,
+exceptions, clocks, sdc, routing, macros and power. The goals check holds the
+die area of 2,984,227 um2 to the locked goal of 3,000,000 um2.
 
 The project's own scripts in the same ``make signoff`` passed: scan shift
 through the eight chains (928 flops on each ramp chain, 375 on the fabric
@@ -41,10 +71,10 @@ report and the floorplan check.
      - 38.5% (Metal2)
    * - Mutants caught, all and control
      - 86.7%, 85.0%
-     - @MUT@
+     - 93.3%, 90.0%
    * - Coverage, lines and branches
      - 100%, 99.3%
-     - @COV@
+     - 100%, 99.3%
    * - Bench figures
      - 8 edges per cycle, 51 cycles
      - 8 edges per cycle, 51 cycles
@@ -70,7 +100,46 @@ launching cell's delay (a flop's clock to output, or the SRAM's clock to
 ``A_DOUT``), the rest of the data path and its cell count, and the check's
 setup or hold time.
 
-@PATHS@
+.. code-block:: text
+
+   Setup, func, slow_1p08V_125C
+   slack  start -> end
+          launch clock / launch cell delay / data (cells) / capture clock / setup or hold time
+   +0.666 u_edge.g_history[1].phase_q[3]$_DFF_PP0_/Q -> u_edge.g_lane[1].u_lane.phase_error_q[15]$_DFF_PP0_/D
+          1.959 / sg13g2_sdfrbpq_1 0.493 / 5.283 (28) / 1.643 / 0.344
+   +0.676 u_edge.stamp_time_q[179]$_DFF_PP0_/Q -> u_edge.g_lane[7].u_lane.phase_error_q[15]$_DFF_PP0_/D
+          1.905 / sg13g2_sdfrbpq_1 0.377 / 5.550 (39) / 1.703 / 0.321
+   +0.691 u_edge.stamp_time_q[35]$_DFF_PP0_/Q -> u_edge.g_lane[1].u_lane.phase_error_q[11]$_DFF_PP0_/D
+          1.927 / sg13g2_sdfrbpq_1 0.370 / 5.458 (33) / 1.729 / 0.409
+   +0.696 u_edge.stamp_time_q[35]$_DFF_PP0_/Q -> u_edge.g_lane[1].u_lane.phase_error_q[10]$_DFF_PP0_/D
+          1.927 / sg13g2_sdfrbpq_1 0.370 / 5.447 (33) / 1.729 / 0.414
+   +0.697 u_edge.g_history[1].phase_q[3]$_DFF_PP0_/Q -> u_edge.g_lane[1].u_lane.phase_error_q[14]$_DFF_PP0_/D
+          1.959 / sg13g2_sdfrbpq_1 0.493 / 5.231 (27) / 1.643 / 0.366
+   +0.702 u_update.u_corr_bank1.g_256x48.u_macro/A_DOUT[34] -> u_update.u_corr_bank1.read_data[34]$_DFFE_PP_/D
+          1.837 / RM_IHPSG13_1P_256x48_c2_bm_bist 5.569 / 0.359 (3) / 1.697 / 0.338
+   +0.710 u_update.u_corr_bank1.g_256x48.u_macro/A_DOUT[8] -> u_update.u_corr_bank1.read_data[8]$_DFFE_PP_/D
+          1.837 / RM_IHPSG13_1P_256x48_c2_bm_bist 5.571 / 0.329 (3) / 1.608 / 0.334
+   +0.710 u_edge.g_history[1].phase_q[3]$_DFF_PP0_/Q -> u_edge.g_lane[1].u_lane.phase_error_q[6]$_DFF_PP0_/D
+          1.959 / sg13g2_sdfrbpq_1 0.493 / 5.182 (26) / 1.639 / 0.398
+   +0.723 u_edge.stamp_time_q[179]$_DFF_PP0_/Q -> u_edge.g_lane[7].u_lane.phase_error_q[14]$_DFF_PP0_/D
+          1.905 / sg13g2_sdfrbpq_1 0.377 / 5.443 (37) / 1.713 / 0.389
+   +0.760 u_edge.stamp_time_q[11]$_DFF_PP0_/Q -> u_edge.g_lane[0].u_lane.phase_error_q[15]$_DFF_PP0_/D
+          1.927 / sg13g2_sdfrbpq_2 0.495 / 5.316 (29) / 1.728 / 0.356
+
+   Hold, func, fast_1p32V_m40C
+   slack  start -> end
+          launch clock / launch cell delay / data (cells) / capture clock / setup or hold time
+   +0.053 u_update.u_corr_bank0.address_q[3]$_DFFE_PP_/Q -> u_update.u_corr_bank0.g_256x48.u_macro/A_ADDR[3]
+          0.700 / sg13g2_sdfrbpq_1 0.210 / 0.211 (4) / 0.716 / 0.315
+   +0.066 u_update.u_corr_bank0.address_q[6]$_DFFE_PP_/Q -> u_update.u_corr_bank0.g_256x48.u_macro/A_ADDR[6]
+          0.700 / sg13g2_sdfrbpq_1 0.203 / 0.223 (4) / 0.716 / 0.308
+   +0.066 u_update.u_corr_bank1.address_q[3]$_DFFE_PP_/Q -> u_update.u_corr_bank1.g_256x48.u_macro/A_ADDR[3]
+          0.700 / sg13g2_sdfrbpq_1 0.231 / 0.252 (4) / 0.763 / 0.318
+   +0.076 u_limit.u_capture1.data_q[25]$_DFFE_PP_/Q -> u_limit.u_capture1.g_256x32.u_macro/A_DIN[25]
+          0.687 / sg13g2_sdfrbpq_1 0.119 / 0.395 (4) / 0.776 / 0.322
+   +0.080 u_limit.u_capture1.data_q[18]$_DFFE_PP_/Q -> u_limit.u_capture1.g_256x32.u_macro/A_DIN[18]
+          0.701 / sg13g2_sdfrbpq_1 0.165 / 0.344 (3) / 0.776 / 0.327
+
 
 Three classes of path limit the block:
 
@@ -83,12 +152,12 @@ Three classes of path limit the block:
   the ``phase_error_q`` clocks late by a buffer on their leaf nets.
 - SRAM read data (setup, +0.70 ns). ``A_DOUT`` of the correction banks into
   their read registers: the macro's own clock to output is 5.57 ns of the
-  7.27 ns period, and the macro's clock arrives about 0.15 ns after the read
-  register's. Next to try: clock the macros from an earlier branch of the tree,
+  7.27 ns period, and the macro's clock arrives 0.14 to 0.23 ns after the
+  read register's. Next to try: clock the macros from an earlier branch of the tree,
   which the tree builder does not do unaided.
 - Hold into SRAM inputs (+0.053 to +0.080 ns at the fast corner). Address and
   data registers into the correction banks and capture buffer 1: the macro's
-  hold time (0.31 to 0.33 ns) against a path of 0.3 to 0.6 ns, with the macro
+  hold time (0.31 to 0.33 ns) against a path of 0.4 to 0.5 ns, with the macro
   clocked up to 0.09 ns after the register. Next to try: a larger hold margin
   for paths that end on macro pins only, so that the flow's estimate, which
   reads these about 0.1 ns better than extraction, leaves more at sign-off.
@@ -96,7 +165,40 @@ Three classes of path limit the block:
 Extra DRC rules
 ---------------
 
-@EXTRARULES@
+``signoff run signoff/tomato_clm.extra_rules.toml --only drc -D build=COPY
+--out build/signoff/drc_extra_d -j 8`` on a copy of r11's layout (the same
+layout as this run's, see above). The deck parts started 8 minutes after the
+run, once the GDS had been held to the database. The configuration is the
+whole run's with the extra rules in and eight times the tools' patience. Each
+deck part runs as its own KLayout job, the extra-rule parts flat on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck part
+     - Rules
+     - Finished after
+     - Markers
+   * - front, back, wells
+     - the main rules
+     - 40 to 61 minutes
+     - 0
+   * - extra 1, 2, 3, 5
+     - extra rules
+     - 26 to 76 minutes
+     - 0
+   * - extra 0
+     - front-end extra rules (NW, PWB, NBL, Act, AFil, TGO, Gat and more)
+     - 2 hours 24 minutes
+     - 0
+   * - extra 4
+     - latch-up rules LU.c and LU.c1 (tie extension beyond a contact)
+     - running 2 hours 50 minutes when this was written
+     - no verdict yet
+
+An earlier run on r07's layout had stopped parts 0 and 4 after about 100
+minutes, and runs on this session's earlier layouts were stopped when the
+layout changed.
 
 Equivalence
 -----------
@@ -114,4 +216,4 @@ reach is proved. For the routed netlist the 252 antenna diodes, which only load
 a net, are left out of the comparison.
 
 Not checked in this run: the density rules (the block carries no fill, see
-the integration notes). @NOTCHECKED@
+the integration notes).

@@ -9,9 +9,9 @@ histories and a decimated capture, and raises alarms to the safety manager. It
 is hardened flat as one hard macro in IHP SG13G2 at 137.5 MHz, with six SRAM
 macros. The design is flat, so its sign-off timing is its flat timing.
 
-![Placed layout, run r10](doc/images/placed.png)
+![Placed layout, run r12](doc/images/placed.png)
 
-Placed layout of run r10: the keep-out (grey, north-west), the six SRAMs
+Placed layout of run r12: the keep-out (grey, north-west), the six SRAMs
 (yellow) with their read registers in the rows over their pins, and registers
 coloured by unit: edge lanes red, ramp generator orange, moment network green,
 update engine blue, limit monitor purple, configuration brown; gates without a
@@ -19,65 +19,97 @@ unit name grey.
 
 ## Targets and results
 
-Figures come from run r10, the whole sign-off run `make signoff` at commit
-5b535d2 (runs/r10_whole_signoff.rst), unless another run is named.
+Figures come from run r12, the whole sign-off run `make signoff` from a clean
+checkout of commit e6b2406 (runs/r12_closing_signoff.rst), unless another run
+is named.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r10 | met |
-| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.702 ns (extracted) | r10 | met |
-| Hold, every corner | slack >= 0 | +0.044 ns | r10 | met |
-| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r10 | met |
-| Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.730 ns from `seq_chirp_start`, +2.662 ns to `seq_update_busy` | r10 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass; SRAM read data at most 14 fF against 64 fF (r07) | r10 | met |
-| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.803 ns mean, 0.231 ns spread; fast 0.753, 0.100 | r10 | reported |
-| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r10 | met |
-| Throughput | 8 edges per cycle | 8 (bench figure) | r10 | met |
-| Static IR drop | <= 3% per rail | 0.11% (1.34 mV), 37.4 mW on the workload | r10 | met |
-| Congestion over the moment network | <= 85% per layer, no overflow | 37.9% worst (Metal2), no overflow, routed database | r10 | met |
-| DRC | no marker | 0, main rules; the kit's extra rules and density not run | r10 | met, with the gap stated |
-| LVS | clean | 12 of 12 items | r10 | met |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | r10 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in r10; 93.3%, 85.0% with the bench of commit 790d0b4 (`--only mutants` on the same RTL) | r10 | met |
-| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r10 | met |
-| Scan shift, four-state reset run | every chain, no unknown control output | pass | r10 | met |
-| Size | about 31,000 cells before scan | 43,479 cells at FIT_ORDER 2 (46,292 at 3) | r03, r10 | over the estimate, see runs/r03_fit_order.rst |
-| Utilization at placement | 46% | 47.02% (cells 807,912 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r10 | met |
-| Outline | about 1.4:1, width >= 1,820 um | 2045.28 x 1459.08 um (1.40) | r10 | met |
-| Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r10 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r12 | met |
+| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r12 | met |
+| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.666 ns (extracted) | r12 | met |
+| Hold, every corner and mode | slack >= 0 | +0.053 ns (shift and func, fast corner) | r12 | met |
+| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r12 | met |
+| Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.744 ns from `seq_chirp_start`, +1.698 ns from `seq_profile`, +2.508 ns to `seq_update_busy` | r12 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | r12 | met |
+| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.791 ns mean, 0.254 ns spread; fast 0.749, 0.121 | r12 | reported |
+| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r12 | met |
+| Throughput | 8 edges per cycle | 8 (bench figure) | r12 | met |
+| Static IR drop | <= 3% per rail | 0.13% (1.60 mV), 37.2 mW on the workload | r12 | met |
+| Congestion over the moment network | <= 85% per layer, no overflow | 38.5% worst (Metal2), no overflow, routed database | r12 | met |
+| DRC, main rules | no marker | 0 | r12 | met |
+| DRC, the kit's extra rules | no marker | 8 of 9 deck parts finished with no marker; the latch-up part (extra part 4) had run for 2.5 hours unfinished at this commit | r12 layout | open (running) |
+| DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
+| LVS | clean | 12 of 12 items | r12 | met |
+| Equivalence, placed and routed netlists | proved equal to the RTL | EQUIVALENT, 1,582 compare points each, no difference | r12 layout | met |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | r12 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors each proved equivalent (`make mutant-proofs`) | r12 | met |
+| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r12 | met |
+| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains, 928 flops on each ramp chain, 375 on the fabric chain) | r12 | met |
+| Size | about 31,000 cells before scan | 43,343 cells at FIT_ORDER 2 | r03, r12 | over the estimate, see runs/r03_fit_order.rst |
+| Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r12 | met |
+| Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r12 | met |
 
 ## What is closed and what is open
 
-Signed off: run r10 (`make signoff` at commit 5b535d2) gave SIGNOFF PASS from
-the sign-off command, and the project's own scripts in the same run passed
-(scan shift, four-state reset run, clock report, routed congestion report,
-floorplan and utilization check). `make signoff` in a fresh clone of commit
-a6a2f59 (the same RTL and flow) reproduced it: SIGNOFF PASS with 30 checks,
-the record check within 2% of runs/signoff.csv, and the same figures. The hand-off views are built by
-`make handoff` into build/handoff.
+The closing run r12 (`make signoff SIGNOFF_FLAGS="--record -j 10"` in a clean
+checkout of commit e6b2406) gave SIGNOFF PASS, 29 checks passed, 5 not applicable from the sign-off command, with the
+outline goal of the locked limits in, and the project's own scripts in the same
+run passed (scan shift, four-state reset run, clock report, routed congestion
+report, floorplan and utilization check). runs/signoff.csv holds its figures,
+runs/r12_closing_signoff.rst its record with the ten worst setup and five worst
+hold paths. The hand-off views are built by `make handoff` into build/handoff.
 
-Gaps that the pass leaves, stated plainly:
+Since r10 the checks found and we fixed (runs/r11_commit_after_reset.rst):
 
-- DRC in the whole run ran the kit's main rules only. The extra rules are left
-  out above 10,000 cells, as at a release; they ran on the r07 layout, where
-  seven of nine deck parts were clean and two were stopped unfinished after
-  100 minutes. Density rules were not checked.
-- The sign-off rtl check rests on 20,000 random cycles for 128 compare points
-  of the lanes' phase-error multiplier, which its proof did not decide.
-- Five mutants survive within the check's bars with the bench of commit
-  790d0b4 (seven in r10); tb/README.rst says what was tried on each and why it
-  survives.
-- The block is 43,479 cells against the plan's estimate of 31,000 at the
+- an item that still committed after edge `k + 1` of a short fabric reset,
+  once the bench held commits to the interface specification, and a reset
+  clear through logic that one simulator took a clock edge late (RTL);
+- a hold miss of 9 ps in shift from `scan_in[6]` to its chain's first flop,
+  which the flow never repaired (flow);
+- a reset synchronizer's single held flop that the crossings check refused
+  (RTL).
+
+The interface specification now settles what a packet with a bad operation or
+target carries, the order of header codes and CODE 6, how the history widens
+its extremes, the count copy after a ramp reset, the phase origin's edge, the
+edge of MOMENT_FULL and the fabric edges of CODE 6 around a ramp reset, and the
+bench checks each against the other reading. The sequencer's learning bound is
+derived in the specification (section Learning law, timestamp quantization) and
+the bench's random streams 1 to 48 pass (tb/README.rst, Random streams).
+
+Equivalence: `make equiv` and `make equiv-final` prove the placed and the
+routed netlist equal to the RTL at all 1,582 compare points (every output and
+SRAM pin), with `scan_en` and `scan_mode` at 0 and the RTL free to power up in
+any state; no point is left undecided. The 128 registers of the lanes'
+phase-error multiplier are not compare points of their own in that proof, but
+every output they reach is proved, so the sign-off rtl check's note that they
+rest on random cycles is covered by it for the outputs, not for those
+registers one by one.
+
+Open, stated plainly:
+
+- The kit's extra DRC rules ran on the closing layout with `signoff run
+  signoff/tomato_clm.extra_rules.toml --only drc` (its own output folder, eight
+  times the usual patience): the front-end, back-end and well rules and the
+  extra-rule parts 0, 1, 2, 3 and 5 finished with no marker (part 0 after 2 hours
+  24 minutes on one core). Part 4, the latch-up rules LU.c and LU.c1,
+  was still running, flat on one core, when this was written, so the drc check
+  with the extra rules has no verdict yet.
+- Density: the block carries no fill, so the kit's density rules were not run;
+  doc/integration.rst says how the transceiver's fill should treat the outline
+  and the keep-out, and that the timing views were extracted without fill.
+- Mutants: each draw leaves four survivors that change no output, each with an
+  equivalence proof (`make mutant-proofs`, tb/README.rst), under the stated
+  assumptions (start from zeros, one clock, scoped units); the proofs are not
+  part of CI or of the sign-off command.
+- The block is 43,343 cells against the plan's estimate of 31,000 at the
   lowest fit order the requirements accept, with no function cut or padded.
 - Learning needs segments of 256 cycles or more (specification, section
-  Learning law); at 64-cycle segments the quantization of the timestamps keeps
-  the correction from settling.
-
-The RTL is ready to freeze at commit 5b535d2: the figures the outline needs
-(cell area with scan 807,912 um2, macro area 427,038 um2, core 2,931,123 um2,
-keep-out 304,841 um2, utilization 47.02% at placement) come from run r10, and
-CI runs coverage with the bench and mutants. From here an RTL change needs a
-reason from a report, a review or a failing test.
+  Learning law).
+- The RTL raises MOMENT_FULL's clear one edge after its commit (a registered
+  release); the bench's per-edge copies of the model absorb it, and the ports
+  cannot show the difference. Not changed.
 
 ## Running it
 
@@ -99,7 +131,13 @@ utilization check, and the whole sign-off command. `make place` runs the flow
 through placement, `make gds` to the routed GDS, `make handoff` builds the
 hand-off views (GDS, LEF, Liberty for both corners, netlist, SPEF, SDC for both
 modes, pin order) in build/handoff, and `make picture` redraws the layout
-picture.
+picture. `make signoff` ends with `make worst-paths`, which lists the run's ten
+worst setup and five worst hold paths. Outside it: `make equiv-final` proves the
+routed netlist equal to the RTL, `make mutant-proofs` proves the surviving
+mutants equivalent, and the kit's extra DRC rules run on a finished layout with
+`signoff run signoff/tomato_clm.extra_rules.toml --only drc --out FOLDER`
+(several hours on one core for the longest deck part; `-D build=FOLDER` judges
+a copy of the layout elsewhere).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and
