@@ -91,8 +91,7 @@ to treat the macro as follows:
   TopMetal2 as in the rest of the chip, keeping the kit's fill spacing to the
   block's own shapes. The block's routing leaves room: global routing used at
   most 38.5% of any layer's resources over the moment network, its most crowded
-  region (run r12), and
-  TopMetal1 holds only the supply straps.
+  region (run r12), and TopMetal1 holds only the supply straps.
 - Inside the keep-out, follow the rules of the PLL beside it rather than the
   block's. The keep-out holds no shape of the block, so the density windows over
   it are the PLL's to fill.

@@ -53,8 +53,9 @@ is named.
 ## What is closed and what is open
 
 The closing run r12 (`make signoff SIGNOFF_FLAGS="--record -j 10"` in a clean
-checkout of commit e6b2406) gave SIGNOFF PASS, 29 checks passed, 5 not applicable from the sign-off command, with the
-outline goal of the locked limits in, and the project's own scripts in the same
+checkout of commit e6b2406) gave SIGNOFF PASS from the sign-off command (29
+checks passed, 5 not applicable), with the outline goal of the locked limits
+in, and the project's own scripts in the same
 run passed (scan shift, four-state reset run, clock report, routed congestion
 report, floorplan and utilization check). runs/signoff.csv holds its figures,
 runs/r12_closing_signoff.rst its record with the ten worst setup and five worst
@@ -75,17 +76,18 @@ target carries, the order of header codes and CODE 6, how the history widens
 its extremes, the count copy after a ramp reset, the phase origin's edge, the
 edge of MOMENT_FULL and the fabric edges of CODE 6 around a ramp reset, and the
 bench checks each against the other reading. The sequencer's learning bound is
-derived in the specification (section Learning law, timestamp quantization) and
-the bench's random streams 1 to 48 pass (tb/README.rst, Random streams).
+derived in the specification (section Learning law, timestamp quantization);
+`sequencer` passes on random streams 1 to 48 and `workload` on 1 to 24
+(tb/README.rst, Random streams).
 
 Equivalence: `make equiv` and `make equiv-final` prove the placed and the
 routed netlist equal to the RTL at all 1,582 compare points (every output and
 SRAM pin), with `scan_en` and `scan_mode` at 0 and the RTL free to power up in
-any state; no point is left undecided. The 128 registers of the lanes'
-phase-error multiplier are not compare points of their own in that proof, but
-every output they reach is proved, so the sign-off rtl check's note that they
-rest on random cycles is covered by it for the outputs, not for those
-registers one by one.
+any state; no point is left undecided. Registers are not paired in that
+proof, so it covers the effect of the lanes' phase-error multiplier on every
+output and SRAM pin, but it does not prove the 128 multiplier registers equal
+one by one. For those the sign-off rtl check still rests on 20,000 random
+cycles, as its note says.
 
 Open, stated plainly:
 
@@ -99,7 +101,7 @@ Open, stated plainly:
 - Density: the block carries no fill, so the kit's density rules were not run;
   doc/integration.rst says how the transceiver's fill should treat the outline
   and the keep-out, and that the timing views were extracted without fill.
-- Mutants: each draw leaves four survivors that change no output, each with an
+- Mutants: the closing run's draw leaves four survivors that change no output, each with an
   equivalence proof (`make mutant-proofs`, tb/README.rst), under the stated
   assumptions (start from zeros, one clock, scoped units); the proofs are not
   part of CI or of the sign-off command.
