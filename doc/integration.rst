@@ -3,81 +3,187 @@ tomato_clm integration notes
 
 tomato_clm is delivered as one flat hard macro for the transceiver's floorplan,
 where it sits beside the synthesizer. Its north-west corner is a keep-out with
-no cells and no routing on any layer, so the PLL's time-to-digital converter and
-oscillator driver can sit against it on quiet substrate and supply. The macro
-is meant to drop in unchanged: the outline, pin order and supply pins below are
-fixed at hand-off.
+no cells and no routing, so the PLL's time-to-digital converter and oscillator
+driver can sit against it on quiet substrate and supply. The macro is meant to
+drop in unchanged: the outline, pin order and supply pins below are fixed at
+hand-off.
 
 Views
 -----
 
-``make handoff`` builds every view from the repository, into build/handoff/.
+``make handoff`` builds every view from the routed database into
+build/handoff/. The views that the transceiver reads at integration are also
+committed under handoff/, and every whole sign-off run proves them equal to the
+ones it has just built. Each starts with a line saying that make handoff
+generated it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
-     - ``tomato_clm.gds``
+     - Committed
+     - How it is made
    * - Abstract
      - ``tomato_clm.lef``
+     - yes
+     - from the routed database, every routing layer up to TopMetal1 closed
+       over the whole outline, pins with their antenna figures
    * - Timing, slow corner (1.08 V, 125 C)
      - ``tomato_clm_slow_1p08V_125C.lib``
+     - yes
+     - func constraints, slow libraries and the slow extraction only, port
+       driving cells left out
    * - Timing, fast corner (1.32 V, -40 C)
      - ``tomato_clm_fast_1p32V_m40C.lib``
-   * - Netlist
-     - ``tomato_clm.v``
-   * - Parasitics
-     - ``tomato_clm_slow.spef``, ``tomato_clm_fast.spef``
+     - yes
+     - the same with the fast libraries and extraction, in a session of its own
    * - Constraints
      - ``tomato_clm_func.sdc``, ``tomato_clm_shift.sdc``
+     - yes
+     - each mode's constraints as the timer holds them on the routed layout,
+       port budgets referred to the built clock trees
    * - Pin order
      - ``tomato_clm.pins``
+     - yes
+     - from the layout, see Pins
+   * - Layout
+     - ``tomato_clm.gds``
+     - no
+     - the routed DEF merged with the kit's cell and SRAM layouts
+   * - Netlist
+     - ``tomato_clm.v``
+     - no
+     - the routed netlist, scan chains stitched
+   * - Parasitics
+     - ``tomato_clm_slow.spef``, ``tomato_clm_fast.spef``
+     - no
+     - the flow's extraction at each corner
+   * - Scan chains
+     - ``tomato_clm.scan``
+     - no
+     - each chain's clock, ports, length and flops in shift order
 
-Each timing view is written in a session of its own with one corner loaded, from
-constraints without the port driving cells, so the fast view carries the fast
-clock-to-output and hold at the transceiver's level is not hidden.
+Each timing view is written with one corner loaded, so the fast view carries
+the fast clock to output and hold at the transceiver's level is not hidden. The
+port driving cells belong to the level above, so they are left out of the
+constraints that the views are written from. The Liberty views model the
+boundary only: setup and hold at each input, clock to output at each output,
+and the clock tree's insertion delay. The block's internal paths are signed off
+in the block and are not in the views.
 
 Pins
 ----
 
-- West edge, below the keep-out, on Metal3: the timestamps (lane 0 at the south,
-  lane 7 at the north, each lane's 24 time bits and its valid together),
-  ``clk_ramp``, and ``pll_fcw`` at the north end, nearest the PLL.
-- East edge, between the two capture buffers, on Metal3: ``cfg_*``, ``seq_*``,
-  ``alarm_*``, ``clk_fabric``, both resets and the scan ports.
-- Nothing leaves the north or south edge.
+Every signal pin is a 0.72 um by 0.20 um rectangle on Metal3 at the macro's
+edge.
 
-The order along each edge is in ``tomato_clm.pins``, which the pin placement
-script writes from the layout.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - From the south, um
+     - Pitch, um
+     - Contents
+   * - west, below the keep-out
+     - 229
+     - 27.72 to 924.84
+     - 3.78 and 4.20
+     - the timestamps (lane 0 at the south, each lane's 24 time bits and its
+       valid together), ``clk_ramp``, and ``pll_fcw`` at the north end,
+       nearest the PLL
+   * - east, between the two capture buffers
+     - 97
+     - 371.70 to 1087.38
+     - 7.14 and 7.56
+     - ``cfg_*``, ``seq_*``, ``alarm_*``, ``clk_fabric``, both resets and the
+       scan ports
+
+Nothing leaves the north or south edge. ``tomato_clm.pins`` gives the exact
+places, one pin a line after a comment header: the edge, the pin's rank along
+that edge (south to north), its name, its layer and the x and y of its centre in
+um in the macro's frame (origin at the south-west corner).
+
+Keep-out
+--------
+
+The keep-out covers x from 0 to 613.92 um and y from 945.00 to 1459.08 um in
+the macro's frame, 30% of the width by 35% of the height. It holds no cell, no
+row, no power grid and no wire of the block. The layout carries placement and
+routing blockages over it on Metal1 to TopMetal1. The LEF closes Metal1 to
+TopMetal1 over the whole outline, the keep-out included, so the transceiver can
+place nothing inside the outline and can route over it on TopMetal2 only. The
+PLL's cells belong against the outline's north-west edges.
 
 Clocks and resets
 -----------------
 
 ``clk_ramp`` comes from the synthesizer's reference and ``clk_fabric`` from the
 fabric, asynchronous to it. The port budgets of the interface specification
-count from the mean clock arrival at the block's registers. The block's clock
-latency at each corner is in the Liberty views, and the transceiver balances
-its own registers on these ports against it.
+count from the mean clock arrival at the block's registers. The Liberty views
+carry each clock's insertion delay from the pin to the registers, as minimum and
+maximum clock tree paths. At the smallest input slew of their tables:
 
-Either reset may be asserted asynchronously at any time and for any length. Each
-passes a synchronizer on its own clock: with the input falling between edges
-``k - 1`` and ``k``, the domain is in reset just after edge ``k + 1``, and with
-the input rising between edges ``k - 1`` and ``k`` it accepts inputs from edge
-``k + 4`` (interface specification, section Resets).
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, min and max (ns)
+     - Fast corner, min and max (ns)
+   * - ``clk_ramp``
+     - 1.604, 1.858
+     - 0.646, 0.766
+   * - ``clk_fabric``
+     - 0.946, 0.976
+     - 0.399, 0.424
+
+The transceiver's tree must deliver each clock to the pin earlier than to its
+own registers on the same interface by about these delays, so that the port
+budgets hold as specified. Hold at the transceiver's level is judged with the
+fast view.
+
+Either reset may be asserted asynchronously at any time and for any length.
+Each passes a synchronizer on its own clock: with the input falling between
+edges ``k - 1`` and ``k``, the domain is in reset just after edge ``k + 1``, and
+with the input rising between edges ``k - 1`` and ``k`` it accepts inputs from
+edge ``k + 4`` (interface specification, section Resets).
+
+In func, ``scan_mode``, ``scan_en`` and every ``scan_in`` must be held at 0. The
+SRAMs' built-in self-test pins are tied inside the block (BIST enable, clock,
+enables, address, data and mask at 0, ``A_DLY`` at 1), so the macro offers no
+memory test port.
 
 Supply and power grid
 ---------------------
 
-The block's ``VDD`` and ``VSS`` pins are its TopMetal1 vertical straps. The
-transceiver feeds them from TopMetal2 horizontal straps, which it owns. The
-block's static drop is analysed with the supply applied at every crossing of a
-TopMetal1 strap with a TopMetal2 strap of the same net, for TopMetal2 straps at a
-pitch of 201.6 um (one ``VDD`` and one ``VSS`` strap in each pitch). The block
-holds its own drop to 3% of the supply on each rail from those crossings. The
-drop of the transceiver's TopMetal2 grid adds to it, so the transceiver's grid
-must keep its own share within the chip's total budget minus 3%.
+The block's ``VDD`` and ``VSS`` pins are its TopMetal1 vertical straps, 5.0 um
+wide, 20 of each net. Straps of the two nets alternate every 50.4 um, so each
+net has a strap every 100.8 um: the first ``VSS`` strap's left edge is at
+x = 55.58 um and the first ``VDD`` strap's at 105.98 um. The six straps of each
+net west of x = 614 um end at y = 943.36 um, below the keep-out, and the others
+run the full height. The LEF gives every strap.
+
+The transceiver feeds the straps from TopMetal2 horizontal straps, which it
+owns. The block's static drop is analysed with the supply applied at every
+crossing of a TopMetal1 strap with a TopMetal2 strap of the same net, for
+TopMetal2 straps at a pitch of 201.6 um (``VDD`` at 50.4 um and ``VSS`` at
+151.2 um in each pitch). The block holds its own drop to 3% of the supply on
+each rail from those crossings, and measured 0.13% (1.60 mV) on the workload in
+run r12. The drop of the transceiver's TopMetal2 grid adds to it, so the
+transceiver's grid must keep its own share within the chip's total budget minus
+3%.
+
+Antennas
+--------
+
+Every signal input except the two clocks (251 pins) has an antenna diode beside
+its pin inside the block, for the wire that reaches it from outside. The LEF gives each
+pin its antenna figures: gate area, diffusion area where a diode or driver
+stands, and the partial metal areas inside the block. The transceiver's router
+must use these figures when it routes to the pins, and must add its own diodes
+where its wires to the clock pins, or to gates that the block's outputs drive,
+break the rule. The sign-off antenna check passes on the block itself.
 
 Fill and density
 ----------------
@@ -106,8 +212,29 @@ watch.
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on ``clk_ramp``
-and chain 7 on ``clk_fabric``. In shift mode ``scan_mode`` and ``scan_en`` are 1
-and both clocks run at 25 MHz. ``scan_mode`` bypasses both reset synchronizers,
-so the tester drives the resets directly. The chain lengths and order are in
-build/handoff/ with the views.
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+25 MHz. ``scan_mode`` bypasses every reset synchronizer, so the tester drives
+the resets directly. Each ``scan_out`` is gated by ``scan_mode`` and stays low in
+func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length
+     - In
+     - Out
+   * - 0 to 6
+     - ``clk_ramp``
+     - 928 each
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``clk_fabric``
+     - 375
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The order of the flops in each chain is in ``tomato_clm.scan`` with the other
+views.
