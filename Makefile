@@ -289,9 +289,10 @@ signoff: $(FLOW_BUILD)/final.gds
 	exit $$status
 
 # RELEASE
-# The whole run with the sign-off command's release bars, in which nothing may be open.
+# The whole run with the sign-off command's release bars, in which nothing may be open. A
+# release compares its figures with runs/signoff.csv, which a whole run with --record writes.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record $(SIGNOFF_JOBS)"
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_JOBS)"
 
 # The sign-off run's ten worst setup paths in func at the slow corner and five worst hold
 # paths at the fast corner, for the run record.

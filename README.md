@@ -124,8 +124,10 @@ flow through detailed placement with its checks (constraints of both modes,
 supplies, floorplan, SRAM reset rule, reset-on-edge rule), equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed layout.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, runs the scan shift through every chain (`make scan-shift`),
+`make release` is `make signoff` with the sign-off command's release bars
+(`--release`), in which nothing may be open and the figures are compared with
+runs/signoff.csv. `make signoff` rebuilds
+everything from a clean checkout to GDS and the hand-off views, runs the scan shift through every chain (`make scan-shift`),
 the four-state reset run (`make reset-x`), the clock report with skew and
 insertion delay per clock and corner (`make clocks`), the routed congestion
 report over the moment network (`make congestion-routed`), the floorplan and
@@ -153,7 +155,11 @@ in tools/README.rst, which also says which runs each step.
 - doc/interface.rst: ports, packets, registers, memory maps, resets and
   collisions.
 - doc/design_review.rst: the review findings and what covers each.
-- doc/integration.rst: views, pins, supply and scan for the transceiver.
+- doc/integration.rst: views, pins, keep-out, clocks, supply, antennas, fill
+  and scan for the transceiver.
+- handoff/: the committed views (LEF, Liberty at both corners, SDC of both
+  modes, pin order), which every whole run proves equal to the rebuilt ones;
+  `make handoff-commit` refreshes them after a layout change.
 - tb/README.rst: the testbench's runs, the netlist simulations and what each
   covers.
 - runs/: the run table and records; runs/signoff.csv holds the recorded
