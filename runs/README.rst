@@ -140,7 +140,7 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0
      - +0.053 (sign-off)
      - 0
-     - 0 (main rules); extra rules: 8 of 9 parts 0, one running
+     - 0 (main rules; extra rules 0 on the same layout)
      - 43,343
      - 47.02% placed
 

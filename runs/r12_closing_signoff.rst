@@ -177,26 +177,37 @@ deck part runs as its own KLayout job, the extra-rule parts flat on one core.
 
    * - Deck part
      - Rules
-     - Finished after
+     - Run time (the deck's own figure)
      - Markers
    * - front, back, wells
-     - the main rules
-     - 40 to 61 minutes
+     - the main rules, in tiles
+     - 710 to 817 s
      - 0
    * - extra 1, 2, 3, 5
-     - extra rules
-     - 26 to 76 minutes
+     - extra rules, flat on one core
+     - 923 to 1,985 s
      - 0
    * - extra 0
      - front-end extra rules (NW, PWB, NBL, Act, AFil, TGO, Gat and more)
-     - 2 hours 24 minutes
+     - 8,625 s
      - 0
    * - extra 4
      - latch-up rules LU.c and LU.c1 (tie extension beyond a contact)
-     - running 2 hours 50 minutes when this was written
-     - no verdict yet
+     - 11,249 s
+     - 0
 
-An earlier run on r07's layout had stopped parts 0 and 4 after about 100
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   ... KLayout DRC run for maximum ruleSet completed in 11248.57 seconds
+
+   PASS  drc          3 of 3 items passed, 11700 s
+         note: density was not checked
+
+The whole command took 3 hours 15 minutes, and the check passed with the extra
+rules in: no marker on the closing layout. No flow change was needed. An earlier run on r07's layout had stopped parts 0 and 4 after about 100
 minutes, and runs on this session's earlier layouts were stopped when the
 layout changed.
 

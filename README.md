@@ -38,7 +38,7 @@ is named.
 | Static IR drop | <= 3% per rail | 0.13% (1.60 mV), 37.2 mW on the workload | r12 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.5% worst (Metal2), no overflow, routed database | r12 | met |
 | DRC, main rules | no marker | 0 | r12 | met |
-| DRC, the kit's extra rules | no marker | 8 of 9 deck parts finished with no marker; the latch-up part (extra part 4) had run for 2.5 hours unfinished at this commit | r12 layout | open (running) |
+| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 3 h 15 min (`signoff/tomato_clm.extra_rules.toml`, `--only drc`) | r12 layout | met |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
 | LVS | clean | 12 of 12 items | r12 | met |
 | Equivalence, placed and routed netlists | proved equal to the RTL | EQUIVALENT, 1,582 compare points each, no difference | r12 layout | met |
@@ -80,6 +80,14 @@ derived in the specification (section Learning law, timestamp quantization);
 `sequencer` passes on random streams 1 to 48 and `workload` on 1 to 24
 (tb/README.rst, Random streams).
 
+The kit's extra DRC rules ran to the end on the closing layout with `signoff
+run signoff/tomato_clm.extra_rules.toml --only drc` (the whole run's
+configuration with the extra rules in, its own output folder, eight times the
+usual patience): drc PASS with no marker in any of the nine deck parts, in 3
+hours 15 minutes; the latch-up part took 3 hours 7 minutes on one core. The
+whole and release runs leave the extra rules out above 10,000 cells, as the
+sign-off command does at a release.
+
 Equivalence: `make equiv` and `make equiv-final` prove the placed and the
 routed netlist equal to the RTL at all 1,582 compare points (every output and
 SRAM pin), with `scan_en` and `scan_mode` at 0 and the RTL free to power up in
@@ -91,13 +99,6 @@ cycles, as its note says.
 
 Open, stated plainly:
 
-- The kit's extra DRC rules ran on the closing layout with `signoff run
-  signoff/tomato_clm.extra_rules.toml --only drc` (its own output folder, eight
-  times the usual patience): the front-end, back-end and well rules and the
-  extra-rule parts 0, 1, 2, 3 and 5 finished with no marker (part 0 after 2 hours
-  24 minutes on one core). Part 4, the latch-up rules LU.c and LU.c1,
-  was still running, flat on one core, when this was written, so the drc check
-  with the extra rules has no verdict yet.
 - Density: the block carries no fill, so the kit's density rules were not run;
   doc/integration.rst says how the transceiver's fill should treat the outline
   and the keep-out, and that the timing views were extracted without fill.
