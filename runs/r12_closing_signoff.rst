@@ -207,8 +207,10 @@ deck part runs as its own KLayout job, the extra-rule parts flat on one core.
          note: density was not checked
 
 The whole command took 3 hours 15 minutes, and the check passed with the extra
-rules in: no marker on the closing layout. No flow change was needed. An earlier run on r07's layout had stopped parts 0 and 4 after about 100
-minutes, and runs on this session's earlier layouts were stopped when the
+rules in: no marker on the closing layout. No flow change was needed.
+
+An earlier run on r07's layout had stopped parts 0 and 4 after about 100
+minutes, and runs on the layouts between r10 and r11 were stopped when the
 layout changed.
 
 Equivalence
