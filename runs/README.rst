@@ -143,6 +143,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules; extra rules 0 on the same layout)
      - 43,343
      - 47.02% placed
+   * - r13
+     - 9c2019a
+     - release run, SIGNOFF PASS
+     - +0.666 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -157,3 +167,4 @@ Records of the runs that decided something:
 - r10_whole_signoff.rst: the whole sign-off run that passed, with the figures the outline needs.
 - r11_commit_after_reset.rst: no commit after a fabric reset, reset catch stages, shift hold, and a whole run that failed only its record.
 - r12_closing_signoff.rst: the closing whole run that passed, its worst paths, the extra DRC rules and equivalence.
+- r13_release.rst: release 1.0, the whole run with the release bars.

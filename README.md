@@ -50,6 +50,27 @@ is named.
 | Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r12 | met |
 | Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r12 | met |
 
+## Release 1.0
+
+Release 1.0 is commit 9c2019a. `make release` in a clean checkout of it gave
+SIGNOFF PASS with the sign-off command's release bars (run r13, 31 checks
+passed, nothing open in signoff/pending or tb/pending), including the proof
+that the committed views equal the rebuilt ones and the figures' match with
+runs/signoff.csv from run r12. The design figures in the table above are r12's,
+on the same layout.
+
+- Views: handoff/ holds the LEF, the Liberty views at the slow (1.08 V, 125 C)
+  and fast (1.32 V, -40 C) corners, the SDC of func and shift and the pin
+  order. `make handoff` rebuilds them with the GDS, netlist, SPEF and scan list
+  in build/handoff/. doc/integration.rst says how each was made and how to
+  place, connect, time and power the macro.
+- Closed: every check of the sign-off command, the kit's extra DRC rules on the
+  same layout (run r12), and the project's own scripts.
+- Open or unchecked, with reasons, in the next section: density (no fill in the
+  block), the four mutants that survive with a proof of their own rather than a
+  test, and the 128 multiplier registers that the rtl check leaves on random
+  cycles.
+
 ## What is closed and what is open
 
 The closing run r12 (`make signoff SIGNOFF_FLAGS="--record -j 10"` in a clean
