@@ -59,7 +59,7 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
-    scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release
+    scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -70,6 +70,7 @@ stitch: $(FLOW_BUILD)/5_stitch.odb
 place: $(FLOW_BUILD)/6_place.odb
 cts: $(FLOW_BUILD)/7_cts.odb
 route: $(FLOW_BUILD)/9_route.odb
+eco: $(FLOW_BUILD)/10_eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -109,15 +110,18 @@ $(FLOW_BUILD)/5_stitch.odb: $(STAMPS)/5_stitch.sum
 $(FLOW_BUILD)/6_place.odb: $(STAMPS)/6_place.sum
 	$(call run_layout,flow/place_detail.tcl,$(FLOW_BUILD)/6_place.log)
 
-# CLOCK TREE, ROUTING AND FINISH
-# These stages time hold at the fast corner too.
+# CLOCK TREE, ROUTING, ECO AND FINISH
+# These stages time hold at the fast corner too. The ECO repairs the routed database on its
+# extracted parasitics, and the finish reads the ECO's database.
 $(STAMPS)/7_cts.sum: flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_place.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
 $(STAMPS)/8_global_route.sum: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
 $(STAMPS)/9_route.sum: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_global_route.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
-$(STAMPS)/final.sum: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/9_route.odb FORCE
+$(STAMPS)/10_eco.sum: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/9_route.odb FORCE
+	$(call content_stamp,$(KIT_FAST_LIBS))
+$(STAMPS)/final.sum: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
 $(STAMPS)/gds.sum: flow/gds_merge.py $(FLOW_BUILD)/final.odb FORCE
 	$(call content_stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_CELL_GDS))
@@ -128,6 +132,8 @@ $(FLOW_BUILD)/8_global_route.odb: $(STAMPS)/8_global_route.sum
 	$(call run_layout,flow/route_global.tcl,$(FLOW_BUILD)/8_global_route.log)
 $(FLOW_BUILD)/9_route.odb: $(STAMPS)/9_route.sum
 	$(call run_layout,flow/route_detail.tcl,$(FLOW_BUILD)/9_route.log)
+$(FLOW_BUILD)/10_eco.odb: $(STAMPS)/10_eco.sum
+	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/10_eco.log)
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sum
 	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final.log)
 

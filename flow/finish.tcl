@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-open_stage 9_route {slow fast}
+open_stage 10_eco {slow fast}
 
 # FILL
 filler_placement $fill_cells

@@ -66,3 +66,13 @@ set antenna_margin 10                   ;# percent below the antenna ratio limit
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set extraction_scales {slow 1.12 fast 0.88}   ;# capacitance, the spread of the kit's other rule sets
+
+# ECO
+# The ECO repairs on extracted parasitics, but the nets that it changes are timed on
+# estimates until its own extraction. On release 1.0's routed database (run r12) the placement
+# estimates read hold at the SRAM inputs 0.10 ns better than extraction at the fast corner
+# (95th percentile of the ends under 0.3 ns, 0.14 ns at most), and at flop inputs 0.04 ns
+# better, so hold is repaired to 0.10 ns at the SRAM inputs and to 0.05 ns elsewhere.
+set eco_hold_margin 0.05
+set eco_sram_hold_margin 0.10
+set eco_delay_cell sg13g2_dlygate4sd1_1   ;# for the ends that hold repair leaves

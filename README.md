@@ -154,7 +154,9 @@ the four-state reset run (`make reset-x`), the clock report with skew and
 insertion delay per clock and corner (`make clocks`), the routed congestion
 report over the moment network (`make congestion-routed`), the floorplan and
 utilization check, and the whole sign-off command. `make place` runs the flow
-through placement, `make gds` to the routed GDS, `make handoff` builds the
+through placement, `make eco` through the timing ECO on the routed database
+(build/pnr/reports/10_eco_changes.rpt lists what it changed), `make gds` to the
+GDS of the ECO's database, `make handoff` builds the
 hand-off views (GDS, LEF, Liberty for both corners, netlist, SPEF, SDC for both
 modes, pin order) in build/handoff, and `make picture` redraws the layout
 picture. `make signoff` ends with `make worst-paths`, which lists the run's ten
