@@ -714,6 +714,137 @@ In scan mode (``scan_mode = 1``) the reset synchronizers are bypassed by the
 reset inputs, so the tester controls every reset, and the clock gates are held
 open by ``scan_en``.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk_ramp`` enters on the west edge at y = 421 um, between timestamp lanes 3
+and 4, and reaches 6,502 sinks over the whole die: 2,763 registers directly, 60
+clock gates with 3,733 registers behind them, and the six SRAM clock pins. The
+registers sit where the data flow puts them (edge lanes in the west, the moment
+network and ramp generator in the middle band, update engine, limit monitor and
+configuration in the east), so the distribution follows the floorplan rather
+than a regular grid. It is built by ``flow/cts.tcl``, which finds every sink
+and region by query, with six levels of buffers above the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Count
+     - Placed at
+     - Drives
+   * - Root
+     - ``sg13g2_buf_16``
+     - 1
+     - the ``clk_ramp`` pin
+     - the trunk buffers
+   * - Trunk
+     - ``sg13g2_buf_16``
+     - 3
+     - centroid of its loads
+     - up to 6 column drivers and large gates
+   * - Column driver
+     - ``sg13g2_buf_16``
+     - 10
+     - centroid of its loads
+     - up to 8 taps, clock gates and SRAM clock buffers
+   * - Tap, gate root
+     - ``sg13g2_buf_16``
+     - 12, 60
+     - centroid of its registers, beside its gate
+     - branches, or leaves where eight leaves suffice
+   * - Branch
+     - ``sg13g2_buf_8`` below a tap, ``sg13g2_buf_16`` below a gate
+     - 47, 62
+     - centroid of its leaves
+     - up to 8 leaves
+   * - Leaf
+     - ``sg13g2_buf_4`` below a tap, ``sg13g2_buf_8`` below a gate
+     - 351, 478
+     - centroid of its registers
+     - up to 8 registers
+   * - SRAM clock buffer
+     - ``sg13g2_buf_2`` to ``sg13g2_buf_16``
+     - 6
+     - 45 um beyond its SRAM's halo, at the clock pin
+     - the SRAM's ``A_CLK``
+
+The counts are those of run r14. The Liberty fanout limit of 8 holds on every
+clock net, so groups are formed by halving a set of loads across its longer
+side until no group has more than eight, which keeps the groups compact and
+nearly equal in count.
+
+- Regions. The box of the registers and gates is cut into four columns and
+  three rows. The registers of a region hang on a tap at their centroid, with
+  at most 448 registers (eight branches of seven leaves) on one tap, so a large
+  region gets two. Every column has its own column drivers.
+- Clock gates. A gate's clock pin hangs directly on its column driver, one
+  level above the taps, because the gate and the buffer after it add two stages
+  to its registers' path. The six gates with more than 96 registers (moment
+  shadow and sums, ramp stage, update product, bridge item and ramp cycle) have
+  the widest spread of registers and hang on a trunk buffer, one level higher
+  still. The buffer after each gate (the gate root) stands beside the gate, and
+  its branches and leaves follow the gate's own registers.
+- Buffer sizes. Registers below a tap see every clock edge and arrive early, so
+  their branches and leaves are small and later padded. Registers behind a gate
+  see few edges and set the insertion delay, so theirs are large.
+- SRAMs. Each SRAM clock pin has a buffer of its own, fed by the column driver
+  of its region. Its clock is set to arrive 0.08 ns at the slow corner ahead of
+  the mean of its own address and read-data registers, and never less than
+  0.05 ns ahead. That gives the read path and the hold at the macro inputs some
+  margin, and keeps the SRAMs inside the registers' spread.
+- Routing. Every clock net that reaches no register or macro pin is routed on
+  Metal4 and Metal5, and the root, trunk and column nets carry a rule of twice
+  the width and spacing. The leaf nets route on the signal layers.
+- ``clk_fabric`` (375 sinks, seven gates) keeps the tree builder's tree from its
+  port.
+
+The expected insertion delay follows from the stages. Delays at the slow corner,
+with the 5% late derate, as extracted on the first routed layout of this
+structure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+   * - Port and root, with the root's net
+     - 0.21 ns
+   * - Trunk buffer, with the long trunk nets
+     - 0.32 ns
+   * - Column driver
+     - 0.17 to 0.22 ns
+   * - Tap or gate root
+     - 0.14 to 0.18 ns
+   * - Clock gate
+     - 0.21 to 0.22 ns
+   * - Branch
+     - 0.15 to 0.20 ns
+   * - Leaf
+     - 0.14 to 0.18 ns
+
+A register behind a gate on a column driver sees root, trunk, column driver,
+gate, gate root, branch and leaf: 0.21 + 0.32 + 0.19 + 0.22 + 0.18 + 0.17 +
+0.17 = 1.46 ns. A register on a tap sees root, trunk, column driver, tap,
+branch and leaf, about 1.25 ns with its smaller buffers, and a register behind
+a gate on a trunk buffer about 1.28 ns. The paths are balanced to the latest of
+them. Each tap, gate and SRAM clock buffer (an end) is delayed by
+``sg13g2_buf_1`` pads of about 0.12 ns ahead of its input. The flow times the
+ends on placement wires with propagated clocks, pads each end by whole pads
+short of the latest end, then twice more to the nearest pad, and reports each
+round. The size of each SRAM clock buffer then sets its lead to within about
+0.02 ns. Every register should then see about 1.46 ns at the late derate, or
+about 1.40 ns nominal, against a target of at most 1.5 ns, and the ends should
+agree to within one pad. The tree builder's own tree over the same sinks
+(release 1.0) reached 1.79 ns through 9 to 12 levels of small buffers, because
+it reached the gates only deep in its tree and padded the rest to match.
+
+``make clocks`` reports the registers' first, mean and last arrival for each
+clock and corner, and each SRAM's clock against the mean of its own address
+and read-data registers. It fails if the registers of one clock spread over
+more than 0.30 ns or an SRAM's clock arrives after its registers' mean.
+
 Size
 ----
 

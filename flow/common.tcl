@@ -25,7 +25,7 @@ proc set_wire_estimates {} {
     set_dont_use $::layout_dont_use
     set_wire_rc -signal -layers {Metal3 Metal2}
     set_wire_rc -clock -layers {Metal5 Metal4}
-    set_routing_layers -signal [lindex $::routing_layers 0]-[lindex $::routing_layers end]
+    set_routing_layers -signal [lindex $::routing_layers 0]-[lindex $::routing_layers end] -clock $::clock_trunk_layers
 }
 
 proc open_stage {name {corners slow}} {

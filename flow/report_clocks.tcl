@@ -29,14 +29,16 @@ proc rising_arrival {pin corner} {
 
 set failures {}
 set report [open $build_dir/reports/${stage}_clock_tree.rpt w]
-set heading [format "%-10s %-5s %6s %6s %8s %8s %8s %8s %10s" clock corner flops srams first mean last spread "sram offset"]
+set heading [format "%-10s %-5s %6s %8s %8s %8s %8s" clock corner flops first mean last spread]
 puts $heading
 puts $report $heading
+set sram_lines {}
 foreach clock {clk_ramp clk_fabric} {
     set sinks [all_registers -clock_pins -rise_clock $clock -edge_triggered]
     foreach corner {slow fast} {
         set flop_times {}
-        set sram_times {}
+        set times {}
+        set srams {}
         foreach pin $sinks {
             set net [[sta::sta_to_db_pin $pin] getNet]
             if {[llength [$net getBTerms]]} {
@@ -48,8 +50,9 @@ foreach clock {clk_ramp clk_fabric} {
                 lappend failures "$clock at $corner: [get_full_name $pin] has no arrival through a clock tree"
                 continue
             }
+            dict set times [get_full_name $pin] $time
             if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-                lappend sram_times [list [get_full_name $pin] $time]
+                lappend srams [get_full_name [$pin instance]] $time
             } else {
                 lappend flop_times $time
             }
@@ -60,25 +63,39 @@ foreach clock {clk_ramp clk_fabric} {
         }
         set flop_times [lsort -real $flop_times]
         set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
-        set all_times [concat $flop_times [lmap entry $sram_times {lindex $entry 1}]]
-        set first [tcl::mathfunc::min {*}$all_times]
-        set last [tcl::mathfunc::max {*}$all_times]
+        set first [lindex $flop_times 0]
+        set last [lindex $flop_times end]
         set spread [expr {$last - $first}]
-        set offset 0.0
-        foreach entry $sram_times {
-            lassign $entry name time
-            if {abs($time - $mean) > abs($offset)} {
-                set offset [expr {$time - $mean}]
-            }
-        }
-        set line [format "%-10s %-5s %6d %6d %8.3f %8.3f %8.3f %8.3f %10.3f" $clock $corner \
-            [llength $flop_times] [llength $sram_times] $first $mean $last $spread $offset]
+        set line [format "%-10s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $flop_times] $first $mean $last $spread]
         puts $line
         puts $report $line
         if {$spread > $clock_skew_limit} {
             lappend failures [format "%s at %s: register arrivals spread over %.3f ns, limit %.3f" $clock $corner $spread $clock_skew_limit]
         }
+
+        # Each SRAM's clock against the mean of its own address and read-data registers.
+        foreach {sram time} $srams {
+            regsub {\.g_[^.]*\.u_macro$} $sram "" wrapper
+            set own {}
+            foreach pin [get_pins -quiet [list $wrapper.address_q*/CLK $wrapper.read_data*/CLK]] {
+                lappend own [dict get $times [get_full_name $pin]]
+            }
+            if {[llength $own] < 8} {
+                lappend failures "$sram: only [llength $own] address and read-data registers found"
+                continue
+            }
+            set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+            lappend sram_lines [format "%-40s %-5s %8.3f %8.3f %8.3f" $sram $corner $time $own_mean [expr {$time - $own_mean}]]
+            if {$time > $own_mean} {
+                lappend failures [format "%s at %s: clock arrives %.3f ns after its registers' mean" $sram $corner [expr {$time - $own_mean}]]
+            }
+        }
     }
+}
+set heading [format "%-40s %-5s %8s %8s %8s" sram corner clock registers offset]
+foreach line [concat [list "" $heading] $sram_lines] {
+    puts $line
+    puts $report $line
 }
 foreach failure $failures {
     puts $report "FAIL: $failure"

@@ -42,12 +42,38 @@ set moment_density 75                   ;# percent, over the moment network's re
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 sinks.
+set clock_fanout 8
+set clock_skew_limit 0.30               ;# ns, register arrivals of one clock after routing
+
+# CLK_RAMP DISTRIBUTION
+set clock_trunk_layers Metal4-Metal5
+set clock_tap_columns 4
+set clock_tap_rows 3
+set clock_trunk_buffer sg13g2_buf_16    ;# root, trunk, column drivers, taps and gate roots
+set clock_trunk_fanout 6
+set clock_column_fanout 8
+set clock_tap_registers 448             ;# eight branches of seven leaves
+set clock_large_gate 96                 ;# registers behind a gate that hangs on a trunk buffer
+# Registers below a tap see every edge and arrive early, so their leaves and branches are
+# small. Those behind a gate see few edges and set the insertion delay, so theirs are large.
+set clock_leaf_buffer sg13g2_buf_4
+set clock_branch_buffer sg13g2_buf_8
+set clock_gated_leaf_buffer sg13g2_buf_8
+set clock_gated_branch_buffer sg13g2_buf_16
+set clock_sram_buffer sg13g2_buf_8
+set clock_pad_buffer sg13g2_buf_1
+set clock_pad_delay 0.12                ;# ns, one pad buffer at the slow corner
+set clock_balance_rounds 4
+set sram_clock_lead 0.08                ;# ns, SRAM clock ahead of its registers at the slow corner
+set sram_clock_least_lead 0.05
+set clock_sram_trim_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+
+# CLK_FABRIC TREE
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15                   ;# ns, about 2% of the ramp period
-set clock_skew_limit 0.30               ;# ns, register arrivals of one clock after routing
 
 # TIMING REPAIR
 # The estimates read hold at the SRAM data inputs about 0.1 ns better than extraction does
