@@ -59,7 +59,8 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
-    scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco
+    scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco \
+    sram-accesses
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -237,9 +238,10 @@ early-ci: $(FLOW_BUILD)/6_place.odb
 SIM_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SIM_DIR := $(BUILD)/sim
-KIT_SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+KIT_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+KIT_SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_SRAM_MODELS)
 
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/5_stitch.odb
@@ -257,6 +259,29 @@ reset-x: $(SIM_NETLIST) tb/netlist/reset_x_tb.sv
 	@mkdir -p $(SIM_DIR)
 	$(call run_netlist_simulation,$(SIM_NETLIST),tb/netlist/reset_x_tb.sv,reset_x_tb,,$(SIM_DIR),$(SIM_DIR)/reset_x.log)
 	grep -q '^RESET X PASS' $(SIM_DIR)/reset_x.log
+
+# SRAM ACCESSES
+# The workload run of the testbench on the RTL, with its plusargs and clock period from
+# design.json as the sign-off gives them, and a probe bound to the testbench that traces the
+# SRAM enables. The reads and writes of each macro are counted from the trace.
+SRAM_DIR := $(BUILD)/sram
+bench_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); $(1)')
+BENCH_TOP := $(call bench_field,print(d["bench"]["top"]))
+BENCH_FILES := $(call bench_field,print(" ".join(d["bench"]["files"])))
+WORKLOAD_PLUSARGS := $(call bench_field,print(" ".join(p for p in d["bench"]["plusargs"] if p.startswith("+test=workload")))) \
+    +period_ns=$(call bench_field,print(d["clocks"][0]["period_ns"]))
+SRAM_TRACE_SOURCES := $(KIT_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v $(DESIGN_FILES) $(BENCH_FILES) scripts/sram_trace_probe.sv
+
+$(SRAM_DIR)/obj/bench: $(SRAM_TRACE_SOURCES) tools/sram_trace.vlt tools/tools.mk $(DESIGN_JSON)
+	@mkdir -p $(SRAM_DIR)
+	$(call build_traced_simulation,$(SRAM_TRACE_SOURCES),$(BENCH_TOP),$(SRAM_DIR)/obj,$(SRAM_DIR)/build.log)
+
+sram-accesses: $(SRAM_DIR)/obj/bench
+	rm -f $(SRAM_DIR)/workload.vcd $(SRAM_DIR)/workload.log
+	$(call run_traced_simulation,$(SRAM_DIR)/obj,$(WORKLOAD_PLUSARGS) +sram_trace=$(SRAM_DIR)/workload.vcd,$(SRAM_DIR)/workload.log)
+	grep -q '^test workload: ' $(SRAM_DIR)/workload.log
+	grep -q '^BENCH PASS$$' $(SRAM_DIR)/workload.log
+	python3 scripts/sram_accesses.py $(SRAM_DIR)/workload.vcd $(SRAM_DIR)/workload.log | tee $(SRAM_DIR)/accesses.txt
 
 # MUTANT PROOFS
 # Survivors of the sign-off's mutant draw that no test can reach, each proved equivalent to

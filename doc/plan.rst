@@ -845,6 +845,142 @@ clock and corner, and each SRAM's clock against the mean of its own address
 and read-data registers. It fails if the registers of one clock spread over
 more than 0.30 ns or an SRAM's clock arrives after its registers' mean.
 
+Power
+-----
+
+Three quarters of the block's power is in its registers and their clock. The
+sign-off power run on release 1.0's layout, run r12 (testbench run
+``workload``, seed 20, mode func, typical corner, averaged over the whole run of
+568 us) gave 37.16 mW before any SRAM access power was added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Sequential cells
+     - 18.89 mW
+   * - Clock network
+     - 9.32 mW
+   * - Combinational cells
+     - 8.92 mW
+   * - SRAM macros, from their Liberty views
+     - 0.017 mW
+
+Leakage is 0.012 mW of the total. The SRAM Liberty views give ``A_CLK`` no
+energy, so that run sees only the macros' leakage and the energy of their input
+pins. We add the access energy of each macro from its datasheet in the kit
+(section Power Characteristics), at the slow corner (wc_1d08V_125C). The
+datasheet gives "Total Typical Power" in uW/MHz and defines the unit as
+1e-12 J per toggle event. We read one toggle event as one clock cycle in which
+the macro is enabled, for a read or a write alike, so the figure is the energy
+of one access in pJ. A cycle with ``A_MEN`` low is taken to cost nothing,
+because the macro is then deactivated. The mean power of a macro is
+
+.. code-block:: text
+
+   P = E x (reads + writes per cycle) x 137.5 MHz
+
+The counts come from a trace of the same testbench run (``+test=workload
++seed=20``) on the RTL, made and counted by ``make sram-accesses``. A rising
+``A_CLK`` edge with ``A_MEN`` high is a write when ``A_WEN`` is high and a read
+otherwise. The window runs from the first ``clk_ramp`` edge that samples
+``seq_chirp_start`` high to the fall of ``seq_update_busy`` after the last
+update (edges 15,677 to 50,272, 34,596 cycles). It holds the run's ten chirps
+and 160 updates, with configuration traffic during the chirps. Over the whole
+run (78,103 cycles) the trace gives the same totals as the sign-off's activity
+of the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Reads
+     - Writes
+     - Accesses per cycle
+     - Energy per access (slow)
+     - Power
+   * - ``u_update.u_corr_bank0``
+     - 256x48
+     - 351
+     - 187
+     - 0.0156
+     - 44.34 pJ
+     - 0.0948 mW
+   * - ``u_update.u_corr_bank1``
+     - 256x48
+     - 351
+     - 187
+     - 0.0156
+     - 44.34 pJ
+     - 0.0948 mW
+   * - ``u_update.u_moment_buf``
+     - 256x64
+     - 24
+     - 288
+     - 0.0090
+     - 58.31 pJ
+     - 0.0723 mW
+   * - ``u_limit.u_history``
+     - 256x64
+     - 222
+     - 209
+     - 0.0125
+     - 58.31 pJ
+     - 0.0999 mW
+   * - ``u_limit.u_capture0``
+     - 256x32
+     - 23
+     - 768
+     - 0.0229
+     - 30.36 pJ
+     - 0.0954 mW
+   * - ``u_limit.u_capture1``
+     - 256x32
+     - 42
+     - 768
+     - 0.0234
+     - 30.36 pJ
+     - 0.0977 mW
+
+The sign-off configuration gives every instance of a macro the power of its
+busier instance: 0.0948 mW for the 256x48, 0.0999 mW for the 256x64 and
+0.0977 mW for the 256x32, 0.585 mW for the six. The datasheet's leakage (0.65 to
+1.31 uW per macro at the slow corner) is not added, because the Liberty views
+already carry it and the power run counts it.
+
+The SRAM share is an estimate from the datasheets, not from a model. Note that
+the power run is at the typical corner, where the datasheets give about 24% more
+energy per access (55.14 pJ for the 256x48). At those figures the six macros
+would take 0.73 mW at the window's rate, and 0.50 mW at the lower mean rate of
+the whole run over which the power run averages.
+
+With the figures entered, the same power and IR run on release 1.0's layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Liberty only
+     - With access power
+   * - Total power
+     - 37.16 mW
+     - 37.74 mW
+   * - SRAM macros
+     - 0.017 mW
+     - 0.602 mW
+   * - Static drop, ``VDD``
+     - 0.133% (1.60 mV)
+     - 0.133% (1.60 mV)
+   * - Static drop, ``VSS``
+     - 0.067% (0.80 mV)
+     - 0.067% (0.80 mV)
+
+The worst drop stays at the same node, on the west edge south of the keep-out,
+against the limit of 3%. At the macros' own supply pins the worst drop rises
+from 0.012 mV to 0.021 mV (``VDD`` of the east correction bank).
+
 Size
 ----
 

@@ -28,6 +28,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# MACRO POWER
+# The SRAM Liberty gives the clock pin no energy, so the access power of each macro is
+# added here, from its datasheet at the slow corner and the workload's access rate
+# (specification, section Power).
+[power.macro_mw]
+RM_IHPSG13_1P_256x48_c2_bm_bist = 0.0948
+RM_IHPSG13_1P_256x64_c2_bm_bist = 0.0999
+RM_IHPSG13_1P_256x32_c2_bm_bist = 0.0977
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
