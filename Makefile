@@ -60,7 +60,7 @@ endef
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
     scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco \
-    sram-accesses
+    exceptions sram-accesses
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -192,6 +192,21 @@ clocks: $(FLOW_BUILD)/final.odb
 
 congestion-routed: $(FLOW_BUILD)/8_global_route.odb
 	CONGESTION_STAGE=8_global_route $(call run_layout,flow/report_congestion.tcl,$(FLOW_BUILD)/congestion_routed.log)
+
+# TIMING EXCEPTIONS
+# The endpoints that each exception covers in each mode, and their sum, on the routed
+# database or on another stage's (EXCEPTIONS_STAGE=6_place).
+EXCEPTIONS_STAGE ?= final
+EXCEPTION_MODES := func shift
+exceptions: $(FLOW_BUILD)/$(EXCEPTIONS_STAGE).odb scripts/exceptions.tcl scripts/exceptions_total.tcl
+	@mkdir -p $(FLOW_BUILD)/reports
+	for mode in $(EXCEPTION_MODES); do \
+	    EXCEPTIONS_MODE=$$mode EXCEPTIONS_STAGE=$(EXCEPTIONS_STAGE) \
+	    EXCEPTIONS_TABLE=$(FLOW_BUILD)/reports/exceptions_$$mode.tsv \
+	        $(call run_layout,scripts/exceptions.tcl,$(FLOW_BUILD)/exceptions_$$mode.log) || exit 1; \
+	done
+	tclsh scripts/exceptions_total.tcl $(EXCEPTION_MODES:%=$(FLOW_BUILD)/reports/exceptions_%.tsv) \
+	    | tee $(FLOW_BUILD)/reports/exceptions.txt
 
 # CI
 # The flow through placement, held to the constraints of both modes, the floorplan and the

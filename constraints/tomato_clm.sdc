@@ -72,9 +72,11 @@ if {$clm_mode eq "shift"} {
 }
 
 # RESETS
-# rst_ramp_n and rst_fabric_n are asynchronous and reach only the reset synchronizers (and,
-# in shift, the flops through the scan_mode bypass). The bound keeps the assertion inside one
-# ramp period at every synchronizer.
+# rst_ramp_n and rst_fabric_n are asynchronous and reach the reset synchronizers' catch
+# stages. In shift the scan_mode bypass also carries them to every flop's reset and, through
+# the gating that drops writes while the bridge's ramp half is in reset, to the data and
+# enable pins of the configuration and unit registers, which scan_en holds off while the
+# chains shift. The bound keeps the assertion inside one ramp period at every one of them.
 set reset_ports [get_ports {rst_ramp_n rst_fabric_n}]
 set_max_delay $ramp_period -ignore_clock_latency -from $reset_ports
 # Removal from the raw reset pin is not a timed event, because the synchronizers release it.
@@ -84,13 +86,14 @@ set_false_path -hold -from $reset_ports
 # The configuration bridge carries a 4-phase request and acknowledge through two-flop
 # synchronizers, and its payload is held until the synchronized request qualifies it. The
 # bound keeps every payload bit and the request within one ramp period of each other, so the
-# payload is settled before the second synchronizer stage can release it.
+# payload is settled before the second synchronizer stage can release it. The held reset of
+# the bridge's fabric half, which clears the ramp half's catch stages, crosses under the same
+# bound.
 set_max_delay $ramp_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_ramp]
 # Hold across the asynchronous crossing is not a timed event.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_ramp]
 
-# The acknowledge, the read data held with it and the reset status of each domain cross
-# back under the same bound.
+# The acknowledge and the read data held with it cross back under the same bound.
 set_max_delay $ramp_period -ignore_clock_latency -from [get_clocks clk_ramp] -to [get_clocks clk_fabric]
 # Hold across the asynchronous crossing is not a timed event.
 set_false_path -hold -from [get_clocks clk_ramp] -to [get_clocks clk_fabric]
