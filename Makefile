@@ -60,7 +60,7 @@ endef
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
     scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco \
-    exceptions sram-accesses
+    exceptions sram-accesses clock-picture
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -234,6 +234,11 @@ equiv-final: $(FLOW_BUILD)/final.odb
 picture: $(FLOW_BUILD)/6_place.odb
 	PICTURE_DEF=$(FLOW_BUILD)/6_place.def PICTURE_FILE=doc/images/placed.png PICTURE_WIDTH=640 \
 	    $${PYTHON_EXE:-python3} flow/picture.py
+
+# Picture of the ramp clock's distribution on the final layout.
+clock-picture: $(FLOW_BUILD)/final.odb
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=doc/images/clock_tree.png PICTURE_WIDTH=900 \
+	    $${PYTHON_EXE:-python3} flow/clock_picture.py
 
 # The CI run: the bench and the design through the sign-off command, the flow through
 # placement with its checks, equivalence of the placed netlist, and the early sign-off on

@@ -770,7 +770,10 @@ and region by query, with six levels of buffers above the registers:
      - 45 um beyond its SRAM's halo, at the clock pin
      - the SRAM's ``A_CLK``
 
-The counts are those of run r14. The Liberty fanout limit of 8 holds on every
+The counts are those of run r14, whose distribution ``make clock-picture`` draws
+in doc/images/clock_tree.png (root red, trunk orange, column drivers blue, taps
+green, gates purple, SRAM clock buffers brown, branches cyan, leaves grey, pads
+pink). The Liberty fanout limit of 8 holds on every
 clock net, so groups are formed by halving a set of loads across its longer
 side until no group has more than eight, which keeps the groups compact and
 nearly equal in count.
