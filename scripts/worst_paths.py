@@ -64,16 +64,19 @@ def time_paths(run, folder, corner, delay, endpoints, log):
     return paths
 
 
+# A path from an input port has no launching clock path: its first point carries the port's
+# delay from the clock's mean arrival, which stands as the launch, and no launching cell.
 def split_path(check):
-    launch = check["source_clock_path"][-1]["arrival"] if check["source_clock_path"] else 0.0
     data = check["source_path"]
     first = data[0]["arrival"]
+    clock_path = check.get("source_clock_path") or []
+    launch = clock_path[-1]["arrival"] if clock_path else first
     launch_cell = first - launch
     cells = {point["instance"] for point in data[1:] if point["instance"]}
     capture = check["target_clock_path"][-1]["arrival"] if check["target_clock_path"] else 0.0
     return {
         "launch_ns": launch * 1e9,
-        "launch_cell": data[0]["cell"],
+        "launch_cell": data[0]["cell"] if clock_path else "port",
         "launch_cell_ns": launch_cell * 1e9,
         "data_ns": (check["data_arrival_time"] - first) * 1e9,
         "stages": len(cells),
