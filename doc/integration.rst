@@ -132,11 +132,11 @@ maximum clock tree paths. At the smallest input slew of their tables:
      - Slow corner, min and max (ns)
      - Fast corner, min and max (ns)
    * - ``clk_ramp``
-     - 1.604, 1.858
-     - 0.646, 0.766
+     - 1.262, 1.479
+     - 0.549, 0.655
    * - ``clk_fabric``
-     - 0.946, 0.976
-     - 0.399, 0.424
+     - 0.977, 1.031
+     - 0.422, 0.462
 
 The transceiver's tree must deliver each clock to the pin earlier than to its
 own registers on the same interface by about these delays, so that the port
@@ -167,12 +167,15 @@ run the full height. The LEF gives every strap.
 The transceiver feeds the straps from TopMetal2 horizontal straps, which it
 owns. The block's static drop is analysed with the supply applied at every
 crossing of a TopMetal1 strap with a TopMetal2 strap of the same net, for
-TopMetal2 straps at a pitch of 201.6 um (``VDD`` at 50.4 um and ``VSS`` at
-151.2 um in each pitch). The block holds its own drop to 3% of the supply on
-each rail from those crossings, and measured 0.13% (1.60 mV) on the workload in
-run r12. The drop of the transceiver's TopMetal2 grid adds to it, so the
-transceiver's grid must keep its own share within the chip's total budget minus
-3%.
+TopMetal2 straps at a pitch of 201.6 um (``VDD`` at 50.4 um and ``VSS`` at 151.2
+um in each pitch). The block holds its own drop to 3% of the supply on each rail
+from those crossings, and measured 0.12% (1.48 mV) on the workload in run r14,
+with the SRAMs' access power in. The block takes 36.6 mW on that workload at
+the typical corner, 8.1 mW of it in the clock network and 0.60 mW in the SRAMs'
+accesses, which is an estimate from their datasheets (specification, section
+Power). The drop of the transceiver's TopMetal2 grid
+adds to it, so the transceiver's grid must keep its own share within the chip's
+total budget minus 3%.
 
 Antennas
 --------
@@ -196,8 +199,8 @@ to treat the macro as follows:
 - Inside the outline outside the keep-out, fill every layer from Activ to
   TopMetal2 as in the rest of the chip, keeping the kit's fill spacing to the
   block's own shapes. The block's routing leaves room: global routing used at
-  most 38.5% of any layer's resources over the moment network, its most crowded
-  region (run r12), and TopMetal1 holds only the supply straps.
+  most 38.0% of any layer's resources over the moment network, its most crowded
+  region (run r14), and TopMetal1 holds only the supply straps.
 - Inside the keep-out, follow the rules of the PLL beside it rather than the
   block's. The keep-out holds no shape of the block, so the density windows over
   it are the PLL's to fill.
@@ -205,7 +208,7 @@ to treat the macro as follows:
 
 Fill adds coupling capacitance that the block's views do not hold. The chip's
 timing should be run once with fill extracted, and the block's margins (setup
-+0.67 ns and hold +0.053 ns in run r12, slow and fast corner) are what that run
++0.75 ns and hold +0.087 ns in run r14, slow and fast corner) are what that run
 draws on. The hold margin is small, so hold at the fast corner is the figure to
 watch.
 

@@ -153,6 +153,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 43,343
      - 47.02% placed
+   * - r14
+     - da6022a
+     - whole sign-off run, SIGNOFF PASS
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -168,3 +178,6 @@ Records of the runs that decided something:
 - r11_commit_after_reset.rst: no commit after a fabric reset, reset catch stages, shift hold, and a whole run that failed only its record.
 - r12_closing_signoff.rst: the closing whole run that passed, its worst paths, the extra DRC rules and equivalence.
 - r13_release.rst: release 1.0, the whole run with the release bars.
+- r14_release_1_1_closing.rst: the clk_ramp distribution and its attempts, the ECO stage,
+  the SRAM access power and the trace of the timing exceptions, in the whole run that
+  recorded runs/signoff.csv.

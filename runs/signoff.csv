@@ -1,16 +1,16 @@
 name,figure,value
 tomato_clm,bench_edges_per_cycle,8
 tomato_clm,bench_update_deadline_cycles,51
-tomato_clm,cell_area_um2,895165
+tomato_clm,cell_area_um2,882811
 tomato_clm,core_area_um2,2.93112e+06
 tomato_clm,die_area_um2,2.98423e+06
 tomato_clm,excepted_endpoints,13056
 tomato_clm,exceptions,9
-tomato_clm,hold_slack_ns,0.053094
+tomato_clm,hold_slack_ns,0.08723
 tomato_clm,max_delays_ns,47.272
 tomato_clm,period_ns,7.272
-tomato_clm,power_mw,37.1561
-tomato_clm,setup_slack_ns,0.666254
+tomato_clm,power_mw,36.627
+tomato_clm,setup_slack_ns,0.75192
 tomato_clm,synth_cells,43343
 tomato_clm,timed_endpoints,39407
-tomato_clm,wire_length_um,2.82655e+06
+tomato_clm,wire_length_um,2.7966e+06

@@ -9,9 +9,10 @@ histories and a decimated capture, and raises alarms to the safety manager. It
 is hardened flat as one hard macro in IHP SG13G2 at 137.5 MHz, with six SRAM
 macros. The design is flat, so its sign-off timing is its flat timing.
 
-![Placed layout, run r12](doc/images/placed.png)
+![Placed layout, run r14](doc/images/placed.png)
 
-Placed layout of run r12: the keep-out (grey, north-west), the six SRAMs
+Placed layout of run r14, the same as r12's up to the clock tree: the keep-out
+(grey, north-west), the six SRAMs
 (yellow) with their read registers in the rows over their pins, and registers
 coloured by unit: edge lanes red, ramp generator orange, moment network green,
 update engine blue, limit monitor purple, configuration brown; gates without a
@@ -19,121 +20,136 @@ unit name grey.
 
 ## Targets and results
 
-Figures come from run r12, the whole sign-off run `make signoff` from a clean
-checkout of commit e6b2406 (runs/r12_closing_signoff.rst), unless another run
-is named.
+Figures come from run r14, the whole sign-off run `make signoff` from a clean
+checkout of commit da6022a (runs/r14_release_1_1_closing.rst), unless another
+run is named.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r12 | met |
-| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r12 | met |
-| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.666 ns (extracted) | r12 | met |
-| Hold, every corner and mode | slack >= 0 | +0.053 ns (shift and func, fast corner) | r12 | met |
-| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r12 | met |
-| Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.744 ns from `seq_chirp_start`, +1.698 ns from `seq_profile`, +2.508 ns to `seq_update_busy` | r12 | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | r12 | met |
-| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.791 ns mean, 0.254 ns spread; fast 0.749, 0.121 | r12 | reported |
-| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r12 | met |
-| Throughput | 8 edges per cycle | 8 (bench figure) | r12 | met |
-| Static IR drop | <= 3% per rail | 0.13% (1.60 mV), 37.2 mW on the workload | r12 | met |
-| Congestion over the moment network | <= 85% per layer, no overflow | 38.5% worst (Metal2), no overflow, routed database | r12 | met |
-| DRC, main rules | no marker | 0 | r12 | met |
-| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 3 h 15 min (`signoff/tomato_clm.extra_rules.toml`, `--only drc`) | r12 layout | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r14 | met |
+| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r14 | met |
+| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.752 ns (extracted) | r14 | met |
+| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r14 | met |
+| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r14 | met |
+| Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.889 ns from `seq_chirp_start`, +2.051 ns from `seq_profile`, +2.397 ns to `seq_update_busy` (flow's extraction) | r14 layout | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | r14 | met |
+| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.194 ns spread (0.216 with the SRAM pins); fast 0.639, 0.094 | r14 | reported, release 1.1 targets met |
+| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r14 | met |
+| Throughput | 8 edges per cycle | 8 (bench figure) | r14 | met |
+| Static IR drop | <= 3% per rail | 0.12% (1.48 mV) at 36.6 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r14 | met |
+| Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database | r14 | met |
+| DRC, main rules | no marker | 0 | r14 | met |
+| DRC, the kit's extra rules | no marker | on r12's layout: 0 in all nine deck parts; on r14's layout: see Release 1.1 | r12 layout | met on r12 |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
-| LVS | clean | 12 of 12 items | r12 | met |
-| Equivalence, placed and routed netlists | proved equal to the RTL | EQUIVALENT, 1,582 compare points each, no difference | r12 layout | met |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | r12 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors each proved equivalent (`make mutant-proofs`) | r12 | met |
-| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r12 | met |
-| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains, 928 flops on each ramp chain, 375 on the fabric chain) | r12 | met |
-| Size | about 31,000 cells before scan | 43,343 cells at FIT_ORDER 2 | r03, r12 | over the estimate, see runs/r03_fit_order.rst |
-| Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r12 | met |
-| Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r12 | met |
+| LVS | clean | 12 of 12 items | r14 | met |
+| Equivalence, placed and routed netlists | proved equal to the RTL | EQUIVALENT, 1,582 compare points each, none open (`make equiv`, `make equiv-final`) | r14 layout | met |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | r14 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors each proved equivalent (`make mutant-proofs`) | r14 | met |
+| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r14 | met |
+| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r14 | met |
+| Size | about 31,000 cells before scan | 43,343 cells at FIT_ORDER 2 | r03, r14 | over the estimate, see runs/r03_fit_order.rst |
+| Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r14 | met |
+| Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r14 | met |
+
+## Release 1.1
+
+Release 1.1 changes the layout and its records, not the RTL, the testbench or
+the constraints' timing: the ramp clock's distribution is designed from the
+floorplan and built by script (doc/plan.rst, section Clock distribution;
+doc/images/clock_tree.png), a timing ECO stage on the routed database writes
+the GDS and views, the SRAMs' access power is in the power and IR figures, and
+every timing exception is traced. Figures are r14's against release 1.0's
+(r12's layout):
+
+| Figure | Release 1.0 (r12) | Release 1.1 (r14) |
+|---|---|---|
+| `clk_ramp` mean insertion, slow / fast | 1.791 / 0.749 ns | 1.440 / 0.639 ns |
+| Spread of the registers, slow / fast | 0.254 / 0.121 ns | 0.194 / 0.094 ns |
+| Spread with the SRAM clock pins, slow / fast | 0.254 / 0.121 ns | 0.216 / 0.106 ns |
+| SRAM clock against its own registers' mean, slow | -0.052 to -0.007 ns | -0.093 to -0.021 ns |
+| Same, fast | -0.020 to +0.001 ns | -0.045 to -0.008 ns |
+| Clock buffers on `clk_ramp` | 2,636 | 1,183 |
+| Clock power on the workload | 9.32 mW | 8.12 mW |
+| Total power with the SRAM access share (estimate) | 37.74 mW | 36.63 mW |
+| Total power without it | 37.16 mW | 36.04 mW |
+| Static IR drop, worst rail | 0.133% | 0.123% |
+| Setup slack, slow corner | +0.666 ns | +0.752 ns |
+| Hold slack, fast corner | +0.053 ns | +0.087 ns |
+| Cells after synthesis / without fill after layout | 43,343 / 55,992 | 43,343 / 52,717 |
+| Cell area / die area | 895,165 / 2,984,227 um2 | 882,811 / 2,984,227 um2 |
+
+Clock figures come from `make clocks`, the rest from the sign-off command;
+r12's registers-only spread and SRAM offsets were measured again with the new
+`make clocks` on r12's layout, and its power with the SRAM share by a power run
+on r12's layout with the SRAM figures entered (doc/plan.rst, section Power).
 
 ## Release 1.0
 
 Release 1.0 is commit 9c2019a. `make release` in a clean checkout of it gave
 SIGNOFF PASS with the sign-off command's release bars (run r13, 31 checks
-passed, nothing open in signoff/pending or tb/pending), including the proof
-that the committed views equal the rebuilt ones and the figures' match with
-runs/signoff.csv from run r12. The design figures in the table above are r12's,
-on the same layout.
-
-- Views: handoff/ holds the LEF, the Liberty views at the slow (1.08 V, 125 C)
-  and fast (1.32 V, -40 C) corners, the SDC of func and shift and the pin
-  order. `make handoff` rebuilds them with the GDS, netlist, SPEF and scan list
-  in build/handoff/. doc/integration.rst says how each was made and how to
-  place, connect, time and power the macro.
-- Closed: every check of the sign-off command, the kit's extra DRC rules on the
-  same layout (run r12), and the project's own scripts.
-- Open or unchecked, with reasons, in the next section: density (no fill in the
-  block), the four mutants that survive with a proof of their own rather than a
-  test, and the 128 multiplier registers that the rtl check leaves on random
-  cycles.
+passed), on r12's layout: `clk_ramp` built by the tree builder, no ECO stage,
+no SRAM access power in the power figure. The commit still builds as it was:
+release 1.1 changed the flow, the documents and the sign-off configuration,
+not the RTL, the testbench or the locked files.
 
 ## What is closed and what is open
 
-The closing run r12 (`make signoff SIGNOFF_FLAGS="--record -j 10"` in a clean
-checkout of commit e6b2406) gave SIGNOFF PASS from the sign-off command (29
+The closing run r14 (`make signoff SIGNOFF_FLAGS="--record -j 10"` in a clean
+checkout of commit da6022a) gave SIGNOFF PASS from the sign-off command (29
 checks passed, 5 not applicable), with the outline goal of the locked limits
-in, and the project's own scripts in the same
-run passed (scan shift, four-state reset run, clock report, routed congestion
-report, floorplan and utilization check). runs/signoff.csv holds its figures,
-runs/r12_closing_signoff.rst its record with the ten worst setup and five worst
-hold paths. The hand-off views are built by `make handoff` into build/handoff.
+in, and the project's own scripts in the same run passed (scan shift,
+four-state reset run, clock report, routed congestion report, floorplan and
+utilization check). `make signoff` then failed at its last step, the worst-path
+list, on paths that start at input ports; the script was mended and run again
+on the same output. runs/signoff.csv holds r14's figures, and
+runs/r14_release_1_1_closing.rst its record: the attempts at the clock
+distribution, the ECO stage's changes, the worst paths and the trace of every
+timing exception with its endpoint count.
 
-Since r10 the checks found and we fixed (runs/r11_commit_after_reset.rst):
+Closed in release 1.1:
 
-- an item that still committed after edge `k + 1` of a short fabric reset,
-  once the bench held commits to the interface specification, and a reset
-  clear through logic that one simulator took a clock edge late (RTL);
-- a hold miss of 9 ps in shift from `scan_in[6]` to its chain's first flop,
-  which the flow never repaired (flow);
-- a reset synchronizer's single held flop that the crossings check refused
-  (RTL).
-
-The interface specification now settles what a packet with a bad operation or
-target carries, the order of header codes and CODE 6, how the history widens
-its extremes, the count copy after a ramp reset, the phase origin's edge, the
-edge of MOMENT_FULL and the fabric edges of CODE 6 around a ramp reset, and the
-bench checks each against the other reading. The sequencer's learning bound is
-derived in the specification (section Learning law, timestamp quantization);
-`sequencer` passes on random streams 1 to 48 and `workload` on 1 to 24
-(tb/README.rst, Random streams).
-
-The kit's extra DRC rules ran to the end on the closing layout with `signoff
-run signoff/tomato_clm.extra_rules.toml --only drc` (the whole run's
-configuration with the extra rules in, its own output folder, eight times the
-usual patience): drc PASS with no marker in any of the nine deck parts, in 3
-hours 15 minutes; the latch-up part took 3 hours 7 minutes on one core. The
-whole and release runs leave the extra rules out above 10,000 cells, as the
-sign-off command does at a release.
+- `clk_ramp` distribution planned in the plan (section Clock distribution),
+  built by script, and its targets met: mean insertion 1.440 ns at the slow
+  corner (at most 1.5), spread 0.194 ns for the registers and 0.216 ns with the
+  SRAM pins (at most 0.254), every SRAM clock ahead of its own address and
+  read-data registers at both corners, clock power 8.12 mW (below 9.3), setup
+  and hold better than release 1.0's.
+- SRAM access power in the power and IR figures (plan, section Power), marked
+  as an estimate from the datasheets.
+- A post-route ECO stage (`make eco`), from whose database the GDS and views
+  are written.
+- The timing exceptions traced: `make exceptions` gives each exception's
+  endpoints, and the record explains the rise from 11,928 to 13,056.
 
 Equivalence: `make equiv` and `make equiv-final` prove the placed and the
-routed netlist equal to the RTL at all 1,582 compare points (every output and
-SRAM pin), with `scan_en` and `scan_mode` at 0 and the RTL free to power up in
-any state; no point is left undecided. Registers are not paired in that
-proof, so it covers the effect of the lanes' phase-error multiplier on every
-output and SRAM pin, but it does not prove the 128 multiplier registers equal
-one by one. For those the sign-off rtl check still rests on 20,000 random
-cycles, as its note says.
+routed netlist of r14's layout equal to the RTL at all 1,582 compare points
+(every output and SRAM pin), with `scan_en` and `scan_mode` at 0 and the RTL
+free to power up in any state; none is left open. Registers are not paired in
+that proof, so the 128 registers of the lanes' phase-error multiplier are not
+proved one by one; for those the sign-off rtl check still rests on 20,000
+random cycles, as its note says.
 
 Open, stated plainly:
 
 - Density: the block carries no fill, so the kit's density rules were not run;
   doc/integration.rst says how the transceiver's fill should treat the outline
   and the keep-out, and that the timing views were extracted without fill.
-- Mutants: the closing run's draw leaves four survivors that change no output, each with an
+- The SRAM access power is an estimate from the datasheets at the slow corner,
+  while the power run is at the typical corner (plan, section Power).
+- The clock balance works on placement estimates; the SRAM leads shrink by up
+  to 0.044 ns to extraction, and the smallest lead at the fast corner is
+  0.008 ns (capture buffer 1).
+- Mutants: the draw leaves four survivors that change no output, each with an
   equivalence proof (`make mutant-proofs`, tb/README.rst), under the stated
   assumptions (start from zeros, one clock, scoped units); the proofs are not
   part of CI or of the sign-off command.
-- The block is 43,343 cells against the plan's estimate of 31,000 at the
-  lowest fit order the requirements accept, with no function cut or padded.
+- The block is 43,343 cells after synthesis against the plan's estimate of
+  31,000 at the lowest fit order the requirements accept, with no function cut
+  or padded.
 - Learning needs segments of 256 cycles or more (specification, section
   Learning law).
 - The RTL raises MOMENT_FULL's clear one edge after its commit (a registered
-  release); the bench's per-edge copies of the model absorb it, and the ports
-  cannot show the difference. Not changed.
+  release); the ports cannot show the difference. Not changed.
 
 ## Running it
 
