@@ -256,3 +256,70 @@ Points the specification settles
      - Firmware reads GAIN[p] and trims the oscillator's gain; the block does
        not use it.
      - ``workload`` (GAIN read back and compared)
+
+Clock distribution and power, release 1.1
+-----------------------------------------
+
+The plan's sections on the ramp clock's distribution and on power were reviewed
+in the same way after run r14, against that run's reports and the kit's SRAM
+datasheets and Liberty views. No finding breaks a limit of the requirements;
+each made the plan say what the layout does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The insertion derivation quoted 1.46 ns at the late derate and 1.40 ns
+       at the midpoint; r14 measured 1.440 ns at the midpoint and 1.512 ns at
+       the late derate, because the rounding to the nearest pad lands ends up
+       to half a pad past the latest and a pad takes 0.09 to 0.19 ns, not the
+       0.12 ns the balance counts.
+     - medium
+     - The plan states that the 1.5 ns target is on the midpoint, as
+       ``make clocks`` measured release 1.0's 1.791 ns, and gives the pads'
+       real delays and the overshoot.
+     - ``make clocks`` (r14: 1.440 ns); r14 record
+   * - DR-21
+     - The plan said an SRAM clock is never less than 0.05 ns ahead of its
+       registers and stays inside their spread; extracted, four of six leads
+       are under 0.05 ns (capture buffer 1: 0.021 ns) and three SRAM clocks
+       arrive up to 0.023 ns before the earliest register.
+     - medium
+     - The plan says that the lead is set on placement wires and that
+       extraction moves it by up to 0.044 ns; the README lists the thin lead
+       as open. ``make clocks`` fails a lead below zero.
+     - ``make clocks`` (r14: every lead ahead at both corners)
+   * - DR-22
+     - The lead is a midpoint figure, while an SRAM and its registers share
+       only the root: at the worst setup check the macro's clock is timed
+       0.08 ns behind its read register's, and at the history buffer's input
+       hold check 0.043 ns behind its data register's.
+     - low
+     - Stated in the plan and the record; both checks pass (+0.752 and
+       +0.092 ns). Hanging each SRAM clock buffer on the driver of its own
+       registers is not done.
+     - sign-off slack (r14); ``make worst-paths``
+   * - DR-23
+     - The datasheet's "Total Typical Power" equals the Liberty's ``A_CLK``
+       energy of a write with the read enable high, which the wrappers never
+       issue; with their read and write energies the six macros take
+       0.473 mW in the window against 0.585 mW entered. The plan also said the
+       Liberty gives ``A_CLK`` no energy.
+     - low
+     - The plan marks the figure as an upper bound, gives the split figure,
+       says the Liberty holds the energy under enable conditions that the
+       power run credits with 2 to 5 uW a macro, and warns of a double count
+       should it ever apply them.
+     - power run (r14: 0.602 mW for the macros)
+   * - DR-24
+     - The plan placed each SRAM clock buffer 45 um beyond its halo; the flow
+       places it 45 um from the pin, 5 um beyond the 40 um halo.
+     - low
+     - Plan corrected.
+     - ``flow/cts.tcl``

@@ -767,7 +767,7 @@ and region by query, with six levels of buffers above the registers:
    * - SRAM clock buffer
      - ``sg13g2_buf_2`` to ``sg13g2_buf_16``
      - 6
-     - 45 um beyond its SRAM's halo, at the clock pin
+     - 45 um off its SRAM's clock pin, 5 um beyond the halo
      - the SRAM's ``A_CLK``
 
 The counts are those of run r14, whose distribution ``make clock-picture`` draws
@@ -793,10 +793,14 @@ nearly equal in count.
   their branches and leaves are small and later padded. Registers behind a gate
   see few edges and set the insertion delay, so theirs are large.
 - SRAMs. Each SRAM clock pin has a buffer of its own, fed by the column driver
-  of its region. Its clock is set to arrive 0.08 ns at the slow corner ahead of
-  the mean of its own address and read-data registers, and never less than
-  0.05 ns ahead. That gives the read path and the hold at the macro inputs some
-  margin, and keeps the SRAMs inside the registers' spread.
+  of its region. On placement wires its clock is set to arrive 0.08 ns at the
+  slow corner ahead of the mean of its own address and read-data registers,
+  and at least 0.05 ns ahead, so that the SRAMs stay close to the registers'
+  spread. Extraction moves the leads by up to 0.044 ns (run r14: 0.021 to
+  0.093 ns at the slow corner, 0.008 to 0.045 ns at the fast corner). The lead
+  is a midpoint figure: the SRAM and its registers share only the root, so the
+  5% derates on the rest of their clock paths outweigh it at the timed checks,
+  where the macro's clock is timed up to 0.08 ns behind its read register's.
 - Routing. Every clock net that reaches no register or macro pin is routed on
   Metal4 and Metal5, and the root, trunk and column nets carry a rule of twice
   the width and spacing. The leaf nets route on the signal layers.
@@ -805,7 +809,8 @@ nearly equal in count.
 
 The expected insertion delay follows from the stages. Delays at the slow corner,
 with the 5% late derate, as extracted on the first routed layout of this
-structure:
+structure (the midpoint of early and late arrival, which ``make clocks``
+reports and which the 1.5 ns target is measured on, is about 5% lower):
 
 .. list-table::
    :header-rows: 1
@@ -833,13 +838,17 @@ gate, gate root, branch and leaf: 0.21 + 0.32 + 0.19 + 0.22 + 0.18 + 0.17 +
 branch and leaf, about 1.25 ns with its smaller buffers, and a register behind
 a gate on a trunk buffer about 1.28 ns. The paths are balanced to the latest of
 them. Each tap, gate and SRAM clock buffer (an end) is delayed by
-``sg13g2_buf_1`` pads of about 0.12 ns ahead of its input. The flow times the
-ends on placement wires with propagated clocks, pads each end by whole pads
-short of the latest end, then twice more to the nearest pad, and reports each
-round. The size of each SRAM clock buffer then sets its lead to within about
-0.02 ns. Every register should then see about 1.46 ns at the late derate, or
-about 1.40 ns nominal, against a target of at most 1.5 ns, and the ends should
-agree to within one pad. The tree builder's own tree over the same sinks
+``sg13g2_buf_1`` pads ahead of its input. The balance counts 0.12 ns a pad;
+extracted, a pad in a chain takes about 0.09 ns and the first pad ahead of a
+tap up to 0.19 ns. The flow times the ends on placement wires with propagated
+clocks, pads each end by whole pads short of the latest end, then twice more
+to the nearest pad, and reports each round. The rounding to the nearest pad
+can take an end up to half a pad past the latest, so the balanced ends sit
+about 0.05 ns above it. The size of each SRAM clock buffer then sets its lead
+on placement wires to within about 0.02 ns. Every register should then see
+about 1.5 ns at the late derate, or about 1.43 ns at the midpoint, against a
+target of at most 1.5 ns at the midpoint, and the ends should agree to within
+one pad. The tree builder's own tree over the same sinks
 (release 1.0) reached 1.79 ns through 9 to 12 levels of small buffers, because
 it reached the gates only deep in its tree and padded the rest to match.
 
@@ -870,14 +879,19 @@ sign-off power run on release 1.0's layout, run r12 (testbench run
    * - SRAM macros, from their Liberty views
      - 0.017 mW
 
-Leakage is 0.012 mW of the total. The SRAM Liberty views give ``A_CLK`` no
-energy, so that run sees only the macros' leakage and the energy of their input
-pins. We add the access energy of each macro from its datasheet in the kit
-(section Power Characteristics), at the slow corner (wc_1d08V_125C). The
-datasheet gives "Total Typical Power" in uW/MHz and defines the unit as
-1e-12 J per toggle event. We read one toggle event as one clock cycle in which
-the macro is enabled, for a read or a write alike, so the figure is the energy
-of one access in pJ. A cycle with ``A_MEN`` low is taken to cost nothing,
+Leakage is 0.012 mW of the total. The SRAM Liberty views hold the ``A_CLK``
+energy only under conditions of the enables, and the power run credits each
+macro with 2 to 5 uW. We add the access energy of each macro from its datasheet
+in the kit (section Power Characteristics), at the slow corner
+(wc_1d08V_125C). The datasheet gives "Total Typical Power" in uW/MHz and
+defines the unit as 1e-12 J per toggle event. We read one toggle event as one
+clock cycle in which the macro is enabled, so the figure is the energy of one
+access in pJ, and take it for reads and writes alike. It equals the Liberty's
+``A_CLK`` energy of a write with the read enable also high (44.34 pJ for the
+256x48), which the wrappers never issue: their reads take 32.05 pJ and their
+writes 40.65 pJ at the slow corner, so the figure is an upper bound. With the
+read and write energies the six macros would take 0.473 mW in the window
+below. A cycle with ``A_MEN`` low is taken to cost nothing,
 because the macro is then deactivated. The mean power of a macro is
 
 .. code-block:: text
@@ -953,7 +967,9 @@ busier instance: 0.0948 mW for the 256x48, 0.0999 mW for the 256x64 and
 1.31 uW per macro at the slow corner) is not added, because the Liberty views
 already carry it and the power run counts it.
 
-The SRAM share is an estimate from the datasheets, not from a model. Note that
+The SRAM share is an estimate from the datasheets, not from a model. If the
+power run ever applied the Liberty's conditional ``A_CLK`` energy, these entries
+would count it twice. Note that
 the power run is at the typical corner, where the datasheets give about 24% more
 energy per access (55.14 pJ for the 256x48). At those figures the six macros
 would take 0.73 mW at the window's rate, and 0.50 mW at the lower mean rate of

@@ -120,7 +120,9 @@ now arrives at 1.136 ns at the slow corner (r12: 1.040) with a spread of
 0.054 ns (0.030).
 
 The release 1.1 targets, measured by ``make clocks`` and this record: mean
-insertion at most 1.5 ns, met (1.440); spread no wider than r12's 0.254 ns,
+insertion at most 1.5 ns, met (1.440 ns, the midpoint of early and late
+arrival, which is how ``make clocks`` measured r12's 1.791 ns; at the 5% late
+derate the mean is 1.512 ns); spread no wider than r12's 0.254 ns,
 met for the registers (0.194) and with the SRAM pins counted (0.216); every
 SRAM clock no later than its registers' mean at both corners, met (the
 smallest lead is 0.008 ns at the fast corner, capture buffer 1); clock power
@@ -183,10 +185,23 @@ The last attempt's balance, from reports/7_cts_trunk.rpt:
 
 .. code-block:: text
 
-   cts round 1: ends 1.164 to 1.490 ns (u_cfg.u_regs.g_profile\[1\].u_profile_gate.u_cell), SRAM leads 0.275 to 0.435 ns, 86 pad buffers
-   cts round 2: ends 1.338 to 1.497 ns (clock_tap_1_1_0), SRAM leads 0.240 to 0.402 ns, 67 pad buffers
-   cts round 3: ends 1.432 to 1.543 ns (clock_tap_1_0_0), SRAM leads 0.102 to 0.167 ns, 5 pad buffers
-   cts round 4: ends 1.432 to 1.543 ns (clock_tap_1_0_0), SRAM leads 0.030 to 0.102 ns
+   cts round 1: ends 1.164 to 1.484 ns (u_cfg.u_regs.g_profile\[1\].u_profile_gate.u_cell), SRAM leads 0.275 to 0.435 ns, 83 pad buffers
+   cts round 2: ends 1.338 to 1.497 ns (clock_tap_1_1_0), SRAM leads 0.240 to 0.418 ns, 68 pad buffers
+   cts round 3: ends 1.432 to 1.543 ns (clock_tap_1_0_0), SRAM leads 0.127 to 0.258 ns, 2 pad buffers
+   cts round 4: ends 1.432 to 1.543 ns (clock_tap_1_0_0), SRAM leads 0.102 to 0.167 ns
+   clock_sram_u_moment_buf: sg13g2_buf_16, lead 0.099 ns
+   clock_sram_u_corr_bank1: sg13g2_buf_8, lead 0.102 ns
+   clock_sram_u_corr_bank0: sg13g2_buf_16, lead 0.067 ns
+   clock_sram_u_history: sg13g2_buf_16, lead 0.067 ns
+   clock_sram_u_capture1: sg13g2_buf_16, lead 0.065 ns
+   clock_sram_u_capture0: sg13g2_buf_16, lead 0.060 ns
+
+These are arrivals at the late derate on placement wires; 153 pads went in.
+Rounds 2 and 3 round to the nearest pad, so an end can land up to half a pad
+past the first round's target (``clock_tap_1_0_0`` went from 1.389 to
+1.543 ns with one pad). A pad in a chain takes 0.09 ns at the slow corner and
+the first pad ahead of a tap up to 0.19 ns, against the 0.12 ns that the
+balance assumes.
 
 Clock arrivals from ``make clocks``:
 
@@ -213,9 +228,23 @@ Clock arrivals from ``make clocks``:
    u_update.u_moment_buf.g_256x64.u_macro   fast     0.582    0.627   -0.045
 
 The SRAM leads shrank by up to 0.044 ns from the placement estimate to
-extraction (capture buffer 1: 0.065 ns estimated, 0.021 ns extracted), so the
-smallest lead at the fast corner is thin. The balance works on placement
-estimates; the ECO stage does not trim the clock.
+extraction (capture buffer 1: 0.065 ns estimated, 0.021 ns extracted), so four
+of the six fall below the 0.05 ns that the flow sets on estimates, the smallest
+lead at the fast corner is 0.008 ns, and three SRAM clocks arrive up to
+0.023 ns before the earliest register. The balance works on placement
+estimates; the ECO stage does not trim the clock, and ``make clocks`` fails
+only a lead below zero.
+
+The lead is a midpoint figure, and it does not reach the timed checks. Each
+SRAM clock buffer hangs on the column driver of the SRAM's region, while its
+address and read-data registers hang below other trunk buffers and column
+drivers, so only the root is shared and the 5% derates act on about 1.3 ns of
+unshared clock path. At the worst setup check (correction bank 1's read into
+``read_data[8]``) the macro's clock is timed at 1.454 ns late and the
+register's at 1.372 ns early, with 0.018 ns of common-path credit. At the
+history buffer's input hold check the macro's clock is 0.043 ns behind its data
+register's. Both checks pass (+0.752 and +0.092 ns), the hold one through the
+hold cells of the repairs.
 
 ECO stage
 ---------

@@ -135,10 +135,17 @@ Open, stated plainly:
   doc/integration.rst says how the transceiver's fill should treat the outline
   and the keep-out, and that the timing views were extracted without fill.
 - The SRAM access power is an estimate from the datasheets at the slow corner,
-  while the power run is at the typical corner (plan, section Power).
+  while the power run is at the typical corner, and an upper bound: the
+  datasheet figure is the energy of a write with the read enable high, and the
+  wrappers' own reads and writes would give 0.473 mW against 0.585 mW entered
+  (plan, section Power; design review DR-23).
 - The clock balance works on placement estimates; the SRAM leads shrink by up
-  to 0.044 ns to extraction, and the smallest lead at the fast corner is
-  0.008 ns (capture buffer 1).
+  to 0.044 ns to extraction, four of six end below the 0.05 ns set on
+  estimates, and the smallest lead at the fast corner is 0.008 ns (capture
+  buffer 1). The lead is a midpoint figure that the derates on unshared clock
+  paths outweigh at the timed checks: the worst setup path, a correction-bank
+  read at +0.752 ns, sees the macro's clock 0.08 ns behind its register's
+  (DR-21, DR-22).
 - Mutants: the draw leaves four survivors that change no output, each with an
   equivalence proof (`make mutant-proofs`, tb/README.rst), under the stated
   assumptions (start from zeros, one clock, scoped units); the proofs are not
@@ -178,7 +185,10 @@ modes, pin order) in build/handoff, and `make picture` redraws the layout
 picture. `make signoff` ends with `make worst-paths`, which lists the run's ten
 worst setup and five worst hold paths. Outside it: `make equiv-final` proves the
 routed netlist equal to the RTL, `make mutant-proofs` proves the surviving
-mutants equivalent, and the kit's extra DRC rules run on a finished layout with
+mutants equivalent, `make exceptions` counts the endpoints that each timing
+exception covers, `make sram-accesses` counts each SRAM's reads and writes on
+the workload run for the power figures, `make clock-picture` draws the ramp
+clock's distribution, and the kit's extra DRC rules run on a finished layout with
 `signoff run signoff/tomato_clm.extra_rules.toml --only drc --out FOLDER`
 (several hours on one core for the longest deck part; `-D build=FOLDER` judges
 a copy of the layout elsewhere).
