@@ -163,6 +163,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 43,343
      - 47.02% placed
+   * - r15
+     - ef7706c
+     - release run, SIGNOFF PASS
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -181,3 +191,4 @@ Records of the runs that decided something:
 - r14_release_1_1_closing.rst: the clk_ramp distribution and its attempts, the ECO stage,
   the SRAM access power and the trace of the timing exceptions, in the whole run that
   recorded runs/signoff.csv.
+- r15_release_1_1.rst: release 1.1, the whole run with the release bars.

@@ -53,6 +53,13 @@ run is named.
 
 ## Release 1.1
 
+Release 1.1 is commit ef7706c. `make release` in a clean checkout of it gave
+SIGNOFF PASS with the sign-off command's release bars (run r15,
+runs/r15_release_1_1.rst: 30 checks passed, nothing open in signoff/pending or
+tb/pending), including the proof that the committed views equal the rebuilt
+ones and that every figure matches runs/signoff.csv from run r14; the later
+commits change documents, records and the worst-path script only.
+
 Release 1.1 changes the layout and its records, not the RTL, the testbench or
 the constraints' timing: the ramp clock's distribution is designed from the
 floorplan and built by script (doc/plan.rst, section Clock distribution;
