@@ -117,7 +117,8 @@ Closed in release 1.1:
 
 - `clk_ramp` distribution planned in the plan (section Clock distribution),
   built by script, and its targets met: mean insertion 1.440 ns at the slow
-  corner (at most 1.5), spread 0.194 ns for the registers and 0.216 ns with the
+  corner (at most 1.5; the midpoint of early and late arrival, as release
+  1.0's 1.791 was measured, and 1.512 ns at the 5% late derate), spread 0.194 ns for the registers and 0.216 ns with the
   SRAM pins (at most 0.254), every SRAM clock ahead of its own address and
   read-data registers at both corners, clock power 8.12 mW (below 9.3), setup
   and hold better than release 1.0's.
