@@ -436,9 +436,13 @@ comments only.
 Not run or not checked
 ----------------------
 
-- The kit's extra DRC rules are left out of the whole run, as before. They were
-  started on a copy of this layout (``--only drc`` with the extra-rule
-  configuration); the README gives the outcome.
+- The kit's extra DRC rules are left out of the whole run, as before. They ran
+  on a copy of this layout (the same final DEF) with ``signoff run
+  signoff/tomato_clm.extra_rules.toml --only drc -D build=COPY -j 4``: drc
+  PASS, 3 of 3 items, in 12,920 s, no marker in any deck part (main rules
+  front, back and wells 648 to 736 s; extra parts 1, 2, 3 and 5 921 to
+  1,639 s; part 0 8,550 s; part 4, latch-up, 12,431 s). The command notes that
+  the SRAMs are black boxes, the kit's own, and that density was not checked.
 - Density was not checked; the block carries no fill.
 - The attempts above were not each run through the sign-off command; their
   figures are the flow's own. Attempts 4 and 6 had partial sign-off runs

@@ -39,7 +39,7 @@ run is named.
 | Static IR drop | <= 3% per rail | 0.12% (1.48 mV) at 36.6 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r14 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database | r14 | met |
 | DRC, main rules | no marker | 0 | r14 | met |
-| DRC, the kit's extra rules | no marker | on r12's layout: 0 in all nine deck parts; on r14's layout: see Release 1.1 | r12 layout | met on r12 |
+| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 3 h 35 min (`signoff/tomato_clm.extra_rules.toml`, `--only drc`, on a copy of the layout) | r14 layout | met |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
 | LVS | clean | 12 of 12 items | r14 | met |
 | Equivalence, placed and routed netlists | proved equal to the RTL | EQUIVALENT, 1,582 compare points each, none open (`make equiv`, `make equiv-final`) | r14 layout | met |
@@ -84,6 +84,12 @@ every timing exception is traced. Figures are r14's against release 1.0's
 | Hold slack, fast corner | +0.053 ns | +0.087 ns |
 | Cells after synthesis / without fill after layout | 43,343 / 55,992 | 43,343 / 52,717 |
 | Cell area / die area | 895,165 / 2,984,227 um2 | 882,811 / 2,984,227 um2 |
+
+The kit's extra DRC rules, which the whole and release runs leave out above
+10,000 cells, ran to the end on a copy of r14's layout (the same final DEF,
+byte for byte) with `signoff run signoff/tomato_clm.extra_rules.toml --only drc
+-D build=COPY -j 4`: drc PASS, no marker in any of the nine deck parts, in 3
+hours 35 minutes (the latch-up part 12,431 s on one core).
 
 Clock figures come from `make clocks`, the rest from the sign-off command;
 r12's registers-only spread and SRAM offsets were measured again with the new
