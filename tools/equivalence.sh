@@ -18,7 +18,11 @@ libs=()
 for lib in $KIT_SLOW_LIBS; do
     libs+=(--lib "$lib")
 done
-gatesyn ref --top "$DESIGN_TOP" "${libs[@]}" --threads "$threads" -o "$folder/in/ref.v" $DESIGN_FILES \
+defines=()
+for define in ${DESIGN_DEFINES:-}; do
+    defines+=(-D "$define")
+done
+gatesyn ref --top "$DESIGN_TOP" "${libs[@]}" "${defines[@]}" --threads "$threads" -o "$folder/in/ref.v" $DESIGN_FILES \
     > "$folder/ref.log" 2>&1
 
 liberty=$(printf "'%s', " $KIT_SLOW_LIBS)

@@ -15,6 +15,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+foreach define $::env(DESIGN_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
 

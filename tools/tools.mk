@@ -24,7 +24,7 @@ run_simulation = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # $(1): netlist, $(2): testbench, $(3): top, $(4): plusargs, $(5): include folder, $(6): log
 # file. The cell and SRAM models run with their specify blocks off, so the netlist runs at
 # zero delay, and every register starts unknown.
-run_netlist_simulation = poppy sim --threads $(THREADS) -nospecify -I $(5) $(KIT_SIM_MODELS) $(1) $(2) \
+run_netlist_simulation = poppy sim --threads $(THREADS) -nospecify $(DESIGN_DEFINES:%=-D %) -I $(5) $(KIT_SIM_MODELS) $(1) $(2) \
     --top $(3) $(4) 2>&1 | tee $(6)
 
 # TRACED SIMULATION
@@ -32,7 +32,7 @@ run_netlist_simulation = poppy sim --threads $(THREADS) -nospecify -I $(5) $(KIT
 # sign-off builds it, and sram_trace.vlt keeps every signal but the probe's out of the trace.
 # This run takes Verilator, because Poppy draws other random streams from the same seeds.
 build_traced_simulation = verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --top-module $(2) --Mdir $(3) -o bench \
+    -DFUNCTIONAL $(DESIGN_DEFINES:%=-D%) --x-initial unique --x-assign unique -j $(THREADS) --top-module $(2) --Mdir $(3) -o bench \
     tools/sram_trace.vlt $(1) > $(4) 2>&1
 
 # $(1): build folder, $(2): plusargs, $(3): log file. Seed 1 fixes the random start values
