@@ -4,7 +4,22 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# DESIGN
+# tomato_clm builds from design.json into build/. A derivative, such as tomato_clm_c3 at
+# FIT_ORDER 3, takes the same sources with its own defines from designs/NAME.json, and
+# builds into build/NAME/ with its own sign-off configuration.
+DESIGN ?= tomato_clm
+ifeq ($(DESIGN),tomato_clm)
 DESIGN_JSON ?= design.json
+BUILD ?= build
+else
+DESIGN_JSON ?= designs/$(DESIGN).json
+BUILD ?= build/$(DESIGN)
+endif
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) not found for design $(DESIGN))
+endif
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["$(1)"]) if isinstance(d["$(1)"], list) else d["$(1)"])')
 
 # KIT
@@ -31,13 +46,15 @@ export KIT_CELL_GDS := $(call kit_view,sg13g2_stdcell.gds,gds,sg13g2_stdcell) \
     $(foreach m,$(SRAMS),$(call kit_view,$(m).gds,gds,sg13g2_sram))
 export KIT_DONT_USE := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebuf* sg13g2_einv*
 
-# DESIGN
 export DESIGN_TOP := $(call design_field,top)
 export DESIGN_FILES := $(call design_field,files)
+export DESIGN_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or []; print(" ".join(d))')
+ifneq ($(DESIGN_TOP),$(DESIGN))
+$(error $(DESIGN_JSON) builds $(DESIGN_TOP), not $(DESIGN))
+endif
 
 # BUILD FOLDERS
 # BUILD can point a second working copy of the flow elsewhere.
-BUILD ?= build
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 export FLOW_BUILD := $(BUILD)/pnr
@@ -77,7 +94,7 @@ gds: $(FLOW_BUILD)/final.gds
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/tomato_clm.sdc $(SYNTH_SDC) FORCE
-	$(call content_stamp,$(KIT_SLOW_LIBS) $(KIT_CELL_LEFS) $(KIT_DONT_USE) $(DESIGN_TOP))
+	$(call content_stamp,$(KIT_SLOW_LIBS) $(KIT_CELL_LEFS) $(KIT_DONT_USE) $(DESIGN_TOP) $(DESIGN_DEFINES))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_REPORTS)
@@ -246,10 +263,10 @@ clock-picture: $(FLOW_BUILD)/final.odb
 ci: function-ci flow-ci equiv early-ci
 
 function-ci:
-	signoff run signoff/tomato_clm.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 early-ci: $(FLOW_BUILD)/6_place.odb
-	signoff run signoff/tomato_clm.toml --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff/early
 
 # NETLIST SIMULATION
 # The scan shift through every chain and the four-state reset run, on the routed netlist.
@@ -335,7 +352,7 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) clocks || status=1; \
 	$(MAKE) congestion-routed || status=1; \
 	checks/floorplan_check $(FLOW_BUILD)/6_place.def || status=1; \
-	signoff run signoff/tomato_clm.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status
 

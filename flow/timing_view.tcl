@@ -22,6 +22,6 @@ rename set_driving_cell {}
 rename constraint_driving_cell set_driving_cell
 
 set names {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set view_name tomato_clm_[dict get $names $corner]
+set view_name $::env(DESIGN_TOP)_[dict get $names $corner]
 write_timing_model -library_name $view_name -cell_name $::env(DESIGN_TOP) $view_dir/$view_name.lib
 report_clock_latency -digits 3

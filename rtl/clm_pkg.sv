@@ -2,7 +2,12 @@
 package clm_pkg;
 
   // FIT ORDER
-  localparam int FIT_ORDER = 2;                                   // degree of the phase-error fit
+  // The derivative tomato_clm_c3 is built with TOMATO_CLM_C3 defined.
+`ifdef TOMATO_CLM_C3
+  localparam int FIT_ORDER = 3;                                   // degree of the phase-error fit
+`else
+  localparam int FIT_ORDER = 2;
+`endif
   localparam int NUM_SUMS = (FIT_ORDER + 1) * (FIT_ORDER + 2) / 2; // moment sums A(m, j), m + j <= FIT_ORDER
   localparam int NUM_COEFS = 4;                                   // stored per table entry
   localparam int NUM_LEARNED = FIT_ORDER;                         // coefficients the update engine writes

@@ -1,5 +1,9 @@
 // Chirp linearization and monitor block of the radar transceiver.
+`ifdef TOMATO_CLM_C3
+module tomato_clm_c3
+`else
 module tomato_clm
+`endif
   import clm_pkg::*;
 (
   input  logic         clk_ramp,

@@ -28,7 +28,11 @@ module tomato_clm_tb;
   logic [7:0]   scan_in = 0;
   wire  [7:0]   scan_out;
 
+`ifdef TOMATO_CLM_C3
+  tomato_clm_c3 dut (
+`else
   tomato_clm dut (
+`endif
     .clk_ramp(clk_ramp),
     .rst_ramp_n(rst_ramp_n),
     .ts_time(ts_time),

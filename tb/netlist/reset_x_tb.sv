@@ -23,7 +23,11 @@ module reset_x_tb;
 
   // The data buses stay unknown while their valid is low, so no control output may depend
   // on unqualified data.
+`ifdef TOMATO_CLM_C3
+  tomato_clm_c3 dut (
+`else
   tomato_clm dut (
+`endif
     .clk_ramp(clk_ramp),
     .rst_ramp_n(rst_ramp_n),
     .ts_time({192{1'bx}}),

@@ -26,7 +26,11 @@ module scan_shift_tb;
   wire  [31:0]  cfg_out_data;
   wire          cfg_out_valid;
 
+`ifdef TOMATO_CLM_C3
+  tomato_clm_c3 dut (
+`else
   tomato_clm dut (
+`endif
     .clk_ramp(clk_ramp),
     .rst_ramp_n(rst_ramp_n),
     .ts_time(192'd0),
