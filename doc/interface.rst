@@ -384,7 +384,7 @@ Register map (target 0)
      - 31:0
      - read
      - 0x434C4D02
-     - block identity; bits 3:0 are FIT_ORDER (2)
+     - block identity; bits 3:0 are FIT_ORDER (2, and 3 in tomato_clm_c3, whose reset value is 0x434C4D03)
    * - 0x01
      - CONTROL
      - 0
@@ -533,7 +533,9 @@ does it in one packet).
      - ``{a3[23:0], a2[23:16]}``
 
 The two banks hold ``{a1, a0}`` and ``{a3, a2}`` and are always written
-together.
+together. The update engine writes new ``a0`` and ``a1`` at ``FIT_ORDER`` 2 and
+new ``a0``, ``a1`` and ``a2`` at ``FIT_ORDER`` 3, and writes back the other
+coefficients as it read them.
 
 .. list-table:: Moment buffer entry ``{segment[3:0], sum[3:0]}``, two words
    :header-rows: 1
@@ -545,13 +547,35 @@ together.
    * - 1
      - sum bits 55:32, sign-extended to 32 bits
 
-Sum numbers follow the specification's order ``q``; entries with ``q`` at 6 or
-above (at ``FIT_ORDER`` 2) are never written. The update engine writes the sums of every segment
-of a chirp while the buffer is armed. MOMENT_FULL is set at edge ``X + 16``
-of segment 15 (``X`` as in the specification, section Schedule and deadline),
-where the write of its last sum is registered, and the buffer is then held until
-MOMENT_FULL is cleared. That write reaches the macro at ``X + 18``, before any
-read that follows the flag can reach the buffer.
+Sum numbers follow the specification's order ``q``. Entries with ``q`` at 6 or
+above at ``FIT_ORDER`` 2, and at 10 or above at ``FIT_ORDER`` 3, are never
+written. The update engine writes the sums of every segment of a chirp while the
+buffer is armed, one sum per edge in order of ``q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIT_ORDER
+     - Sums
+     - Writes registered
+     - Writes reach the macro
+     - MOMENT_FULL set
+   * - 2
+     - 6
+     - ``X + 11`` to ``X + 16``
+     - ``X + 13`` to ``X + 18``
+     - ``X + 16``
+   * - 3
+     - 10
+     - ``X + 17`` to ``X + 26``
+     - ``X + 19`` to ``X + 28``
+     - ``X + 26``
+
+MOMENT_FULL is set in segment 15 (``X`` as in the specification, section
+Schedule and deadline) at the edge where the write of its last sum is registered,
+and the buffer is then held until MOMENT_FULL is cleared. That write reaches the
+macro two edges later, before any read that follows the flag can reach the
+buffer.
 After the clear (and after a ramp reset) the buffer is armed again at the next
 segment 0, so it always holds sums of one chirp.
 

@@ -546,6 +546,8 @@ a chirp that starts meanwhile cannot change them. Timing at the ports:
      - X + 6
    * - moment buffer writes, one sum per edge (six at ``FIT_ORDER`` 2)
      - X + 13 to X + 18
+   * - the same at ``FIT_ORDER`` 3 (ten sums)
+     - X + 19 to X + 28
    * - moment products, shifts, increment products, pipeline
      - X + 6 to X + 47
    * - round, saturate, add, saturate
@@ -558,7 +560,12 @@ a chirp that starts meanwhile cannot change them. Timing at the ports:
      - from X + 51
 
 The deadline at the ports, from the last timestamp to the fall of
-``seq_update_busy``, is therefore 51 cycles against the limit of 64. A ramp read
+``seq_update_busy``, is therefore 51 cycles against the limit of 64. The table
+write is fixed at ``X + 50`` at both orders. At ``FIT_ORDER`` 3 the 32 products
+take slots 0 to 31 (slot ``s`` is the cycle after edge ``X + 6 + s``), and the
+last increment, that of ``a2``, is rounded and added in slots 35 and 36, ahead
+of slot 41 where the write enters the table's wrapper. So the deadline is 51
+cycles in tomato_clm_c3 too, and only the moment buffer writes move. A ramp read
 at the edge where the table write is due delays the write by one cycle, and
 ``seq_update_busy`` with it. Each further read that meets the delayed write
 delays it by one more cycle, which only a start pulse held high for several
