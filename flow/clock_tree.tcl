@@ -48,8 +48,8 @@ proc split_loads {loads size} {
 }
 
 # Leaves of up to eight registers, and branches of up to eight leaves where one driver can't
-# take them all. Returns the driver's loads.
-proc build_leaves {label registers leaf_buffer branch_buffer} {
+# take them all. Returns the loads of the drivers above, at most max_loads of them.
+proc build_leaves {label registers leaf_buffer branch_buffer {max_loads 8}} {
     set leaves {}
     set index 0
     foreach group [split_loads $registers $::clock_fanout] {
@@ -71,8 +71,8 @@ proc build_leaves {label registers leaf_buffer branch_buffer} {
         lappend branches [list [$branch findITerm A] $x $y]
         incr index
     }
-    if {[llength $branches] > $::clock_fanout} {
-        error "$label: [llength $registers] registers need more than two levels below one driver"
+    if {[llength $branches] > $max_loads} {
+        error "$label: [llength $registers] registers need more than two levels below [expr {$max_loads / $::clock_fanout}] drivers"
     }
     return $branches
 }

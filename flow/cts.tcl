@@ -167,9 +167,21 @@ foreach load $ramp_gates {
     }
     set label [label_of [string map {.u_cell ""} [$gate getName]]]
     set gate_root [clock_buffer $clock_trunk_buffer clock_gate_root_$label [lindex $load 1] [lindex $load 2]]
-    set loads [build_leaves $label $registers $clock_gated_leaf_buffer $clock_gated_branch_buffer]
-    move_loads $loads [clock_net clock_gate_root_net_$label $gate_root]
+    set loads [build_leaves $label $registers $clock_gated_leaf_buffer $clock_gated_branch_buffer \
+        [expr {$clock_gate_roots * $clock_fanout}]]
+    set root_groups [split_loads $loads $clock_fanout]
+    move_loads [lindex $root_groups 0] [clock_net clock_gate_root_net_$label $gate_root]
     [$gate_root findITerm A] connect $output
+
+    # Over 512 registers the gate drives a second root beside the first, which keeps its
+    # registers as many stages from the gate as every other gate's.
+    set root_index 0
+    foreach group [lrange $root_groups 1 end] {
+        incr root_index
+        set extra_root [clock_buffer $clock_trunk_buffer clock_gate_root_${label}_$root_index [lindex $load 1] [lindex $load 2]]
+        move_loads $group [clock_net clock_gate_root_net_${label}_$root_index $extra_root]
+        [$extra_root findITerm A] connect $output
+    }
     if {[llength $registers] > $clock_large_gate} {
         lappend large_gates $load
     } else {

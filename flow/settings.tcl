@@ -54,6 +54,7 @@ set clock_trunk_fanout 6
 set clock_column_fanout 8
 set clock_tap_registers 448             ;# eight branches of seven leaves
 set clock_large_gate 96                 ;# registers behind a gate that hangs on a trunk buffer
+set clock_gate_roots 2                  ;# root buffers a gate may drive, for up to 1,024 registers
 # Registers below a tap see every edge and arrive early, so their leaves and branches are
 # small. Those behind a gate see few edges and set the insertion delay, so theirs are large.
 set clock_leaf_buffer sg13g2_buf_4
