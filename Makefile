@@ -20,6 +20,7 @@ ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) not found for design $(DESIGN))
 endif
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+IMAGE_PREFIX := $(if $(filter tomato_clm,$(DESIGN)),,$(DESIGN)_)
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["$(1)"]) if isinstance(d["$(1)"], list) else d["$(1)"])')
 
 # KIT
@@ -77,7 +78,7 @@ endef
 .PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
     scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco \
-    exceptions sram-accesses clock-picture
+    exceptions sram-accesses clock-picture power-sources unit-cells
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -201,6 +202,12 @@ handoff-commit: handoff
 	mkdir -p handoff
 	for view in $(HANDOFF_VIEWS) $(DESIGN_TOP).pins; do cp $(HANDOFF)/$$view handoff/$$view; done
 
+# IR-DROP FEED POINTS
+# The sign-off configuration's feed points at the crossings of the block's TopMetal1 straps
+# with the transceiver's TopMetal2 straps, from the final DEF. Rerun after an outline change.
+power-sources: $(FLOW_BUILD)/final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/$(DESIGN).power.toml
+
 # ROUTED REPORTS
 # Clock arrivals per clock and corner on the final layout, and global-route use over the
 # moment network on the routed database's global route.
@@ -224,6 +231,11 @@ exceptions: $(FLOW_BUILD)/$(EXCEPTIONS_STAGE).odb scripts/exceptions.tcl scripts
 	done
 	tclsh scripts/exceptions_total.tcl $(EXCEPTION_MODES:%=$(FLOW_BUILD)/reports/exceptions_%.tsv) \
 	    | tee $(FLOW_BUILD)/reports/exceptions.txt
+
+# CELLS BY UNIT
+# The first synthesis's cells by unit, each gate counted with the registers that it feeds.
+unit-cells: $(SYNTH_NETLIST) scripts/unit_cells.py
+	python3 scripts/unit_cells.py $(SYNTH_NETLIST) | tee $(SYNTH_REPORTS)/unit_cells.txt
 
 # CI
 # The flow through placement, held to the constraints of both modes, the floorplan and the
@@ -249,18 +261,21 @@ equiv-final: $(FLOW_BUILD)/final.odb
 
 # Layout picture for the README, from the placed DEF.
 picture: $(FLOW_BUILD)/6_place.odb
-	PICTURE_DEF=$(FLOW_BUILD)/6_place.def PICTURE_FILE=doc/images/placed.png PICTURE_WIDTH=640 \
+	PICTURE_DEF=$(FLOW_BUILD)/6_place.def PICTURE_FILE=doc/images/$(IMAGE_PREFIX)placed.png PICTURE_WIDTH=640 \
 	    $${PYTHON_EXE:-python3} flow/picture.py
 
 # Picture of the ramp clock's distribution on the final layout.
 clock-picture: $(FLOW_BUILD)/final.odb
-	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=doc/images/clock_tree.png PICTURE_WIDTH=900 \
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=doc/images/$(IMAGE_PREFIX)clock_tree.png PICTURE_WIDTH=900 \
 	    $${PYTHON_EXE:-python3} flow/clock_picture.py
 
 # The CI run: the bench and the design through the sign-off command, the flow through
 # placement with its checks, equivalence of the placed netlist, and the early sign-off on
-# the placed layout.
+# the placed layout, for tomato_clm and then for tomato_clm_c3.
 ci: function-ci flow-ci equiv early-ci
+ifeq ($(DESIGN),tomato_clm)
+	$(MAKE) DESIGN=tomato_clm_c3 function-ci flow-ci equiv early-ci
+endif
 
 function-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
