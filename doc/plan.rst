@@ -1127,3 +1127,322 @@ Sign-off timing
 The block is flat. Its sign-off timing is its flat timing: the whole netlist
 with extracted parasitics, macros by their Liberty, at the slow corner
 (1.08 V, 125 C, maximum RC) for setup and at both corners for hold, with 5% OCV.
+
+Derivative tomato_clm_c3
+------------------------
+
+tomato_clm_c3 is the same RTL built at ``FIT_ORDER`` 3, for a transceiver whose
+ramp needs the quadratic term of the correction learned. It is hardened as its
+own macro with the ports, pin edges, clocks, modes, keep-out, layers, budgets and
+targets of tomato_clm. The define ``TOMATO_CLM_C3`` selects the order and names
+the top module, so no RTL or testbench file is copied. Its design file is
+designs/tomato_clm_c3.json, ``make DESIGN=tomato_clm_c3`` builds it in
+build/tomato_clm_c3/, and signoff/tomato_clm_c3.toml configures its sign-off.
+Without the define every file reads exactly as in tomato_clm.
+
+What changes at order 3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tomato_clm
+     - tomato_clm_c3
+   * - Coefficients learned
+     - ``a0``, ``a1``
+     - ``a0``, ``a1``, ``a2``
+   * - ID register
+     - 0x434C4D02
+     - 0x434C4D03
+   * - Lane moments ``L_j``
+     - ``j`` = 0 to 2
+     - ``j`` = 0 to 3
+   * - Accumulators and shadow sums
+     - 6
+     - 10
+   * - Moment buffer entries a segment
+     - 6
+     - 10
+   * - Moment buffer writes at the macro, MOMENT_FULL
+     - ``X + 13`` to ``X + 18``, ``X + 16``
+     - ``X + 19`` to ``X + 28``, ``X + 26``
+   * - Products an update (moments, increments)
+     - 10 + 6
+     - 20 + 12
+   * - Last increment added
+     - slot 21
+     - slot 36
+   * - Table write, ``seq_update_busy`` low
+     - ``X + 50``, ``X + 51``
+     - the same
+
+The arithmetic is that of sections Moment network and Fit with ``F`` = 3. The
+table write stays at ``X + 50`` (section Schedule and deadline), so the update
+deadline at the ports is 51 cycles at both orders, and a ramp reset still finds
+the last segment's coefficients written 53 cycles after the chirp's last cycle.
+
+Accumulators
+~~~~~~~~~~~~
+
+The ten accumulators ``A(m, j)`` each hold a 56-bit sum as a 28-bit low half, a
+28-bit high half and the low half's carry. The high half takes the carry one
+cycle later, so each cycle's 56-bit add is two 28-bit adds and the sum
+``low + 2^28 (high + carry)`` stays exact modulo 2^56. In a segment's first
+cycle the clear multiplexer loads ``L_j`` into ``A(0, j)`` and zero into the
+others. The four ``A(0, j)`` add the tree outputs, and the six cascade sums add
+the sum of the level below. All 570 accumulator registers sit behind one clock
+gate, which is open in the cycles of a chirp, and the 588 shadow registers behind
+another, open at the transfer.
+
+The accumulators take the four tree outputs and feed the shadow register, whose
+ten-way select feeds the engine's multiplier. The placer puts them there without
+a region of their own. On the first placement of tomato_clm_c3 (run r16) the
+median register positions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - x (um)
+     - y (um)
+   * - Tree outputs (``level_q``)
+     - 90
+     - 704
+     - 593
+   * - Accumulators
+     - 570
+     - 849
+     - 404
+   * - Shadow sums and transfer flag
+     - 589
+     - 872
+     - 401
+   * - Engine operand and select
+     - 60
+     - 1,159
+     - 344
+
+So the accumulators and the shadow stand together between the trees' last stage
+and the engine's operand registers, about 240 um from the first and 310 um from
+the second.
+
+Size
+~~~~
+
+The first synthesis of tomato_clm_c3 (run r16) has 47,106 cells with the six
+macros, 7,445 registers and 1,168,122 um2 of cell area, against 43,349 cells,
+6,871 registers and 1,109,095 um2 for tomato_clm. ``make unit-cells`` counts
+each gate with the unit of the registers that it feeds first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - tomato_clm
+     - tomato_clm_c3
+     - Difference
+   * - Edge measurement
+     - 13,829
+     - 13,868
+     - +39
+   * - Ramp generator
+     - 5,784
+     - 5,746
+     - -38
+   * - Moment network
+     - 5,833
+     - 9,402
+     - +3,569
+   * - Update engine
+     - 9,960
+     - 10,153
+     - +193
+   * - Limit monitor
+     - 3,375
+     - 3,366
+     - -9
+   * - Configuration
+     - 4,520
+     - 4,524
+     - +4
+   * - Top level, reset and macros
+     - 48
+     - 47
+     - -1
+   * - Total
+     - 43,349
+     - 47,106
+     - +3,757
+
+The moment network takes the whole rise: a fourth lane-moment tree, four more
+accumulators and four more shadow sums of 57 registers each, and the wider
+ten-way select. The update engine keeps its one multiplier and accumulator and
+grows by 193 cells for its longer schedule and third coefficient. The few tens of cells that move in the other units
+come from the mapping, not from the RTL, which is the same there. The cells
+stay under the specification's ceiling of 62,000.
+
+Outline
+~~~~~~~
+
+The flow derives the outline from the synthesized area as for tomato_clm
+(section Outline), and prints it (run r16):
+
+.. code-block:: text
+
+   standard cells         741324 um2
+   scan allowance         108066 um2 (7445 flops to their scan twins)
+   macros                 427038 um2
+   usable core           2774842 um2 at 46%
+   width by area         2100.96 um, least width 1800 um
+   outline               2100.96 x 1500.66 um, core 2085.60 x 1485.54 um
+
+The die is 2100.96 x 1500.66 um (3,152,827 um2, 1.40:1), 55.68 um wider and
+41.58 um taller than tomato_clm's. The keep-out covers x from 0 to 630.72 um
+and y from 975.24 um to the top. Placed, the utilization measured by the
+floorplan check is 46.97% (cells 876,785 um2, macros 427,038 um2, core
+3,098,242 um2, keep-out 322,306 um2). The macros, pins and grid follow the same
+rules and scripts, so every position scales with the outline.
+
+Learning at order 3
+~~~~~~~~~~~~~~~~~~~
+
+Learning ``a2`` removes a frequency error that bends within a segment, at the
+price of noise: the derivative of a least-squares cubic carries 240/72 times the
+mean-square noise of a quadratic's, so the quantization floor rises by about 1.8
+in rms. We ran the closed loop of section Learning law with ``--order 3`` (row 3
+of ``W`` and the three rows of ``F`` of section Fit, with the same shift,
+rounding and saturation). The order-2 study's oscillator bends by less than
+2 LSB over a chirp, so ``--bow Q`` gives it a tuning error with ``Q`` LSB of
+``y^2`` in every segment and the same 150 LSB mean:
+
+.. code-block:: text
+
+   g(w) = 150 + Q * ((w - w_m)^2 - D^2 / 3) / 40960^2     word LSB
+
+with ``w_m`` the chirp's middle word and ``D = 327,680`` half its span. At
+``Q = 75`` the error runs from -1,450 to 3,350 LSB (1,439 LSB rms at chirp 0),
+and order 2 is left with 6.1 LSB rms of bend. Every chirp starts at oscillator
+phase 0, as in the order-2 study. Rms frequency error, "settled" as the mean over
+the last quarter of the run and "chirps" as the first chirp within 10% of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Step
+     - Order 3, settled
+     - Order 3, chirps
+     - Order 2, settled
+     - Order 2, chirps
+   * - 1,024 cycles
+     - 0
+     - 4.0 LSB
+     - 3
+     - 6.6 LSB
+     - 2
+   * - 1,024 cycles
+     - 1
+     - 3.4 LSB
+     - 10
+     - 6.5 LSB
+     - 9
+   * - 1,024 cycles
+     - 2
+     - 3.3 LSB
+     - 23
+     - 6.3 LSB
+     - 21
+   * - 1,024 cycles
+     - 3
+     - 3.5 LSB
+     - 48
+     - 6.4 LSB
+     - 45
+   * - 256 cycles
+     - 0
+     - 70 LSB, 56 to 78
+     - none
+     - 16 LSB
+     - 3
+   * - 256 cycles
+     - 1
+     - 62 LSB, least 33
+     - none
+     - 16 LSB
+     - 7
+   * - 256 cycles
+     - 2
+     - 60 LSB, least 35
+     - none
+     - 15 LSB
+     - 18
+
+No run diverged at shift 8 or 10 and steps 0 to 4 (step 4 at 1,024 cycles
+reached 3.7 LSB by chirp 111). The step sets the number of chirps as at order 2,
+about ``ln(1000) / -ln(1 - 2^-step)``. At 1,024-cycle segments learning ``a2``
+removes the bend and halves the error. At 256-cycle segments order 3 is three to
+four times worse than order 2 and finds no floor. The error sits in segments 0
+and 13, where the edge period passes 127 and 126.5 timestamp steps (the coherent
+truncation of section Learning law), which repeats exactly from chirp to chirp
+when every chirp starts at the same phase. The cubic fit's slope weighs the
+segment's ends most and turns that bias into a bent correction. With the start
+phase advanced by 0.618 of an edge each chirp (``--phase-step``), order 3 at
+256 cycles alternates between 12 and 35 LSB at step 1 (order 2: 8 to 15), and
+only a strong bend (``Q = 300``) makes it better than order 2 there (8 to 19
+LSB against 26 to 27). On the order-2 study's own oscillator order 3 is worse at
+every setting (at 1,024 cycles and step 1, 3.7 LSB at chirp 11 against 1.9).
+
+So tomato_clm_c3 should learn on 1,024-cycle profiles, and on 256-cycle profiles
+only where the bend is known to be large. At 64 cycles neither order learns.
+
+The phase error's 16 bits hold half a cycle of the divided oscillator either
+way, and an error that wraps within a segment gives the fit a step of a whole
+cycle. At ``Q = 150`` and 1,024-cycle segments chirp 0 reaches 0.63 cycle,
+segment 5 learns ``a1 = -196,562`` where the law needs about +900, and order 3
+stays at 10,195 LSB rms at chirp 11. A profile must therefore start from a table
+that keeps the unlearned chirp within half a cycle of the ramp, at either order.
+
+The model keeps the order-2 study's limits: one ramp at 8.06 to 8.10 edges a
+cycle, of which only eight edges are used, one bend law and one start-phase
+sequence. The runs take about six minutes on one core:
+
+.. code-block:: text
+
+   learning_loop.py SHIFT STEP CHIRPS --order 3 --bow 75      SHIFT 8 and 10, STEP 0 to 4
+   learning_loop.py SHIFT STEP CHIRPS --order 2 --bow 75      the same, step 4 at shift 8 only
+   learning_loop.py 8 1 16 --order 3 --bow 75 --segments
+   learning_loop.py 10 1 12 --order 3 --bow 150
+   learning_loop.py 8 STEP 32 --order 3 --bow 75 --phase-step 0.6180339887     STEP 1, 2
+   learning_loop.py 8 2 32 --order 3 --bow 300 --phase-step 0.6180339887
+   learning_loop.py SHIFT STEP 12 --order 3                   the order-2 study's settings
+
+CHIRPS was 8, 16, 32, 64 and 112 (96 at shift 8) for steps 0 to 4, and each
+order-3 line was also run with ``--order 2``. Without ``--order``, ``--bow`` and
+``--phase-step`` the script prints exactly what it printed for the order-2 study.
+
+Clock distribution at order 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_ramp`` is built by the same scripts (section Clock distribution). At order
+3 it reaches 2,841 registers directly, 61 clock gates and the six SRAMs. The
+moment sums (570 registers) and the shadow sums (588) need nine and ten
+branches, more than one root may drive, so each of these two gates drives a
+second root buffer beside the first. Their registers then see the same stages as
+every other gated register, and only the gate's own stage is slower, because it
+drives two ``sg13g2_buf_16`` inputs. The distribution of run r16 has 1,287 cells
+(1 root, 3 trunk, 11 column drivers, 12 taps, 63 gate roots, 118 branches, 902
+leaves, 6 SRAM clock buffers and 171 pads), against 1,183 in tomato_clm.
+
+The expected insertion follows the stage table of section Clock distribution,
+with the two large moment gates about 0.04 ns slower. On placement wires the
+latest end before balancing was the shadow gate at 1.527 ns (1.484 ns in
+tomato_clm), and the ends were balanced to 1.47 to 1.58 ns at the late derate.
+So every register should see about 1.55 ns at the late derate, or about 1.48 ns
+at the midpoint on which the 1.5 ns target is measured, with little margin.
+``make clocks`` on the routed layout of run r16 gave a mean of 1.493 ns and a
+register spread of 0.251 ns at the slow corner (0.672 and 0.110 ns at the fast
+corner), against release 1.1's targets of 1.5 and 0.254 ns, and every SRAM clock
+ahead of its registers' mean at both corners (least lead 0.000 ns, the limit
+history at the fast corner).
