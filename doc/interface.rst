@@ -185,6 +185,11 @@ Sequencer and ramp
 A chirp starts when ``seq_chirp_start`` is sampled high. ``seq_profile`` is
 sampled at the same edge ``n``. The start pulse is one cycle wide; a pulse held
 high for several cycles starts a chirp at each of them, and the last one wins.
+A pulse must not stay high for more than 8 consecutive edges. Each start reads
+the correction table, and held longer while an update is in progress those reads
+can keep the update from reading its own entry before its first increment is
+due, so that increments are lost (from 14 held edges at ``FIT_ORDER`` 2 and 24 at
+``FIT_ORDER`` 3, design review DR-26).
 ``pll_fcw`` shows chirp cycle 0 from edge ``n + 8``. The chirp lasts
 ``16 * 2^s`` cycles of the profile's segment shift ``s``. Between chirps
 ``pll_fcw`` is the start word of the profile on ``seq_profile`` eight cycles
@@ -390,7 +395,11 @@ Register map (target 0)
      - 0
      - read, write
      - 0
-     - LEARN: the update engine writes the correction table and gains
+     - LEARN: the update engine writes the correction table and gains. Each
+       update takes LEARN as it stands after its shadow transfer (edge ``X + 6``
+       of the specification, section Schedule and deadline), so a write
+       committed at that edge or earlier applies to it and a later one from the
+       next update on
    * - 
      - 
      - 1
@@ -716,6 +725,10 @@ last data word (or its header, for a read) and the answer's first word.
    * - capture buffers
      - monitor write and configuration read
      - the monitor writes first; a held buffer does not change
+   * - CONTROL.LEARN
+     - write while an update is in progress
+     - the update keeps the LEARN value that it took at its shadow transfer
+       (edge ``X + 6``), including whether it writes the table and the gain
    * - GAIN[p]
      - update and configuration write at the same edge
      - the configuration write wins

@@ -528,8 +528,9 @@ new floorplan.
 
 Let ``X`` be the edge that samples the last timestamps of segment ``k``
 (``X = E(kN + N - 1) + 3``). The engine works on the shadow sums with the
-profile, segment, shift, step and slope sign latched at the shadow transfer, so
-a chirp that starts meanwhile cannot change them. Timing at the ports:
+profile, segment, shift, step, slope sign and CONTROL.LEARN latched at the
+shadow transfer, so a chirp that starts or a write that lands meanwhile cannot
+change them. Timing at the ports:
 
 .. list-table::
    :header-rows: 1
