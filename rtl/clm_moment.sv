@@ -279,7 +279,7 @@ module clm_moment
 
   logic [LOW_BITS-1:0] low_q [NUM_SUMS];
   logic [HIGH_BITS-1:0] high_q [NUM_SUMS];
-  logic carry_q [NUM_SUMS];
+  logic [NUM_SUMS-1:0] carry_q;                   // packed, as shadow_carry_q
 
   for (genvar q = 0; q < NUM_SUMS; q++) begin : g_sum
     localparam int LEVEL = sum_level(q);
