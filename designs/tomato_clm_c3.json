@@ -70,7 +70,7 @@
       "+test=limits",
       "+test=lanes",
       "+test=cascade",
-      "+test=offset",
+      "+test=cubic",
       "+test=capture",
       "+test=tearing",
       "+test=fit"

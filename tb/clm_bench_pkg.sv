@@ -30,9 +30,15 @@ package clm_bench_pkg;
   localparam int REG_MISALIGNED = 8'h05;
   localparam int REG_GAIN = 8'h10;
 
-  // The block is built at FIT_ORDER 2. The sums are numbered by m, then j, with m + j <= FIT_ORDER.
+  // tomato_clm_c3 is built at FIT_ORDER 3, tomato_clm at 2. The sums are numbered by m, then j,
+  // with m + j <= FIT_ORDER.
+`ifdef TOMATO_CLM_C3
+  localparam int FIT_ORDER = 3;
+`else
   localparam int FIT_ORDER = 2;
+`endif
   localparam int SUM_COUNT = (FIT_ORDER + 1) * (FIT_ORDER + 2) / 2;
+  localparam int MOMENT_FULL_EDGE = FIT_ORDER == 3 ? 26 : 16;    // X + this in segment 15
   localparam bit [31:0] BLOCK_IDENTITY = {28'h434_C4D0, 4'(FIT_ORDER)};
 
   function automatic int sum_m(int q);
@@ -463,7 +469,7 @@ package clm_bench_pkg;
   class clm_oscillator;
     localparam longint ONE = 64'd1 << 24;
     int kind;                          // 0 ideal, 1 tuning curve, 2 constant offset, 3 step down at center,
-                                       // 4 offset in segment 0 only
+                                       // 4 offset in segment 0 only, 5 offset and a square in segment time
     real amplitude;
     real center;
     real span;
@@ -486,7 +492,9 @@ package clm_bench_pkg;
       phase = ((phase >>> 24) <<< 24) + longint'(fraction * real'(ONE));
     endfunction
 
-    function longint deviation(bit [27:0] word, int segment);
+    // Kind 5 adds amplitude (y^2 - 1/3) at segment time y. That part has no mean over a segment,
+    // so the phase error returns to its level at the segment's start and cannot wrap over a chirp.
+    function longint deviation(bit [27:0] word, int segment, real segment_time);
       real u;
       case (kind)
         1: begin
@@ -496,16 +504,17 @@ package clm_bench_pkg;
         2: return offset;
         3: return (real'(word) / real'(ONE) < center) ? offset : -offset;
         4: return segment == 0 ? offset : 0;
+        5: return segment < 0 ? 0 : offset + longint'($floor(amplitude * (segment_time * segment_time - 1.0 / 3.0)));
         default: return 0;
       endcase
     endfunction
 
-    function void cycle(bit [13:0] count, bit [27:0] word, int segment, output bit [191:0] times,
+    function void cycle(bit [13:0] count, bit [27:0] word, int segment, real segment_time, output bit [191:0] times,
                         output bit [7:0] valid, output int edges, output longint frequency);
       longint crossing;
       longint position;
       if (word != 0) held_word = word;
-      frequency = longint'(held_word) + deviation(held_word, segment);
+      frequency = longint'(held_word) + deviation(held_word, segment, segment_time);
       if (frequency < 1) frequency = 1;
       crossing = (phase + ONE - 1) >>> 24;
       times = 0;

@@ -1,9 +1,13 @@
 package clm_model_pkg;
 
   // SIZES AND LATENCIES
+`ifdef TOMATO_CLM_C3
+  localparam int FIT_ORDER = 3;
+`else
   localparam int FIT_ORDER = 2;
-  localparam int SUMS = 6;
-  localparam int LEARNED = 2;                // a0 and a1, a2 and a3 kept as configured
+`endif
+  localparam int SUMS = (FIT_ORDER + 1) * (FIT_ORDER + 2) / 2;
+  localparam int LEARNED = FIT_ORDER;        // a0 to a(F-1), the others kept as configured
   localparam int PROFILES = 16;
   localparam int SEGMENTS = 16;
   localparam int LANES = 8;
@@ -13,16 +17,42 @@ package clm_model_pkg;
   localparam int TS_LATENCY = 3;
   localparam int SHADOW_DELAY = 6;
   localparam int WRITE_DELAY = 50;
-  localparam int MOMENT_WRITE_DELAY = 13;    // sum 0 reaches the moment buffer, one sum per edge after
-  localparam int MOMENT_FULL_DELAY = 16;     // MOMENT_FULL, from X of segment 15
   localparam int DEADLINE = 64;
-  localparam bit [31:0] BLOCK_ID = 32'h434C_4D02;
+  localparam bit [31:0] BLOCK_ID = {28'h434_C4D0, 4'(FIT_ORDER)};
+
+  // Sum 0 reaches the moment buffer at X + MOMENT_WRITE_DELAY, one sum per edge after it.
+  // MOMENT_FULL is set where the last write is registered, two edges before it reaches the macro.
+`ifdef TOMATO_CLM_C3
+  localparam int MOMENT_WRITE_DELAY = 19;
+  localparam int MOMENT_FULL_DELAY = 26;
+`else
+  localparam int MOMENT_WRITE_DELAY = 13;
+  localparam int MOMENT_FULL_DELAY = 16;
+`endif
 
   // Segment-end decision of the limit monitor, counted from the last timestamps X.
   // STATUS.ALARM_LIMIT is set at X + 8 and alarm_limit follows one edge later.
   localparam int LIMIT_DELAY = 8;
 
   // SUM ORDER AND CONSTANTS
+`ifdef TOMATO_CLM_C3
+  localparam int SUM_M [SUMS] = '{0, 0, 0, 0, 1, 1, 1, 2, 2, 3};
+  localparam int SUM_J [SUMS] = '{0, 1, 2, 3, 0, 1, 2, 0, 1, 0};
+  localparam int SUM_PREVIOUS [SUMS] = '{-1, -1, -1, -1, 0, 1, 2, 4, 5, 7};
+
+  localparam int MOMENT_WEIGHT [FIT_ORDER+1][SUMS] = '{
+    '{   1,     0,   0,  0,     0,     0,   0,     0,     0,     0},
+    '{  15,    -2,   0,  0,    16,     0,   0,     0,     0,     0},
+    '{ 225,   -60,   4,  0,   736,   -64,   0,   512,     0,     0},
+    '{3375, -1350, 180, -8, 26416, -4416, 192, 47616, -3072, 24576}
+  };
+
+  localparam int FIT_WEIGHT [LEARNED][FIT_ORDER+1] = '{
+    '{  60,  -840,   2340, -1680},
+    '{-360,  4680, -12240,  8400},
+    '{ 420, -5040,  12600, -8400}
+  };
+`else
   localparam int SUM_M [SUMS] = '{0, 0, 0, 1, 1, 2};
   localparam int SUM_J [SUMS] = '{0, 1, 2, 0, 1, 0};
   localparam int SUM_PREVIOUS [SUMS] = '{-1, -1, -1, 0, 1, 3};
@@ -37,6 +67,7 @@ package clm_model_pkg;
     '{ -24,   168,  -180},
     '{  60,  -360,   360}
   };
+`endif
 
   // RECORDS
   typedef struct {
@@ -643,8 +674,8 @@ package clm_model_pkg;
       return moment_state == MOMENT_ARMED;
     endfunction
 
-    // Sum q reaches the buffer at X + 13 + q. MOMENT_FULL rises at X + 16 of segment 15 with two
-    // writes still on their way, and those land even if the flag is cleared meanwhile.
+    // MOMENT_FULL rises in segment 15 with the last two writes still on their way, and those land
+    // even if the flag is cleared meanwhile.
     local function void moment_store(update_t u);
       longint step = edge_count - u.last_sample;
       int entry;

@@ -3,6 +3,7 @@
 module tomato_clm_tb;
   import clm_model_pkg::*;
   import clm_bench_pkg::*;
+  import clm_bench_pkg::FIT_ORDER;
 
   // PORTS
   logic         clk_ramp = 0;
@@ -82,7 +83,7 @@ module tomato_clm_tb;
 
   // STATUS reads swept across the last segment's update
   localparam int FULL_SWEEP_STEPS = 16;
-  localparam int FULL_SWEEP_LEAD = 16;   // first STATUS read queued this many edges before X
+  localparam int FULL_SWEEP_LEAD = 32 - MOMENT_FULL_EDGE;   // first STATUS read queued this many edges before X
 
   // Truncation of a timestamp to 1/1024 cycle at a word below 9 moves e by less than 64 x 9 units.
   localparam int START_PHASE_ERROR = 600;
@@ -147,7 +148,8 @@ module tomato_clm_tb;
   int pattern_mode [16] = '{default: 1};
   int pattern_seed = 1;
   int pattern_level = 0;                 // level of mode 4
-  int spike_position [16][2];            // modes 6 and 7: sample positions 2p + 1 of the fit set apart
+  int pattern_scale [16] = '{default: 1};   // pattern_level times this in each segment
+  int spike_position [16][2];            // modes 6, 7 and 12: sample positions 2p + 1 of the fit set apart
   int spike_level [16][2];
   bit lane7_alternate = 0;
   int invalid_segment = -1;
@@ -506,21 +508,38 @@ module tomato_clm_tb;
   function automatic void pattern_lanes(chirp_record ch, int c, bit [13:0] count, output bit [191:0] times,
                                         output bit [7:0] valid);
     int k = c >> ch.shift;
+    int amplitude = pattern_level * pattern_scale[k];
     for (int i = 0; i < 8; i++) begin
       int level;
       case (pattern_mode[k])
         0: level = 0;
         1: level = 1;
         3: level = i == 0 ? 127 : -1;
-        4: level = pattern_level;
-        5: level = pattern_level * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - pattern_level / 2;
+        4: level = amplitude;
+        5: level = amplitude * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - amplitude / 2;
         8: begin
           longint slot = 8 * (c & ((1 << ch.shift) - 1)) + i;
-          level = int'(longint'(pattern_level) * slot * slot / (longint'(64) << (2 * ch.shift))) - pattern_level / 2;
+          level = int'(longint'(amplitude) * slot * slot / (longint'(64) << (2 * ch.shift))) - amplitude / 2;
         end
-        6, 7: begin
+        9: begin
+          longint slot = 8 * (c & ((1 << ch.shift) - 1)) + i;
+          level = int'(longint'(amplitude) * slot * slot * slot / (longint'(512) << (3 * ch.shift))) - amplitude / 2;
+        end
+        // The sign of the least-squares weight of b3 (mode 10) or b2 (mode 11) in a cubic fit, which
+        // gives the largest a2 or a1 increment that levels of one size can reach.
+        10, 11: begin
+          real u = (real'(8 * (c & ((1 << ch.shift) - 1)) + i) + 0.5) / real'(8 << ch.shift);
+          real cubic = 20.0 * u * u * u - 30.0 * u * u + 12.0 * u - 1.0;
+          real square = 6.0 * u * u - 6.0 * u + 1.0;
+          real weight = pattern_mode[k] == 10 ? cubic : 30.0 * square - 210.0 * cubic;
+          level = weight >= 0.0 ? amplitude : -amplitude;
+        end
+        6, 7, 12: begin
+          longint slot = 8 * (c & ((1 << ch.shift) - 1)) + i;
           int position = 2 * (8 * ((1 << ch.shift) - 1 - (c & ((1 << ch.shift) - 1))) + 7 - i) + 1;
-          level = pattern_mode[k] == 7 ? pattern_level * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - pattern_level / 2 : 0;
+          level = pattern_mode[k] == 7 ? amplitude * (8 * (c & ((1 << ch.shift) - 1)) + i) / (8 << ch.shift) - amplitude / 2 : 0;
+          if (pattern_mode[k] == 12)
+            level = int'(longint'(amplitude) * slot * slot * slot / (longint'(512) << (3 * ch.shift))) - amplitude / 2;
           for (int j = 0; j < 2; j++) if (position == spike_position[k][j]) level = spike_level[k][j];
         end
         default: begin
@@ -614,7 +633,8 @@ module tomato_clm_tb;
     end else if (ch != null && c == 0 && every_start_fraction >= 0.0)
       oscillator.set_fraction(every_start_fraction);
     // The oscillator holds its last nonzero word, so it is not given the word of an undefined domain.
-    oscillator.cycle(count, ramp_defined ? pll_fcw : 28'd0, ch != null ? c >> ch.shift : -1, times, valid, edges, frequency);
+    oscillator.cycle(count, ramp_defined ? pll_fcw : 28'd0, ch != null ? c >> ch.shift : -1,
+                     ch != null ? real'(c & ((1 << ch.shift) - 1)) / real'(1 << ch.shift) : 0.0, times, valid, edges, frequency);
     if (ch != null) chirp_cycle(ch, c, count, times, valid, edges, frequency);
     else if (!idle_edges) valid = 0;
     else if (idle_lane_subsets) valid &= 8'($urandom);
@@ -2350,36 +2370,32 @@ module tomato_clm_tb;
     // timestamp steps (segments 1, 4, 8 and 12) every edge is truncated alike for some 30
     // cycles, and the fit takes that as slope. Over the start phases the exact fit puts a
     // segment's a0 within 41.4 LSB of -60 and the chirp's mean within 5.3. The bounds add one LSB
-    // for the engine and half an LSB for phases between those swept.
+    // for the engine and half an LSB for phases between those swept. That sweep used the quadratic
+    // fit, and the cubic fit's a0 spreads further, so at FIT_ORDER 3 the band is not applied and
+    // only the exact fit holds the learned values.
     task automatic check_offset_learning(chirp_record ch, string what);
       int expected = -60;
       int spread = 43;
       real mean_spread = 7.0;
-      int a0 [16];
-      int a1 [16];
-      real delta [2];
+      int a [16][4];
       real sum = 0.0;
       real worst = 0.0;
       int lowest = expected;
       int highest = expected;
 
-      read_coefficients(ch.profile, a0, a1);
+      read_entries(ch.profile, a);
       for (int k = 0; k < 16; k++) begin
-        exact_increments(ch, k, 0, delta);
-        if (distance(real'(a0[k]), delta[0]) > worst) worst = distance(real'(a0[k]), delta[0]);
-        if (distance(real'(a1[k]), delta[1]) > worst) worst = distance(real'(a1[k]), delta[1]);
-        if (distance(real'(a0[k]), delta[0]) > fit_tolerance(ch.shift, 0, 0)
-            || distance(real'(a1[k]), delta[1]) > fit_tolerance(ch.shift, 1, 0))
-          fail($sformatf("%s: segment %0d learned a0 %0d a1 %0d, exact least squares %0.2f %0.2f", what, k, a0[k], a1[k],
-                         delta[0], delta[1]));
-        if (a0[k] < expected - spread || a0[k] > expected + spread)
-          fail($sformatf("%s: a0 of segment %0d learned %0d against a +60 offset, allowed %0d +/- %0d", what, k, a0[k],
+        if (fit_gap(ch, k, 0, a[k]) > worst) worst = fit_gap(ch, k, 0, a[k]);
+        if (fit_outside(ch, k, 0, a[k], 0))
+          fail($sformatf("%s: segment %0d learned%s", what, k, fit_text(ch, k, 0, a[k])));
+        if (FIT_ORDER == 2 && (a[k][0] < expected - spread || a[k][0] > expected + spread))
+          fail($sformatf("%s: a0 of segment %0d learned %0d against a +60 offset, allowed %0d +/- %0d", what, k, a[k][0],
                          expected, spread));
-        if (a0[k] < lowest) lowest = a0[k];
-        if (a0[k] > highest) highest = a0[k];
-        sum += real'(a0[k]);
+        if (a[k][0] < lowest) lowest = a[k][0];
+        if (a[k][0] > highest) highest = a[k][0];
+        sum += real'(a[k][0]);
       end
-      if (distance(sum / 16.0, real'(expected)) > mean_spread)
+      if (FIT_ORDER == 2 && distance(sum / 16.0, real'(expected)) > mean_spread)
         fail($sformatf("%s: mean a0 %0.2f against a +60 offset, allowed %0d +/- %0.1f", what, sum / 16.0, expected,
                        mean_spread));
       $display("%s: a0 from %0d to %0d, mean %0.2f, worst distance from the exact fit %0.2f LSB", what, lowest, highest,
@@ -3001,10 +3017,15 @@ module tomato_clm_tb;
         hold_profile = i % 2 ? 13 : 11;
         run_chirp(hold_profile);
       end
+      // The oscillator's error aliases, and only the quadratic fit takes every a0 past the limit.
+      // At FIT_ORDER 3 the model alone holds these entries, and the fit run drives every learned
+      // coefficient to both limits with known errors.
       read_items(TARGET_TABLE, 11 * 16, 15, h, "profile 11 after learning");
-      for (int k = 0; k < 14; k++) expect_equal(signed24(h.answer_item(k)[23:0]), (1 << 23) - 1, $sformatf("a0 of profile 11 segment %0d", k));
+      if (FIT_ORDER == 2)
+        for (int k = 0; k < 14; k++) expect_equal(signed24(h.answer_item(k)[23:0]), (1 << 23) - 1, $sformatf("a0 of profile 11 segment %0d", k));
       read_items(TARGET_TABLE, 13 * 16, 15, h, "profile 13 after learning");
-      for (int k = 0; k < 14; k++) expect_equal(signed24(h.answer_item(k)[23:0]), -(1 << 23), $sformatf("a0 of profile 13 segment %0d", k));
+      if (FIT_ORDER == 2)
+        for (int k = 0; k < 14; k++) expect_equal(signed24(h.answer_item(k)[23:0]), -(1 << 23), $sformatf("a0 of profile 13 segment %0d", k));
       read_items(TARGET_REGISTERS, REG_GAIN, 15, h, "gains");
 
       // the word wraps past 16 cycles per ramp cycle
@@ -3019,9 +3040,9 @@ module tomato_clm_tb;
 
     // MOMENT CASCADE
     // One STATUS read per chirp, queued one edge later each chirp, across segment 15's update.
-    // The commit edge is not seen, but UPDATE_BUSY rises at X + 7 and MOMENT_FULL at X + 16, so
-    // busy without MOMENT_FULL shows a commit from X + 7 to X + 15, where a flag set at the
-    // shadow transfer would already read 1.
+    // The commit edge is not seen, but UPDATE_BUSY rises at X + 7 and MOMENT_FULL later (X + 16,
+    // or X + 26 at FIT_ORDER 3), so busy without MOMENT_FULL shows a commit before the flag,
+    // where a flag set at the shadow transfer would already read 1.
     task automatic full_sweep();
       int seen [2][2] = '{default: '{default: 0}};
       int n;
@@ -3047,12 +3068,12 @@ module tomato_clm_tb;
       gap_percent = gaps;
       ready_percent = readiness;
       check_moments(last_chirp(), "chirp after the MOMENT_FULL sweep");
-      $display("MOMENT_FULL sweep: %0d reads before X + 7, %0d from X + 7 to X + 15, %0d from X + 16", seen[0][0],
-               seen[1][0], seen[1][1]);
+      $display("MOMENT_FULL sweep: %0d reads before X + 7, %0d from X + 7 to X + %0d, %0d from X + %0d", seen[0][0],
+               seen[1][0], MOMENT_FULL_EDGE - 1, seen[1][1], MOMENT_FULL_EDGE);
       if (seen[0][1] != 0) fail($sformatf("MOMENT_FULL sweep: %0d reads with MOMENT_FULL set before UPDATE_BUSY", seen[0][1]));
       if (seen[1][0] < 2 || seen[1][1] < 2)
-        fail($sformatf("MOMENT_FULL sweep: %0d reads from X + 7 to X + 15 and %0d from X + 16, at least 2 of each needed",
-                       seen[1][0], seen[1][1]));
+        fail($sformatf("MOMENT_FULL sweep: %0d reads from X + 7 to X + %0d and %0d from X + %0d, at least 2 of each needed",
+                       seen[1][0], MOMENT_FULL_EDGE - 1, seen[1][1], MOMENT_FULL_EDGE));
     endtask
 
     task automatic test_cascade();
@@ -3117,12 +3138,19 @@ module tomato_clm_tb;
     endtask
 
     // CONSTANT OFFSET
-    task automatic read_coefficients(int profile, output int a0 [16], output int a1 [16]);
+    task automatic read_entries(int profile, output int a [16][4]);
       cfg_packet p;
       read_items(TARGET_TABLE, profile * 16, 15, p, $sformatf("table of profile %0d", profile));
+      for (int k = 0; k < 16; k++)
+        for (int j = 0; j < 4; j++) a[k][j] = signed24(p.answer_item(k)[24*j +: 24]);
+    endtask
+
+    task automatic read_coefficients(int profile, output int a0 [16], output int a1 [16]);
+      int a [16][4];
+      read_entries(profile, a);
       for (int k = 0; k < 16; k++) begin
-        a0[k] = signed24(p.answer_item(k)[23:0]);
-        a1[k] = signed24(p.answer_item(k)[47:24]);
+        a0[k] = a[k][0];
+        a1[k] = a[k][1];
       end
     endtask
 
@@ -3213,41 +3241,41 @@ module tomato_clm_tb;
     // EXACT FIT
     // Least squares in forward segment time y over the samples taken, then the increments of the
     // learning law. Compared with the table entries that the chirp's updates wrote from zero.
-    function automatic void exact_increments(chirp_record ch, int segment, int step, output real delta [2]);
+    function automatic void exact_increments(chirp_record ch, int segment, int step, output real delta [FIT_ORDER]);
       int n = 1 << ch.shift;
-      real gram [3][3];
-      real right [3];
-      real solution [3];
-      real power [5];
-      for (int r = 0; r < 3; r++) begin
+      int size = FIT_ORDER + 1;
+      real gram [4][4];
+      real right [4];
+      real solution [4];
+      real power [7];
+      for (int r = 0; r < size; r++) begin
         right[r] = 0.0;
-        for (int c = 0; c < 3; c++) gram[r][c] = 0.0;
+        for (int c = 0; c < size; c++) gram[r][c] = 0.0;
       end
       foreach (ch.sample_error[segment][j]) begin
         int p = 8 * (n - 1 - ch.sample_cycle[segment][j]) + 7 - ch.sample_lane[segment][j];
         real y = 1.0 - real'(2 * p + 1) / real'(16 * n);
         power[0] = 1.0;
-        for (int m = 1; m < 5; m++) power[m] = power[m - 1] * y;
-        for (int r = 0; r < 3; r++) begin
+        for (int m = 1; m < 2 * size - 1; m++) power[m] = power[m - 1] * y;
+        for (int r = 0; r < size; r++) begin
           right[r] += real'(ch.sample_error[segment][j]) * power[r];
-          for (int c = 0; c < 3; c++) gram[r][c] += power[r + c];
+          for (int c = 0; c < size; c++) gram[r][c] += power[r + c];
         end
       end
 
       // Gaussian elimination, the Gram matrix being positive definite
-      for (int pivot = 0; pivot < 3; pivot++)
-        for (int r = pivot + 1; r < 3; r++) begin
+      for (int pivot = 0; pivot < size; pivot++)
+        for (int r = pivot + 1; r < size; r++) begin
           real factor = gram[r][pivot] / gram[pivot][pivot];
-          for (int c = pivot; c < 3; c++) gram[r][c] -= factor * gram[pivot][c];
+          for (int c = pivot; c < size; c++) gram[r][c] -= factor * gram[pivot][c];
           right[r] -= factor * right[pivot];
         end
-      for (int r = 2; r >= 0; r--) begin
+      for (int r = size - 1; r >= 0; r--) begin
         solution[r] = right[r];
-        for (int c = r + 1; c < 3; c++) solution[r] -= gram[r][c] * solution[c];
+        for (int c = r + 1; c < size; c++) solution[r] -= gram[r][c] * solution[c];
         solution[r] /= gram[r][r];
       end
-      delta[0] = solution[1] * (2.0 ** (8 - ch.shift - step));
-      delta[1] = 2.0 * solution[2] * (2.0 ** (8 - ch.shift - step));
+      for (int k = 0; k < FIT_ORDER; k++) delta[k] = real'(k + 1) * solution[k + 1] * (2.0 ** (8 - ch.shift - step));
     endfunction
 
     function automatic real distance(real a, real b);
@@ -3256,81 +3284,75 @@ module tomato_clm_tb;
 
     // Stated accuracy against an exact fit: within one LSB from 256-cycle segments on. Shorter
     // segments keep a residue that grows with the error's size, 7 and 14 LSB (a0, a1) for a
-    // constant 30,000 at 64 cycles and 1 and 2 LSB at 128, on top of the rounding.
+    // constant 30,000 at 64 cycles and 1 and 2 LSB at 128, on top of the rounding. Those residues
+    // are stated for the quadratic fit only, so at FIT_ORDER 3 a short segment has no bound (-1)
+    // and is held to the model alone.
     function automatic real fit_tolerance(int shift, int coefficient, int peak);
       real residue [2][2] = '{'{7.0, 14.0}, '{1.0, 2.0}};
       if (shift >= 8) return 1.0;
+      if (FIT_ORDER > 2) return -1.0;
       return 0.5 + residue[shift - 6][coefficient] * real'(peak) / 30000.0;
+    endfunction
+
+    // Worst distance of a segment's learned coefficients from the exact fit of its samples.
+    function automatic real fit_gap(chirp_record ch, int segment, int step, int entry [4]);
+      real delta [FIT_ORDER];
+      real worst = 0.0;
+      exact_increments(ch, segment, step, delta);
+      for (int j = 0; j < FIT_ORDER; j++)
+        if (distance(real'(entry[j]), delta[j]) > worst) worst = distance(real'(entry[j]), delta[j]);
+      return worst;
+    endfunction
+
+    function automatic bit fit_outside(chirp_record ch, int segment, int step, int entry [4], int peak);
+      real delta [FIT_ORDER];
+      exact_increments(ch, segment, step, delta);
+      for (int j = 0; j < FIT_ORDER; j++)
+        if (fit_tolerance(ch.shift, j, peak) >= 0.0 && distance(real'(entry[j]), delta[j]) > fit_tolerance(ch.shift, j, peak))
+          return 1;
+      return 0;
+    endfunction
+
+    function automatic string fit_text(chirp_record ch, int segment, int step, int entry [4], int peak = -1);
+      real delta [FIT_ORDER];
+      string learned = "";
+      string exact = "";
+      string allowed = "";
+      exact_increments(ch, segment, step, delta);
+      for (int j = 0; j < FIT_ORDER; j++) begin
+        learned = {learned, $sformatf(" a%0d %0d", j, entry[j])};
+        exact = {exact, $sformatf(" %0.4f", delta[j])};
+        allowed = {allowed, $sformatf(" %0.2f", fit_tolerance(ch.shift, j, peak < 0 ? 0 : peak))};
+      end
+      return {learned, ", exact least squares", exact, peak < 0 ? "" : {", allowed", allowed}};
     endfunction
 
     task automatic fit_case(int profile, string what);
       chirp_record ch;
-      int a0 [16];
-      int a1 [16];
-      real delta [2];
+      int a [16][4];
       real worst = 0.0;
       fill_items(TARGET_TABLE, profile * 16, 15, 0, 0, "table cleared");
       hold_profile = profile;
       run_chirp(profile);
       ch = last_chirp();
-      read_coefficients(profile, a0, a1);
-      for (int k = 0; k < 16; k++) begin
-        exact_increments(ch, k, 0, delta);
-        if (distance(real'(a0[k]), delta[0]) > worst) worst = distance(real'(a0[k]), delta[0]);
-        if (distance(real'(a1[k]), delta[1]) > worst) worst = distance(real'(a1[k]), delta[1]);
-      end
+      read_entries(profile, a);
+      for (int k = 0; k < 16; k++)
+        if (fit_gap(ch, k, 0, a[k]) > worst) worst = fit_gap(ch, k, 0, a[k]);
       $display("fit %s: worst distance from the exact least-squares increments %0.4f LSB", what, worst);
       for (int k = 0; k < 16; k++) begin
         int peak = -ch.segment_min[k] > ch.segment_max[k] ? -ch.segment_min[k] : ch.segment_max[k];
-        exact_increments(ch, k, 0, delta);
-        if (distance(real'(a0[k]), delta[0]) > fit_tolerance(ch.shift, 0, peak)
-            || distance(real'(a1[k]), delta[1]) > fit_tolerance(ch.shift, 1, peak))
-          fail($sformatf("fit %s: segment %0d increments a0 %0d a1 %0d, exact least squares %0.4f %0.4f, allowed %0.2f and %0.2f",
-                         what, k, a0[k], a1[k], delta[0], delta[1], fit_tolerance(ch.shift, 0, peak), fit_tolerance(ch.shift, 1, peak)));
+        if (fit_outside(ch, k, 0, a[k], peak))
+          fail($sformatf("fit %s: segment %0d increments%s", what, k, fit_text(ch, k, 0, a[k], peak)));
       end
     endtask
 
-    task automatic test_fit();
+    // Two errors in a segment placed so that acc is an exact tie, in a0 (segment 2) and in a1
+    // (segment 3), at every r from 22 to 33 (step 0 to 11 at 64-cycle segments). Each tie must
+    // go to the even quotient.
+    task automatic quadratic_ties();
       int a0 [16];
       int a1 [16];
 
-      bring_up();
-      write_profile_words(2, 28'h800_0000, 0, 10, 0);
-      write_profile_words(3, 28'h800_0000, 0, 6, 0);
-      set_control(1, 0);
-      ts_source = SOURCE_PATTERN;
-      hold_profile = 2;
-      wait_cycles(10);
-
-      // a linear phase error restarting in every segment, then a constant step from segment 5 on
-      foreach (pattern_mode[k]) pattern_mode[k] = 5;
-      pattern_level = 8;
-      fit_case(2, "linear, 1024-cycle segments");
-      fit_case(3, "linear, 64-cycle segments");
-      foreach (pattern_mode[k]) pattern_mode[k] = k < 5 ? 0 : 4;
-      pattern_level = 40;
-      fit_case(2, "constant, 1024-cycle segments");
-      fit_case(3, "constant, 64-cycle segments");
-
-      // Every step from 0 to 15 against a strong tuning error, so that the rounding runs at every
-      // shift from 22 to 41. The model holds every entry and every word to the bit.
-      ts_source = SOURCE_OSCILLATOR;
-      oscillator.kind = 1;
-      oscillator.amplitude = 20000.0;
-      oscillator.amplitude = 8000.0;
-      for (int i = 0; i < 20; i++) begin
-        int shift = i < 16 ? 6 : i < 19 ? 9 : 10;
-        int step = i < 16 ? i : i < 19 ? i - 3 : 15;
-        write_profile(4, 8.2, 8.8, shift, step);
-        hold_profile = 4;
-        run_chirp(4);
-      end
-      read_table(4);
-
-      // Two errors in a segment placed so that acc is an exact tie, in a0 (segment 2) and in a1
-      // (segment 3), at every r from 22 to 33 (step 0 to 11 at 64-cycle segments). Each tie must
-      // go to the even quotient.
-      ts_source = SOURCE_PATTERN;
       foreach (pattern_mode[k]) pattern_mode[k] = 0;
       pattern_mode[2] = 6;
       pattern_mode[3] = 6;
@@ -3379,6 +3401,166 @@ module tomato_clm_tb;
         read_coefficients(3, a0, a1);
         expect_equal(a0[2], 4, $sformatf("a0 of an exact tie at 4.5 with r = %0d", 22 + step));
       end
+    endtask
+
+    // The same at FIT_ORDER 3. Each chirp holds a tie in a0 (segment 2), in a1 (segment 3) and two
+    // in a2 whose quotient below the tie is even (segment 4, rounded down) and odd (segment 5,
+    // rounded up). Steps 0 to 15 give r from 22 to 37. A few ties need a linear (mode 7) or cubic
+    // (mode 12) error under the two spikes. A row holds the step, segment, mode, scale, both spike
+    // positions and levels, and the increment from a zero table.
+    task automatic cubic_ties();
+      int ties [58][9] = '{
+        '{0, 2, 6, 1, 499, -63, 459, 61, -2438}, '{0, 3, 6, 1, 499, -53, 897, -61, 4522},
+        '{0, 4, 6, 1, 499, -52, 329, -57, 43732}, '{0, 5, 6, 1, 499, -59, 169, 8, 368},
+        '{1, 2, 6, 1, 499, -56, 167, -40, 428}, '{1, 3, 6, 1, 499, -56, 169, 41, 11138},
+        '{1, 4, 6, 1, 499, -58, 211, -17, 7192}, '{1, 5, 6, 1, 499, -58, 423, -8, 3518},
+        '{2, 2, 6, 1, 499, -57, 671, 32, 652}, '{2, 3, 6, 1, 499, -42, 929, 43, 4192},
+        '{2, 4, 6, 1, 499, -13, 201, -36, 5512}, '{2, 5, 6, 1, 231, 56, 71, 24, -6562},
+        '{3, 2, 6, 1, 499, -43, 317, 59, -1012}, '{3, 3, 6, 1, 499, 27, 717, 19, -2092},
+        '{3, 4, 6, 1, 499, -52, 309, 29, -2258}, '{3, 5, 6, 1, 231, -19, 391, 53, -1942},
+        '{4, 2, 6, 1, 499, -31, 193, -31, 112}, '{4, 3, 6, 1, 499, 56, 545, 39, -878},
+        '{4, 4, 6, 1, 499, 63, 9, 1, -158}, '{4, 5, 6, 1, 231, 63, 471, -28, -2362},
+        '{5, 2, 6, 1, 231, 5, 939, 45, -232}, '{5, 3, 6, 1, 499, -26, 655, -16, 398},
+        '{5, 4, 6, 1, 679, 59, 63, -29, 682}, '{5, 5, 6, 1, 737, -12, 293, 53, -1522},
+        '{6, 2, 6, 1, 231, -47, 963, -7, 112}, '{6, 3, 6, 1, 303, 22, 747, 63, -548},
+        '{6, 4, 6, 1, 73, 31, 309, -57, 892}, '{6, 5, 6, 1, 637, -5, 201, 1, -52},
+        '{7, 2, 6, 1, 499, -61, 103, -3, -22}, '{7, 3, 6, 1, 243, -50, 533, -5, -262},
+        '{7, 4, 6, 1, 455, 61, 255, -32, 52}, '{7, 5, 6, 1, 755, 41, 235, -62, 578},
+        '{8, 2, 6, 1, 499, -39, 937, 53, -38}, '{8, 3, 6, 1, 243, 46, 617, -34, 202},
+        '{8, 4, 7, 3, 971, -26, 709, 49, 52}, '{8, 5, 6, 1, 143, 14, 305, -59, 158},
+        '{9, 2, 6, 1, 373, -26, 1011, -5, 8}, '{9, 3, 6, 1, 243, 19, 239, 31, 68},
+        '{9, 4, 6, 1, 243, -22, 167, -27, 52}, '{9, 5, 6, 1, 865, -46, 467, 47, -52},
+        '{10, 2, 6, 1, 381, 13, 749, -43, -8}, '{10, 3, 6, 1, 925, -55, 947, 14, -8},
+        '{10, 4, 6, 1, 243, -44, 167, -54, 52}, '{10, 5, 6, 1, 983, 34, 189, 40, -52},
+        '{11, 2, 7, 2, 847, 18, 673, -54, -8}, '{11, 3, 6, 1, 453, 49, 33, -8, 8},
+        '{11, 4, 12, 8, 323, -59, 149, -60, 52}, '{11, 5, 7, 4, 989, 47, 741, -31, -52},
+        '{12, 2, 7, 40, 951, -19, 683, 58, 22}, '{12, 3, 12, 20, 691, 47, 193, -9, -8},
+        '{12, 4, 12, 28, 795, 55, 687, 3, 52}, '{12, 5, 12, 96, 745, 59, 655, -51, 158},
+        '{13, 2, 7, 28, 977, -6, 765, 40, 8}, '{13, 3, 12, 40, 675, -48, 145, 57, 8},
+        '{13, 4, 12, 64, 1023, -42, 793, 24, 52},
+        '{14, 2, 7, 56, 869, 25, 319, -64, 8}, '{14, 3, 12, 40, 1023, 33, 193, 0, 8},
+        '{15, 2, 7, 126, 991, -38, 675, -53, 8}};
+      int a [16][4];
+
+      pattern_level = 1;
+      for (int step = 0; step < 16; step++) begin
+        foreach (pattern_mode[k]) begin
+          pattern_mode[k] = 0;
+          pattern_scale[k] = 1;
+        end
+        foreach (ties[row])
+          if (ties[row][0] == step) begin
+            int segment = ties[row][1];
+            pattern_mode[segment] = ties[row][2];
+            pattern_scale[segment] = ties[row][3];
+            spike_position[segment] = '{ties[row][4], ties[row][6]};
+            spike_level[segment] = '{ties[row][5], ties[row][7]};
+          end
+        write_profile_words(3, 28'h800_0000, 0, 6, step);
+        fill_items(TARGET_TABLE, 3 * 16, 15, 0, 0, "table cleared");
+        hold_profile = 3;
+        run_chirp(3);
+        read_entries(3, a);
+        foreach (ties[row])
+          if (ties[row][0] == step) begin
+            int segment = ties[row][1];
+            int coefficient = segment < 4 ? segment - 2 : 2;
+            expect_equal(a[segment][coefficient], ties[row][8],
+                         $sformatf("a%0d of an exact tie with r = %0d in segment %0d", coefficient, 22 + step, segment));
+          end
+      end
+      foreach (pattern_scale[k]) pattern_scale[k] = 1;
+    endtask
+
+    // Each segment of one chirp (64-cycle segments, step 0) starts one coefficient near a limit and
+    // moves it far past. Modes 10 and 11 give a2 and a1 increments beyond 24 bits, so from the
+    // opposite limit only a saturated increment lands at -1. The rows hold segment, mode, scale,
+    // coefficient, start value and the value expected. Every a3 is written back as read.
+    task automatic cubic_limits();
+      int cases [10][6] = '{
+        '{1, 5, 40, 0, 8388507, 8388607}, '{2, 5, -40, 0, -8388508, -8388608},
+        '{3, 8, 40, 1, 8388507, 8388607}, '{4, 8, -40, 1, -8388508, -8388608},
+        '{5, 9, 100, 2, 8388507, 8388607}, '{6, 9, -100, 2, -8388508, -8388608},
+        '{7, 10, 63, 2, -8388608, -1}, '{8, 10, -63, 2, 8388607, -1},
+        '{9, 11, 63, 1, -8388608, -1}, '{10, 11, -63, 1, 8388607, -1}};
+      bit [95:0] items [$];
+      int start [16][4];
+      int a [16][4];
+      real delta [FIT_ORDER];
+      chirp_record ch;
+
+      foreach (pattern_mode[k]) pattern_mode[k] = 0;
+      for (int k = 0; k < 16; k++) start[k] = '{0, 0, 0, 1000 * k - 7000};
+      foreach (cases[row]) begin
+        pattern_mode[cases[row][0]] = cases[row][1];
+        pattern_scale[cases[row][0]] = cases[row][2];
+        start[cases[row][0]][cases[row][3]] = cases[row][4];
+      end
+      for (int k = 0; k < 16; k++) items.push_back(table_item(start[k][0], start[k][1], start[k][2], start[k][3]));
+      write_items(TARGET_TABLE, 3 * 16, items, 0, "profile 3 near the limits");
+      write_profile_words(3, 28'h800_0000, 0, 6, 0);
+      pattern_level = 1;
+      hold_profile = 3;
+      run_chirp(3);
+      ch = last_chirp();
+      read_entries(3, a);
+      foreach (cases[row]) begin
+        int segment = cases[row][0];
+        int coefficient = cases[row][3];
+        bit across = cases[row][5] == -1;           // from one limit past the other
+        real direction = (across ? cases[row][4] < 0 : cases[row][5] > 0) ? 1.0 : -1.0;
+        exact_increments(ch, segment, 0, delta);
+        if (direction * delta[coefficient] < (across ? 8388608.0 : 1000.0))
+          fail($sformatf("bench: exact increment of a%0d in segment %0d is %0.1f", coefficient, segment, delta[coefficient]));
+        expect_equal(a[segment][coefficient], cases[row][5], $sformatf("a%0d of segment %0d started at %0d", coefficient,
+                     segment, cases[row][4]));
+      end
+      for (int k = 0; k < 16; k++) expect_equal(a[k][3], start[k][3], $sformatf("a3 of segment %0d written back", k));
+      foreach (pattern_scale[k]) pattern_scale[k] = 1;
+    endtask
+
+    task automatic test_fit();
+      int a0 [16];
+      int a1 [16];
+
+      bring_up();
+      write_profile_words(2, 28'h800_0000, 0, 10, 0);
+      write_profile_words(3, 28'h800_0000, 0, 6, 0);
+      set_control(1, 0);
+      ts_source = SOURCE_PATTERN;
+      hold_profile = 2;
+      wait_cycles(10);
+
+      // a linear phase error restarting in every segment, then a constant step from segment 5 on
+      foreach (pattern_mode[k]) pattern_mode[k] = 5;
+      pattern_level = 8;
+      fit_case(2, "linear, 1024-cycle segments");
+      fit_case(3, "linear, 64-cycle segments");
+      foreach (pattern_mode[k]) pattern_mode[k] = k < 5 ? 0 : 4;
+      pattern_level = 40;
+      fit_case(2, "constant, 1024-cycle segments");
+      fit_case(3, "constant, 64-cycle segments");
+
+      // Every step from 0 to 15 against a strong tuning error, so that the rounding runs at every
+      // shift from 22 to 41. The model holds every entry and every word to the bit.
+      ts_source = SOURCE_OSCILLATOR;
+      oscillator.kind = 1;
+      oscillator.amplitude = 20000.0;
+      oscillator.amplitude = 8000.0;
+      for (int i = 0; i < 20; i++) begin
+        int shift = i < 16 ? 6 : i < 19 ? 9 : 10;
+        int step = i < 16 ? i : i < 19 ? i - 3 : 15;
+        write_profile(4, 8.2, 8.8, shift, step);
+        hold_profile = 4;
+        run_chirp(4);
+      end
+      read_table(4);
+
+      // exact ties of the rounding
+      ts_source = SOURCE_PATTERN;
+      if (FIT_ORDER == 3) cubic_ties();
+      else quadratic_ties();
+      if (FIT_ORDER == 3) cubic_limits();
 
       // Gain estimates stepped down. A phase error that curves upward in every segment of a
       // rising ramp gives a positive a1 increment, so every update moves G down by one.
@@ -3401,6 +3583,189 @@ module tomato_clm_tb;
         read_register(REG_GAIN + 5, value);
         expect_equal(signed16(value[15:0]), expected, $sformatf("GAIN[5] stepped down %0d times from %0d", moves, start_gain[g]));
       end
+    endtask
+
+    // CUBIC TERM
+    function automatic string spread_line(int a [16][4], int coefficient);
+      int lowest = a[0][coefficient];
+      int highest = a[0][coefficient];
+      real sum = 0.0;
+      for (int k = 0; k < 16; k++) begin
+        if (a[k][coefficient] < lowest) lowest = a[k][coefficient];
+        if (a[k][coefficient] > highest) highest = a[k][coefficient];
+        sum += real'(a[k][coefficient]);
+      end
+      return $sformatf("a%0d %0d to %0d (mean %0.1f)", coefficient, lowest, highest, sum / 16.0);
+    endfunction
+
+    task automatic test_cubic();
+      int square = 2000;
+      int offset = 30;
+      int a [16][4];
+      int gain_moves;
+      chirp_record ch;
+      cfg_packet p;
+      bit [31:0] value;
+      bit [31:0] gain_before;
+      cfg_packet later;
+      longint stored [16][10];
+      int n;
+      int n2;
+      int x;
+
+      bring_up();
+      if (FIT_ORDER < 3) begin
+        fail("cubic: a2 is learned only at FIT_ORDER 3");
+        return;
+      end
+
+      // An oscillator whose frequency error is offset + square (y^2 - 1/3) at segment time y gives a
+      // cubic phase error in every segment. At step 0 one chirp learns all of it, a0 = square / 3 -
+      // offset, a1 = 0 and a2 = -square, and the next chirps keep it.
+      write_profile(6, 8.27, 8.31, 10, 0);
+      set_control(1, 0);
+      oscillator.kind = 5;
+      oscillator.offset = offset;
+      oscillator.amplitude = real'(square);
+      hold_profile = 6;
+      wait_cycles(10);
+      for (int i = 0; i < 3; i++) begin
+        run_chirp(6);
+        ch = last_chirp();
+        read_entries(6, a);
+        $display("cubic chirp %0d: frequency error %0.2f LSB, %s, %s, %s", i, chirp_errors[6][i], spread_line(a, 0),
+                 spread_line(a, 1), spread_line(a, 2));
+        if (i == 0)
+          for (int k = 0; k < 16; k++) begin
+            if (fit_outside(ch, k, 0, a[k], 0)) fail($sformatf("cubic: segment %0d learned%s", k, fit_text(ch, k, 0, a[k], 0)));
+            if (a[k][2] < -square - square / 10 || a[k][2] > -square + square / 10)
+              fail($sformatf("cubic: a2 of segment %0d learned %0d, not within a tenth of %0d", k, a[k][2], -square));
+          end
+        else if (chirp_errors[6][i] > chirp_errors[6][0] / 16.0)
+          fail($sformatf("cubic: chirp %0d frequency error %0.2f LSB, more than a sixteenth of the first chirp's %0.2f", i,
+                         chirp_errors[6][i], chirp_errors[6][0]));
+      end
+
+      // PROFILE CHANGE DURING AN UPDATE
+      // While the last segment's update runs, profile 7 is rewritten with another shift, step and
+      // slope sign, and a chirp starts on it. The update keeps the values latched at its shadow
+      // transfer, so every entry is the exact fit at step 0 and the gain follows the rising slope.
+      // The new chirp's first update comes some 500 cycles later, after the read-back.
+      write_profile(7, 8.27, 8.31, 8, 0);
+      fill_items(TARGET_TABLE, 7 * 16, 15, 0, 0, "table of profile 7 cleared");
+      write_register(REG_STATUS, 32'h02);
+      hold_profile = 7;
+      start_chirp(7, n);
+      x = chirp_end(n, 7) + 3;
+      gap_percent = 0;
+      ready_percent = 100;
+      wait_edge(x - 4);
+      p = packet(OP_WRITE, TARGET_PROFILES, 0, 7, "profile 7 during its last update");
+      p.items.push_back(profile_item(28'(longint'(8.31 * 16777216.0)), -int'(0.04 * 16777216.0 / 8192.0), 9, 3, 16'hFFFF));
+      p.track = 1;
+      send(p);
+      wait_words(p, 3);
+      if (redge < x + 6) fail($sformatf("bench: last word of the profile write at X + %0d, before the update", redge - x));
+      start_chirp(7, n2);
+      await(p);
+      if (redge > x + 50) fail($sformatf("bench: profile write answered at X + %0d, after the update", redge - x));
+      gap_percent = 30;
+      ready_percent = 70;
+      wait_edge(x + 56);
+      expect_equal(alarm_update_rise, n2 + 5, "alarm_update after a start during the update");
+      ch = last_chirp();
+      read_register(REG_GAIN + 7, value);
+      read_entries(7, a);
+      gain_moves = 0;
+      for (int k = 0; k < 16; k++) begin
+        if (fit_outside(ch, k, 0, a[k], 0))
+          fail($sformatf("profile change during an update: segment %0d learned%s", k, fit_text(ch, k, 0, a[k], 0)));
+        gain_moves -= a[k][1] > 0 ? 1 : a[k][1] < 0 ? -1 : 0;
+      end
+      expect_equal(signed16(value[15:0]), gain_moves, "GAIN[7] after sixteen updates on a rising slope");
+      wait_idle();
+
+      // A start on another profile during the update: entry 15 and the gain of profile 9 stay, and
+      // profile 7 takes the update at step 3 on its falling slope.
+      write_profile(9, 8.31, 8.27, 8, 1);
+      fill_items(TARGET_TABLE, 9 * 16, 15, 0, 0, "table of profile 9 cleared");
+      write_register(REG_STATUS, 32'h02);
+      read_items(TARGET_TABLE, 7 * 16 + 15, 0, p, "entry 15 of profile 7 before");
+      start_chirp(7, n);
+      x = chirp_end(n, 7) + 3;
+      wait_edge(x - 10);
+      read_register(REG_GAIN + 7, gain_before);
+      wait_edge(x + 7);
+      hold_profile = 9;
+      start_chirp(9, n2);
+      wait_edge(x + 56);
+      expect_equal(alarm_update_rise, n2 + 5, "alarm_update after a start on another profile during the update");
+      read_register(REG_GAIN + 7, value);
+      read_items(TARGET_TABLE, 7 * 16 + 15, 0, later, "entry 15 of profile 7 after");
+      if (later.answer_item(0)[71:0] == p.answer_item(0)[71:0])
+        fail("profile change during an update: entry 15 of profile 7 did not move");
+      expect_equal(later.answer_item(0)[95:72], p.answer_item(0)[95:72], "a3 of profile 7 segment 15 written back");
+      gain_moves = signed24(later.answer_item(0)[47:24]) - signed24(p.answer_item(0)[47:24]);
+      gain_moves = gain_moves > 0 ? 1 : gain_moves < 0 ? -1 : 0;
+      expect_equal(signed16(value[15:0]), signed16(gain_before[15:0]) + gain_moves, "GAIN[7] after an update on a falling slope");
+      read_register(REG_GAIN + 9, value);
+      expect_equal(value, 0, "GAIN[9] during its first segment");
+      read_items(TARGET_TABLE, 9 * 16 + 15, 0, later, "entry 15 of profile 9");
+      expect_equal(later.answer_item(0), 0, "entry 15 of profile 9 during its first segment");
+      wait_idle();
+
+      // RAMP RESET DURING AN UPDATE
+      // With rst_ramp_n falling between X + j - 1 and X + j the macros carry out what their wrappers
+      // registered by X + j + 1. Sum q reaches the moment buffer at X + 19 + q, so sums 0 to j - 17
+      // of the segment land, and the table entry, due at X + 50, changes whole from j = 48 on.
+      ts_source = SOURCE_PATTERN;
+      foreach (pattern_mode[k]) pattern_mode[k] = 2;
+      write_profile_words(2, 28'h800_0000, 0, 6, 0);
+      hold_profile = 2;
+      write_register(REG_STATUS, 32'h10);
+      pattern_seed = 200;
+      run_chirp(2);
+      ch = last_chirp();
+      stored = ch.sums;
+      write_register(REG_STATUS, 32'h10);
+      for (int i = 0; i < 14; i++) begin
+        int j = i < 12 ? 16 + i : 35 + i;
+        int segment = 1 + i;
+        bit landed;
+        cfg_packet earlier;
+        cfg_packet h;
+        read_items(TARGET_TABLE, 2 * 16 + segment, 0, earlier, "entry before a ramp reset in its update");
+        pattern_seed = 201 + i;
+        start_chirp(2, n);
+        wait_edge(n + 1);
+        ch = chirps[chirps.size() - 1];
+        x = n + 8 + 64 * segment + 63 + 3;
+        wait_edge(x + j - 1);
+        #(ramp_half);
+        reset_pulse(1, i % 2 ? 3.0 : 20.0);
+        wait_cycles(20);
+        write_profile_words(2, 28'h800_0000, 0, 6, 0);
+        set_control(1, 0);
+        read_moments(segment, p);
+        for (int q = 0; q < SUM_COUNT; q++) begin
+          longint expected = q <= j - 17 ? ch.sums[segment][q] : stored[segment][q];
+          expect_equal(longint'(p.answer_item(q)[63:0]), expected, $sformatf("sum %0d of segment %0d with the reset at X + %0d", q,
+                       segment, j));
+        end
+        for (int k = 0; k < segment; k++) stored[k] = ch.sums[k];
+        for (int q = 0; q <= j - 17 && q < SUM_COUNT; q++) stored[segment][q] = ch.sums[segment][q];
+        read_items(TARGET_TABLE, 2 * 16 + segment, 0, later, "entry after a ramp reset in its update");
+        landed = later.answer_item(0) != earlier.answer_item(0);
+        expect_equal(landed, j >= 48, $sformatf("table write with the reset at X + %0d", j));
+        if (landed)
+          for (int c = 0; c < 3; c++)
+            if (later.answer_item(0)[24*c +: 24] == earlier.answer_item(0)[24*c +: 24])
+              fail($sformatf("reset at X + %0d: a%0d of the entry did not move with the others", j, c));
+        expect_equal(later.answer_item(0)[95:72], earlier.answer_item(0)[95:72], "a3 after a ramp reset in the update");
+        read_items(TARGET_HISTORY, 2 * 16, 15, h, "history after a ramp reset in an update");
+      end
+      read_table(2);
+      read_items(TARGET_REGISTERS, 0, 5, p, "registers");
     endtask
 
     // CAPTURE
@@ -3655,6 +4020,7 @@ module tomato_clm_tb;
       "capture": program_run.test_capture();
       "tearing": program_run.test_tearing();
       "fit": program_run.test_fit();
+      "cubic": program_run.test_cubic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
