@@ -1447,3 +1447,59 @@ register spread of 0.251 ns at the slow corner (0.672 and 0.110 ns at the fast
 corner), against release 1.1's targets of 1.5 and 0.254 ns, and every SRAM clock
 ahead of its registers' mean at both corners (least lead 0.000 ns, the limit
 history at the fast corner).
+
+Power at order 3
+~~~~~~~~~~~~~~~~
+
+The SRAM access power follows section Power, with the counts of the order-3
+workload run (``make DESIGN=tomato_clm_c3 sram-accesses``, ``+test=workload
++seed=20``, window from the first chirp start to the last update's end, edges
+15,677 to 49,790, 34,114 cycles). The moment buffer now takes ten writes a
+segment, so it becomes the busier 256x64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Reads
+     - Writes
+     - Accesses per cycle
+     - Power
+     - Order 2
+   * - ``u_update.u_corr_bank0``, ``u_corr_bank1``
+     - 388
+     - 201
+     - 0.0173
+     - 0.1053 mW
+     - 0.0948 mW
+   * - ``u_update.u_moment_buf``
+     - 20
+     - 480
+     - 0.0147
+     - 0.1175 mW
+     - 0.0723 mW
+   * - ``u_limit.u_history``
+     - 217
+     - 190
+     - 0.0119
+     - 0.0957 mW
+     - 0.0999 mW
+   * - ``u_limit.u_capture0``
+     - 3
+     - 768
+     - 0.0226
+     - 0.0943 mW
+     - 0.0954 mW
+   * - ``u_limit.u_capture1``
+     - 22
+     - 768
+     - 0.0232
+     - 0.0967 mW
+     - 0.0977 mW
+
+The order-3 workload ends its chirps earlier in the run than the order-2 one, so
+its window is 482 cycles shorter and the correction banks see a few more reads
+per cycle. signoff/tomato_clm_c3.design.toml enters the busier instance of each
+macro: 0.1053 mW for the 256x48, 0.1175 mW for the 256x64 and 0.0967 mW for the
+256x32, 0.639 mW for the six, against 0.585 mW in tomato_clm. The same caveats
+hold: the figures are slow-corner datasheet energies and an upper bound.

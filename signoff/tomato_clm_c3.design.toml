@@ -29,13 +29,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # MACRO POWER
-# The SRAM Liberty gives the clock pin no energy, so the access power of each macro is
-# added here, from its datasheet at the slow corner and the workload's access rate
-# (specification, section Power).
+# The access energy of each macro from its datasheet at the slow corner and its access rate
+# on the order-3 workload (make DESIGN=tomato_clm_c3 sram-accesses), the busier instance of
+# each macro (specification, section Derivative tomato_clm_c3). The Liberty's conditional
+# clock energy, which the power run credits with a few uW, is not counted again.
 [power.macro_mw]
-RM_IHPSG13_1P_256x48_c2_bm_bist = 0.0948
-RM_IHPSG13_1P_256x64_c2_bm_bist = 0.0999
-RM_IHPSG13_1P_256x32_c2_bm_bist = 0.0977
+RM_IHPSG13_1P_256x48_c2_bm_bist = 0.1053
+RM_IHPSG13_1P_256x64_c2_bm_bist = 0.1175
+RM_IHPSG13_1P_256x32_c2_bm_bist = 0.0967
 
 # SCAN
 [[inserted]]
