@@ -241,3 +241,52 @@ func.
 
 The order of the flops in each chain is in ``tomato_clm.scan`` with the other
 views.
+
+tomato_clm_c3
+-------------
+
+tomato_clm_c3, the block at ``FIT_ORDER`` 3 (specification, section Derivative
+tomato_clm_c3), has the same ports, pin order, edges, clocks, modes, supplies and
+rules as tomato_clm, and its views are made the same way under its own name
+(``make DESIGN=tomato_clm_c3 handoff``, committed as handoff/tomato_clm_c3.*).
+Its outline is larger, so it needs a slot of its own in the transceiver's
+floorplan, and every figure that follows from the outline moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tomato_clm
+     - tomato_clm_c3
+   * - Outline
+     - 2045.28 x 1459.08 um
+     - 2100.96 x 1500.66 um
+   * - Keep-out
+     - x 0 to 613.92 um, y 945.00 to 1459.08 um
+     - x 0 to 630.72 um, y 975.24 to 1500.66 um
+   * - TopMetal1 straps
+     - 20 ``VDD``, 20 ``VSS``
+     - 20 ``VDD``, 21 ``VSS``, at the same x
+   * - Straps ending below the keep-out
+     - six of each net, at y = 943.36 um
+     - six of each net, at y = 973.60 um
+   * - Scan chains on ``clk_ramp``
+     - 7 x 928 flops
+     - 7 x 1,010 flops
+   * - ``clk_ramp`` insertion, slow (min, max)
+     - 1.262, 1.479 ns
+     - 1.309, 1.560 ns
+   * - ``clk_ramp`` insertion, fast (min, max)
+     - 0.549, 0.655 ns
+     - 0.578, 0.688 ns
+   * - ``clk_fabric`` insertion, slow (min, max)
+     - 0.977, 1.031 ns
+     - 0.818, 0.857 ns
+   * - ``clk_fabric`` insertion, fast (min, max)
+     - 0.422, 0.462 ns
+     - 0.358, 0.380 ns
+
+The insertion delays are those of the Liberty views at the smallest input slew,
+read as for tomato_clm above. The pins keep their order and edge, but their
+places scale with the outline, so tomato_clm_c3.pins gives them. The scan chain
+on ``clk_fabric`` keeps 375 flops.

@@ -1497,9 +1497,9 @@ segment, so it becomes the busier 256x64:
      - 0.0967 mW
      - 0.0977 mW
 
-The order-3 workload ends its chirps earlier in the run than the order-2 one, so
-its window is 482 cycles shorter and the correction banks see a few more reads
-per cycle. signoff/tomato_clm_c3.design.toml enters the busier instance of each
+The order-3 run list's workload answers 163 packets against 173 at order 2, and
+its window is 482 cycles shorter. We have not traced where its 37 further
+correction-bank reads come from. signoff/tomato_clm_c3.design.toml enters the busier instance of each
 macro: 0.1053 mW for the 256x48, 0.1175 mW for the 256x64 and 0.0967 mW for the
 256x32, 0.639 mW for the six, against 0.585 mW in tomato_clm. The same caveats
 hold: the figures are slow-corner datasheet energies and an upper bound.
