@@ -323,3 +323,86 @@ each made the plan say what the layout does.
      - low
      - Plan corrected.
      - ``flow/cts.tcl``
+
+Derivative tomato_clm_c3
+------------------------
+
+The order-3 sections of the plan and the interface specification (section
+Derivative tomato_clm_c3 and the order-3 rows elsewhere) were reviewed against
+the block requirements after the first full pass of tomato_clm_c3 (run r16), by
+working ordinary chirps at 64, 256 and 1,024-cycle segments, then limits, errors
+and mode changes, then the budgets. The sums' widths, the schedule, the
+outline and the clock figures were recomputed, the testbench was run with the
+define, and the update engine was run alone at order 3 in a directed testbench. No
+fault was found in the order-3 arithmetic, the schedule, the moment buffer's
+writes, rounding and saturation of ``a2``, a profile change, restart or ramp
+reset during an update, the size or the outline. The clock meets release 1.1's
+targets by 7 ps (mean) and 3 ps (spread).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The testbench checked tomato_clm_c3 against an order-2 model: with the
+       define, ``config`` read ID 0x434C4D03 against 0x434C4D02 and ``fit``
+       gave 55,937 mismatches, while segment 1's ``a0`` 787 and ``a1`` 1,103
+       equal an exact cubic fit (787.50, 1,102.50). The derivative had no
+       reference model and its CI bench failed.
+     - high
+     - Model and bench packages take ``FIT_ORDER`` from the define (order-3
+       sums, ``W``, ``F``, identity, moment buffer edges, a cubic exact fit).
+       The order-3 run list replaces ``offset``, whose bounds were measured at
+       order 2, with ``cubic``.
+     - the twelve runs of tomato_clm_c3's run list, ``cubic`` (a cubic phase
+       error learned bit for bit, ``a2`` near -2000), ``fit`` (``a2`` ties and
+       saturation); ``make ci`` at both orders
+   * - DR-26
+     - ``seq_chirp_start`` held high at every edge from ``X + 5`` to ``X + 28``
+       during an update: the 24 starts' table reads keep the update from
+       reading its entry until slot 25, the entry lands on top of ``a0``'s
+       increment, and ``a0``'s increment is lost (64-cycle segments: 1, 2, 3
+       became 1, 20, -15 where 15,997, 20, -15 was due). Held to ``X + 49``,
+       the entry takes another update's coefficients. At order 2 ``a0`` is
+       lost from 14 held edges.
+     - medium
+     - The interface now limits a held start to 8 consecutive edges. The RTL
+       is unchanged, because tomato_clm is released and both designs share
+       it. Holding the increment and write slots until the entry is read
+       would remove the limit in a later revision of both.
+     - ``sequencer`` (start held 8 edges at offsets during an update, entry,
+       gain and ``seq_update_busy`` against the model)
+   * - DR-27
+     - A CONTROL write clearing LEARN commits at ``X + 20`` during an update:
+       the RTL writes the entry and steps the gain, because it takes LEARN at
+       the shadow transfer, while the model read LEARN at the write edge and
+       wrote nothing. The specification did not say when LEARN is sampled.
+     - medium
+     - The interface states that each update takes LEARN as it stands after
+       its shadow transfer (edge ``X + 6``), with a collision row; the plan
+       lists LEARN among the values latched there; the model latches it there.
+     - ``config`` (LEARN write swept from ``X + 4`` to ``X + 52`` both ways,
+       with a ramp read at the write slot)
+   * - DR-28
+     - The integration notes gave only tomato_clm's outline, keep-out and
+       straps; tomato_clm_c3's LEF is 2100.96 x 1500.66 um with the keep-out's
+       south edge at 975.24 um, where a PLL placed from the notes at
+       y = 950 um would face the block's rows.
+     - medium
+     - The integration notes have a tomato_clm_c3 section with its outline,
+       keep-out, straps, chain lengths and clock insertion from its views.
+     - handoff/tomato_clm_c3.lef and .pins against the notes; the floorplan
+       check on tomato_clm_c3's layout
+   * - DR-29
+     - tomato_clm_c3's configuration entered tomato_clm's SRAM power: at order
+       3 the moment buffer takes 480 writes in the window against 288, 0.118 mW
+       against 0.0999 mW entered for the 256x64.
+     - low
+     - Figures from ``make DESIGN=tomato_clm_c3 sram-accesses``: 0.1053,
+       0.1175 and 0.0967 mW (plan, section Power at order 3).
+     - tomato_clm_c3's power run

@@ -173,6 +173,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 43,343
      - 47.02% placed
+   * - r16 (tomato_clm_c3)
+     - c4fc684
+     - whole run, SIGNOFF FAIL (gatesim: the testbench's own check)
+     - +0.758 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,100
+     - 46.97% placed
 
 Records of the runs that decided something:
 
@@ -192,3 +202,5 @@ Records of the runs that decided something:
   the SRAM access power and the trace of the timing exceptions, in the whole run that
   recorded runs/signoff.csv.
 - r15_release_1_1.rst: release 1.1, the whole run with the release bars.
+- r16_c3_first_pass.rst: tomato_clm_c3 (FIT_ORDER 3) through the whole flow and a whole
+  sign-off run, the rtl check's pairing of a 1-bit array, and what failed.
