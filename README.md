@@ -105,6 +105,74 @@ no SRAM access power in the power figure. The commit still builds as it was:
 release 1.1 changed the flow, the documents and the sign-off configuration,
 not the RTL, the testbench or the locked files.
 
+## tomato_clm_c3, the derivative at FIT_ORDER 3
+
+tomato_clm_c3 is the same RTL built at `FIT_ORDER` 3, a cubic fit with ten
+moment accumulators that learns `a0` to `a2`, for a transceiver whose ramp needs
+the quadratic term of the correction learned. It is hardened as its own macro
+with tomato_clm's ports, pin edges, clocks, modes, keep-out rule, layers,
+budgets and targets, and its own outline. The define `TOMATO_CLM_C3` selects the
+order and the top name; `make DESIGN=tomato_clm_c3 TARGET` builds it in
+build/tomato_clm_c3/ from designs/tomato_clm_c3.json, and
+signoff/tomato_clm_c3.toml configures its sign-off (doc/plan.rst, section
+Derivative tomato_clm_c3; doc/integration.rst, section tomato_clm_c3).
+
+![tomato_clm_c3 placed, run r16](doc/images/tomato_clm_c3_placed.png)
+
+Outline, from the flow's derivation at 46% utilization (run r16): die
+2100.96 um wide and 1500.66 um high, 3,152,827 um2 (1.40:1), core 2085.60 x
+1485.54 um, keep-out x 0 to 630.72 um and y 975.24 um to the top. The locked
+limits hold no outline goal for it yet.
+
+Figures from run r16, the first full pass: the flow at commit 16eba24 and
+`make DESIGN=tomato_clm_c3 signoff SIGNOFF_FLAGS="--record -j 10"` at commit
+c4fc684 on that layout (runs/r16_c3_first_pass.rst).
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, gatesim failed (the `cubic` run's own precondition on the netlists from the second random start) | open |
+| Setup, slow corner with OCV | slack >= 0 | +0.758 ns | met |
+| Hold, every corner and mode | slack >= 0 | +0.082 ns | met |
+| Update deadline, throughput | <= 64 cycles, 8 edges a cycle | 51 cycles, 8 (bench figures) | met |
+| `clk_ramp` insertion and spread (release 1.1's targets) | mean <= 1.5 ns, spread <= 0.254 ns, SRAM clocks ahead | 1.493 ns, 0.251 ns, every SRAM ahead (least 0.000 ns, fast) | met, thin |
+| Static IR drop | <= 3% per rail | 0.133% (1.60 mV) at 39.37 mW, of which 0.66 mW in the SRAMs (access share an estimate) | met |
+| Congestion over the moment network | <= 85% per layer, no overflow | 16.6% placed, 38.5% routed (Metal2), no overflow | met |
+| DRC main rules, LVS | clean | 0 markers, 12 of 12 | met |
+| Cells | <= 62,000 (locked ceiling) | 47,100 after synthesis, 57,485 after layout without fill | met |
+| Utilization at placement | 46% | 46.97% | met |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.27% branches; 28 of 30, 18 of 20 | met |
+| Equivalence, placed netlist | equal to the RTL | EQUIVALENT (`make DESIGN=tomato_clm_c3 equiv`) | met |
+| Scan shift, four-state reset run | pass | pass | met |
+
+Open for tomato_clm_c3, beyond what it shares with tomato_clm below:
+
+- gatesim: the `cubic` run checks that its own profile write is answered before
+  the update it is meant to meet ends; from the second random start the answer
+  comes at `X + 56` on both netlists, and the run stops. The block agrees with
+  the model in every run. Listed in signoff/pending.
+- The clock meets release 1.1's targets by 7 ps (mean) and 3 ps (spread), and
+  the limit history's SRAM clock leads its registers by under 1 ps at the fast
+  corner.
+- Learning at 256-cycle segments finds no floor at order 3 when every chirp
+  starts at the same phase, and order 3 is worse than order 2 there unless the
+  bend is large (plan, section Learning at order 3).
+- The kit's extra DRC rules and `make equiv-final` were not run on its layout.
+
+tomato_clm itself is unchanged: with the derivative's changes in, its
+synthesized netlist, its routed netlist and its final DEF are byte for byte
+those of a clean build of release 1.1 (commit ef7706c), and its GDS is the same
+layout by `scripts/gds_compare.py`.
+
+### RTL freeze
+
+The RTL is frozen for both designs at this commit's RTL (last changed in
+a0f7352, which declared one array packed with the same function and the same
+netlists). A later RTL change needs a reason from a report, a review finding or
+a failing test, and must leave each design's netlist equivalent to its frozen
+one unless that reason is the change itself. Review finding DR-26 (a held
+start pulse) is answered in the interface specification, not in the RTL, for
+that reason.
+
 ## What is closed and what is open
 
 The closing run r14 (`make signoff SIGNOFF_FLAGS="--record -j 10"` in a clean
@@ -181,7 +249,13 @@ The test command, which CI runs from a clean checkout:
 It runs the sign-off command on lock, design, bench, mutants and coverage, the
 flow through detailed placement with its checks (constraints of both modes,
 supplies, floorplan, SRAM reset rule, reset-on-edge rule), equivalence of the
-placed netlist with the RTL, and the early sign-off on the placed layout.
+placed netlist with the RTL, and the early sign-off on the placed layout, for
+tomato_clm and then for tomato_clm_c3.
+
+Every target below takes `DESIGN=tomato_clm_c3` to work on the derivative in
+build/tomato_clm_c3/; without it, make builds tomato_clm in build/ exactly as
+release 1.1. `make unit-cells` counts the first synthesis's cells by unit, and
+`make power-sources` writes a design's IR-drop feed points from its final DEF.
 
 `make release` is `make signoff` with the sign-off command's release bars
 (`--release`), in which nothing may be open and the figures are compared with
