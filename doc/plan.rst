@@ -487,9 +487,14 @@ least-squares fit over the same sample points:
      - 0, 1,500
      - 0.00, 1,500.00
 
-So a constant error of the largest size leaves 7 and 14 LSB at 64-cycle
-segments and 1 and 2 LSB at 128, and from 256 cycles on the increments agree with
-the exact fit within one LSB. A matrix for each segment length would remove the
+The table is at ``FIT_ORDER`` 2. So a constant error of the largest size leaves
+7 and 14 LSB at 64-cycle segments and 1 and 2 LSB at 128, and from 256 cycles on
+the increments agree with the exact fit within one LSB. At ``FIT_ORDER`` 3
+(``fit_accuracy.py 3``) the residue at short segments is larger: at 64 cycles a
+linear error of -2,000 y gives ``a1`` and ``a2`` of -9 and 9 against -1.49 and
+1.49 exact, and a quadratic of 3,000 y^2 gives 24,007 and -9 against 23,996.81
+and 2.41. From 256 cycles on the engine again agrees with the exact cubic fit
+within one LSB. A matrix for each segment length would remove the
 64-cycle residue, but those segments do not learn usefully anyway (section
 Learning law), and the phase origin keeps a chirp's errors near zero at its
 start.
