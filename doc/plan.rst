@@ -1403,6 +1403,12 @@ every setting (at 1,024 cycles and step 1, 3.7 LSB at chirp 11 against 1.9).
 So tomato_clm_c3 should learn on 1,024-cycle profiles, and on 256-cycle profiles
 only where the bend is known to be large. At 64 cycles neither order learns.
 
+The quantization band of section Learning law (one segment's ``a0`` within 43
+LSB of -60, the chirp's mean within 7 LSB) was derived for the quadratic fit.
+The cubic fit's slope is noisier: in the testbench's ``sequencer`` run at order 3
+single segments learned ``a0`` down to -137 and the chirp's mean was -66.3, each
+within half an LSB of the exact cubic fit, so the band does not hold at order 3.
+
 The phase error's 16 bits hold half a cycle of the divided oscillator either
 way, and an error that wraps within a segment gives the fit a step of a whole
 cycle. At ``Q = 150`` and 1,024-cycle segments chirp 0 reaches 0.63 cycle,
