@@ -566,7 +566,7 @@ buffer is armed, one sum per edge in order of ``q``:
 
    * - FIT_ORDER
      - Sums
-     - Writes registered
+     - Writes registered by the update engine
      - Writes reach the macro
      - MOMENT_FULL set
    * - 2
@@ -584,7 +584,9 @@ MOMENT_FULL is set in segment 15 (``X`` as in the specification, section
 Schedule and deadline) at the edge where the write of its last sum is registered,
 and the buffer is then held until MOMENT_FULL is cleared. That write reaches the
 macro two edges later, before any read that follows the flag can reach the
-buffer.
+buffer. Between the two, the SRAM wrapper holds each write at ``X + 12 + q``
+(``FIT_ORDER`` 2) or ``X + 18 + q`` (``FIT_ORDER`` 3), and a write that the wrapper
+holds when a ramp reset acts still lands (section Resets).
 After the clear (and after a ramp reset) the buffer is armed again at the next
 segment 0, so it always holds sums of one chirp.
 
