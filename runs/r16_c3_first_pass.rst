@@ -218,3 +218,15 @@ Against tomato_clm
 Not run on this layout: the kit's extra DRC rules, density (no fill, as for
 tomato_clm), ``make equiv-final`` (the sign-off's ``equiv`` and ``rtl`` passed,
 and ``make equiv`` proved the placed netlist), ``make exceptions``.
+
+tomato_clm unchanged
+--------------------
+
+With every change of this pass in (the define, make's design variable, the
+clock distribution's second gate root, ``carry_q`` declared packed), ``make
+gds`` for tomato_clm gave a synthesized netlist, a routed netlist
+(build/pnr/final.v) and a final DEF that equal, byte for byte, those of a clean
+build of release 1.1 (commit ef7706c) on this machine, and
+``scripts/gds_compare.py`` found the two GDS files identical as layouts (their
+bytes differ only in the header's time stamps). Equal netlists need no
+equivalence proof between them.
