@@ -189,7 +189,10 @@ A pulse must not stay high for more than 8 consecutive edges. Each start reads
 the correction table, and held longer while an update is in progress those reads
 can keep the update from reading its own entry before its first increment is
 due, so that increments are lost (from 14 held edges at ``FIT_ORDER`` 2 and 24 at
-``FIT_ORDER`` 3, design review DR-26).
+``FIT_ORDER`` 3, design review DR-26). Held for up to 8 edges, the reads can
+delay an update's table write, and the fall of ``seq_update_busy`` with it, by
+up to 13 cycles, so the deadline stays within 64 cycles (specification,
+sections Ramp generator and Schedule and deadline).
 ``pll_fcw`` shows chirp cycle 0 from edge ``n + 8``. The chirp lasts
 ``16 * 2^s`` cycles of the profile's segment shift ``s``. Between chirps
 ``pll_fcw`` is the start word of the profile on ``seq_profile`` eight cycles

@@ -148,7 +148,10 @@ The table entry of segment ``k >= 1`` is read at edge ``E((k-1) N) + 1``, during
 segment ``k - 1``; segment 0's is read at edge ``n + 4``. The read takes the
 whole entry (both banks) in one cycle, so a segment always runs on one entry,
 whole old or whole new. The ramp's read has the first claim on the correction
-table.
+table. A chirp that a later start restarts still makes the reads that its
+start has scheduled, segment 1's at ``n + 9`` included. A start pulse held
+high for ``h`` edges from edge ``n0`` therefore reads the table at every edge
+from ``n0 + 4`` to ``n0 + h + 8``.
 
 Edge measurement
 ----------------
@@ -575,7 +578,11 @@ cycles in tomato_clm_c3 too, and only the moment buffer writes move. A ramp read
 at the edge where the table write is due delays the write by one cycle, and
 ``seq_update_busy`` with it. Each further read that meets the delayed write
 delays it by one more cycle, which only a start pulse held high for several
-cycles can cause. The update of a segment always ends before the
+cycles can cause. A pulse may be held for at most 8 edges (interface
+specification, section Sequencer and ramp), so the reads run for at most 13
+edges in a row. The write then lands at ``X + 63`` at the latest (a pulse held
+from ``X + 46``), and ``seq_update_busy`` falls by ``X + 64``, within the
+deadline. The update of a segment always ends before the
 next segment's shadow transfer (at least 64 cycles later), and the last
 segment's table write lands 53 cycles after the edge that begins the chirp's
 last cycle, well inside the 138-cycle ramp reset.
