@@ -183,6 +183,9 @@ package clm_bench_pkg;
     realtime header_time;
     realtime status_time;
     int header_edge;                   // last ramp edge before the header was taken
+    int data_edge;                     // the same for the last data word
+    realtime data_time;
+    int status_edge;                   // the same for the status word
     int words_sent;
     bit [31:0] answer [$];
     int code;

@@ -111,6 +111,7 @@ package clm_model_pkg;
     longint sums [SUMS];
     int     delta [LEARNED];
     bit     store;                           // the moment buffer takes these sums
+    bit     learn;                           // CONTROL.LEARN as it stood after the shadow transfer
   } update_t;
 
   typedef struct {
@@ -656,9 +657,15 @@ package clm_model_pkg;
         if (updates[n].shadow_edge == edge_count) updates[n].store = moment_arm(updates[n].segment);
         if (updates[n].store) moment_store(updates[n]);
       end
+
+      // LEARN is taken at the edge after the shadow transfer, before that edge's commits, so that
+      // a write committed at X + 6 still applies to the update.
+      for (int n = 0; n < updates.size(); n++)
+        if (updates[n].shadow_edge == edge_count - 1) updates[n].learn = control[0];
+
       for (int n = 0; n < updates.size(); n++) begin
         if (updates[n].write_edge != edge_count) continue;
-        if (ramp_read && control[0]) begin
+        if (ramp_read && updates[n].learn) begin
           updates[n].write_edge++;
           continue;
         end
@@ -692,7 +699,7 @@ package clm_model_pkg;
 
     local function void table_write(update_t u);
       int entry = u.profile * 16 + u.segment;
-      if (control[0]) begin
+      if (u.learn) begin
         if (!table_known[entry]) begin
           note_unknown($sformatf("update of unwritten correction entry 0x%02x at edge %0d", entry, edge_count));
         end else begin

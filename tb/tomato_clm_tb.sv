@@ -702,10 +702,12 @@ module tomato_clm_tb;
     while (finished_chirps.size() > 64) void'(finished_chirps.pop_front());
   endfunction
 
-  // 51 cycles, and one more for each ramp read that meets the table write when it is due.
+  // 51 cycles, and one more for each ramp read that meets the table write when it is due. An
+  // update that took LEARN at 0 writes nothing, so reads do not delay it.
   function automatic int expected_deadline(int x);
     int write_edge = x + 50;
-    if (outcomes[0].model.control[0])
+    update_t last = outcomes[0].model.last_update;
+    if (last.last_sample == longint'(x) && last.learn)
       while (ramp_reads.exists(write_edge)) write_edge++;
     return write_edge + 1 - x;
   endfunction
@@ -985,6 +987,8 @@ module tomato_clm_tb;
     end else begin
       int size = item_size(p.target);
       p.words_sent++;
+      p.data_edge = redge;
+      p.data_time = $realtime;
       if (size > 0 && p.op == OP_WRITE && p.words_sent % size == 0 && p.words_sent / size - 1 < p.good_items)
         open_write(p, p.words_sent / size - 1);
       if (size > 0 && p.op == OP_FILL && p.words_sent == size)
@@ -1089,6 +1093,7 @@ module tomato_clm_tb;
     int code = int'(status[7:0]);
     p.code = code;
     p.status_time = $realtime;
+    p.status_edge = redge;
     answers_seen++;
     if (status[31:8] != p.status_word(0) >> 8)
       fail($sformatf("%s: status word 0x%08h does not repeat the header", p.describe(), status));
@@ -1784,6 +1789,172 @@ module tomato_clm_tb;
       endcase
     endtask
 
+    // Increments of a segment by the update arithmetic, from the sums of the errors the bench drove.
+    function automatic void segment_increments(chirp_record ch, int segment, int step, output int delta [FIT_ORDER]);
+      longint sums [SUM_COUNT];
+      for (int q = 0; q < SUM_COUNT; q++) sums[q] = ch.sums[segment][q];
+      clm_model::compute_increments(sums, ch.shift, step, delta);
+    endfunction
+
+    function automatic bit [95:0] entry_after(bit [95:0] entry, int delta [FIT_ORDER], bit learn);
+      bit [95:0] result = entry;
+      if (learn)
+        for (int k = 0; k < FIT_ORDER; k++)
+          result[24*k +: 24] = 24'(saturate(longint'(signed24(entry[24*k +: 24])) + longint'(delta[k]), 24));
+      return result;
+    endfunction
+
+    function automatic int gain_after(int gain, int delta [FIT_ORDER], int slope, bit learn);
+      return learn ? int'(saturate(longint'(gain - sign_of(delta[1]) * sign_of(slope)), 16)) : gain;
+    endfunction
+
+    function automatic string after_x(int offset);
+      return offset < 0 ? $sformatf("X - %0d", -offset) : $sformatf("X + %0d", offset);
+    endfunction
+
+    // LEARN SWEEP
+    // Start edge of a chirp on profile 7, and the time to queue a write, such that the write's data
+    // word is taken just after edge X + offset of the chirp's segment 0. The header leads the data
+    // word by as many fabric cycles as it did in the packet before. Each skip moves the chirp to the
+    // next start that fits, which takes the header at another fabric cycle.
+    task automatic aim_write(int offset, int spacing, int skip, output int n, output realtime queue_time);
+      int tries = 12 * (skip + 1);
+      for (int j = 0; j < tries; j++) begin
+        int x = redge + 4 + j + 8 + 64 - 1 + 3;
+        realtime edge_time = redge_time + real'(x + offset - redge) * 2.0 * ramp_half;
+        realtime fabric = FABRIC_PHASE + FABRIC_PERIOD * $ceil((edge_time + 0.5 - FABRIC_PHASE) / FABRIC_PERIOD);
+        if (fabric < edge_time + 2.0 * ramp_half - 0.5) begin
+          if (skip > 0) begin
+            skip--;
+            continue;
+          end
+          n = redge + 4 + j;
+          queue_time = fabric - FABRIC_PERIOD * real'(spacing) - 25.0;
+          return;
+        end
+      end
+      fail("bench: no chirp start puts a fabric edge just after the aimed ramp edge");
+    endtask
+
+    // One write of CONTROL.LEARN from old_learn to its inverse around the update of segment 0 of a
+    // chirp on profile 7, with the data word aimed at X + aim. A start on profile 8 at X + 46 reads
+    // the table at X + 50 where meet is set, or with meet_odd where the data word lands at an odd
+    // offset. Otherwise one at X + 52 reads it after the write. Either start cuts the chirp before
+    // segment 1 ends, and profile 8's first segment outlasts the read-back, so that one update alone
+    // touches entry {7, 0} and GAIN[7] in each case.
+    task automatic learn_case(bit old_learn, int aim, int skip, bit meet, bit meet_odd, ref bit [95:0] entry, ref int gain,
+                              output int data_offset);
+      bit new_learn = !old_learn;
+      cfg_packet p;
+      bit [31:0] value;
+      int spacing;
+      int n;
+      int x;
+      realtime queue_time;
+      int first;
+      int last;
+      int delta [FIT_ORDER];
+      bit [95:0] kept;
+      bit [95:0] changed;
+      bit applied;
+      bit taken;
+      string window;
+      chirp_record ch;
+
+      // The outcomes left open by earlier commits agree here, and no update is in flight.
+      p = packet(OP_WRITE, TARGET_REGISTERS, 0, REG_CONTROL, "LEARN before the update");
+      p.items.push_back({95'd0, old_learn});
+      p.track = 1;
+      transact(p);
+      merge_candidates();
+      spacing = $rtoi((p.data_time - p.header_time) / FABRIC_PERIOD + 0.5);
+
+      aim_write(aim, spacing, skip, n, queue_time);
+      x = n + 8 + 64 - 1 + 3;
+      start_plan[n] = 7;
+      if (!meet_odd) start_plan[x + (meet ? 46 : 52)] = 8;
+      wait_edge(n + 1);
+      ch = chirps[chirps.size() - 1];
+
+      #(queue_time - $realtime);
+      p = packet(OP_WRITE, TARGET_REGISTERS, 0, REG_CONTROL, "LEARN across the update");
+      p.items.push_back({95'd0, new_learn});
+      p.track = 1;
+      send(p);
+      wait_words(p, 1);
+      data_offset = p.data_edge - x;
+      if (meet_odd) begin
+        meet = data_offset % 2 != 0;
+        if (redge >= x + 44) fail("bench: the start after a LEARN case is planned too late");
+        start_plan[x + (meet ? 46 : 52)] = 8;
+      end
+      await(p);
+      first = p.data_edge + 1 - x;
+      last = p.status_edge - x;
+
+      wait_edge(x + 56);
+      read_register(REG_GAIN + 7, value);
+      read_items(TARGET_TABLE, 7 * 16, 0, p, "entry 0 of profile 7");
+
+      segment_increments(ch, 0, 0, delta);
+      kept = entry_after(entry, delta, old_learn);
+      changed = entry_after(entry, delta, new_learn);
+      if (kept == changed) fail("bench: a LEARN case without an increment decides nothing");
+      applied = p.answer_item(0) == changed;
+      taken = applied ? new_learn : old_learn;
+      window = $sformatf("LEARN %0d to %0d, commit window %s to %s", old_learn, new_learn, after_x(first), after_x(last));
+      if (meet) window = {window, ", ramp read at X + 50"};
+      if (last <= 6 && !applied) fail($sformatf("%s: the update did not take the new value", window));
+      if (first > 6 && applied) fail($sformatf("%s: the update took the new value", window));
+      expect_equal(p.answer_item(0), applied ? changed : kept, {window, ": entry 0 of profile 7"});
+      gain = gain_after(gain, delta, ch.slope, taken);
+      expect_equal(signed16(value[15:0]), gain, {window, ": GAIN[7]"});
+      expect_equal(deadline_at.exists(x) ? deadline_at[x] : -1, meet && taken ? 52 : 51, {window, ": deadline"});
+      $display("%s: update took %0d, deadline %0d", window, taken, deadline_at.exists(x) ? deadline_at[x] : -1);
+      entry = p.answer_item(0);
+    endtask
+
+    // The data word is aimed at every edge from X - 10 to X - 3, then at X + 0 to X + 39. The
+    // outcomes put the commit 13 edges after the data word, so it runs from about X + 3 to X + 52.
+    // Where the block holds a header back, the data word lands a fabric cycle late, and the missed
+    // edges are aimed at again.
+    task automatic learn_sweep();
+      int coarse [8] = '{0, 8, 16, 24, 32, 36, 38, 39};
+      bit coarse_meets [8] = '{0, 1, 0, 0, 0, 1, 1, 1};
+      bit [95:0] entry = 0;
+      int gain = 0;
+
+      gap_percent = 0;
+      ready_percent = 100;
+      write_profile(7, 8.3, 8.6, 6, 0);
+      write_profile(8, 8.2, 8.4, 8, 0);
+      fill_items(TARGET_TABLE, 7 * 16, 31, 0, 0, "tables of profiles 7 and 8 cleared");
+      write_register(REG_GAIN + 7, 0);
+      hold_profile = 8;
+
+      for (int direction = 0; direction < 2; direction++) begin
+        int wanted [$] = '{-10, -9, -8, -7, -6, -5, -4, -3};
+        int data_offset;
+        int misses = 0;
+        for (int attempt = 0; attempt < 24 && wanted.size() > 0; attempt++) begin
+          learn_case(direction == 0, wanted[0], misses, 0, 1, entry, gain, data_offset);
+          misses = data_offset == wanted[0] ? 0 : misses + 1;
+          foreach (wanted[k])
+            if (wanted[k] == data_offset) begin
+              wanted.delete(k);
+              break;
+            end
+        end
+        foreach (wanted[k]) fail($sformatf("bench: no LEARN data word was taken at %s", after_x(wanted[k])));
+        foreach (coarse[i]) learn_case(direction == 0, coarse[i], 0, coarse_meets[i], 0, entry, gain, data_offset);
+      end
+
+      wait_idle();
+      write_register(REG_STATUS, 32'h02, 1);
+      gap_percent = 40;
+      ready_percent = 50;
+    endtask
+
     task automatic test_config();
       cfg_packet p;
       cfg_packet earlier;
@@ -2038,6 +2209,8 @@ module tomato_clm_tb;
       read_items(TARGET_TABLE, 0, 255, p, "table at the end");
       read_items(TARGET_HISTORY, 0, 255, p, "history at the end");
       read_items(TARGET_REGISTERS, 0, 5, p, "registers at the end");
+
+      learn_sweep();
     endtask
 
     // RAMP RESET
@@ -2402,6 +2575,77 @@ module tomato_clm_tb;
                sum / 16.0, worst);
     endtask
 
+    // HELD START DURING AN UPDATE
+    // A start is held high for eight edges from X + offset while the update of segment 0 of a chirp
+    // on profile 4 runs. Every held start reads the table, and the update must still add its whole
+    // increment to entry {4, 0} and step GAIN[4] once. A start held on profile 4 is followed by one
+    // on profile 6 inside the new chirp's first segment, so that nothing else writes either of them
+    // before they are read back.
+    task automatic held_start_sweep();
+      int offsets [8] = '{1, 5, 9, 16, 24, 34, 35, 40};
+      int held_profiles [8] = '{6, 4, 6, 4, 6, 4, 6, 4};
+      cfg_packet p;
+      bit [31:0] value;
+
+      oscillator.kind = 1;
+      oscillator.amplitude = 4000.0;
+      sequencer_profiles();
+      wait_idle();
+
+      foreach (offsets[i]) begin
+        int held = held_profiles[i];
+        int n;
+        int x;
+        int last_start;
+        int write_edge;
+        bit reads [int];
+        int delta [FIT_ORDER];
+        bit [95:0] entry;
+        int gain;
+        string what;
+        chirp_record ch;
+
+        write_register(REG_STATUS, 32'h02, 1);
+        read_items(TARGET_TABLE, 4 * 16, 0, p, "entry 0 of profile 4");
+        entry = p.answer_item(0);
+        read_register(REG_GAIN + 4, value);
+        gain = signed16(value[15:0]);
+
+        hold_profile = 4;
+        start_chirp(4, n);
+        x = n + 8 + 64 - 1 + 3;
+        last_start = x + offsets[i] + 7;
+        for (int e = x + offsets[i]; e <= last_start; e++) start_plan[e] = held;
+        if (held == 4) start_plan[last_start + 48] = 6;
+        wait_edge(n + 1);
+        ch = chirps[chirps.size() - 1];
+
+        // table reads: each held start at n + 4, the last chirp's prefetch at cycle 1, the start on 6
+        for (int e = x + offsets[i]; e <= last_start; e++) reads[e + 4] = 1;
+        reads[last_start + 9] = 1;
+        if (held == 4) reads[last_start + 52] = 1;
+        write_edge = x + 50;
+        while (reads.exists(write_edge)) write_edge++;
+
+        what = $sformatf("start held for eight edges from X + %0d on profile %0d", offsets[i], held);
+        wait_edge(x + 64);
+        expect_equal(deadline_at.exists(x) ? deadline_at[x] : -1, write_edge + 1 - x, {what, ": deadline"});
+        expect_equal(alarm_update, 1, {what, ": alarm_update"});
+        segment_increments(ch, 0, shadow_step[4], delta);
+        if (delta[0] == 0 && delta[1] == 0) fail($sformatf("bench: %s has no increment, so it decides nothing", what));
+        read_items(TARGET_TABLE, 4 * 16, 0, p, "entry 0 of profile 4");
+        expect_equal(p.answer_item(0), entry_after(entry, delta, 1), {what, ": entry 0 of profile 4"});
+        read_register(REG_GAIN + 4, value);
+        expect_equal(signed16(value[15:0]), gain_after(gain, delta, ch.slope, 1), {what, ": GAIN[4]"});
+        $display("%s: a0 %0d to %0d, a1 %0d to %0d, deadline %0d", what, signed24(entry[23:0]),
+                 signed24(p.answer_item(0)[23:0]), signed24(entry[47:24]), signed24(p.answer_item(0)[47:24]),
+                 deadline_at.exists(x) ? deadline_at[x] : -1);
+      end
+
+      wait_idle();
+      write_register(REG_STATUS, 32'h02, 1);
+    endtask
+
     task automatic test_sequencer();
       int n;
       int n2;
@@ -2664,6 +2908,8 @@ module tomato_clm_tb;
           sequencer_profiles();
           wait_idle();
         end
+
+      held_start_sweep();
     endtask
 
     // LIMITS
