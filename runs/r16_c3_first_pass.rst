@@ -215,9 +215,17 @@ Against tomato_clm
      - 13,056
      - 14,254
 
-Not run on this layout: the kit's extra DRC rules, density (no fill, as for
-tomato_clm), ``make equiv-final`` (the sign-off's ``equiv`` and ``rtl`` passed,
-and ``make equiv`` proved the placed netlist), ``make exceptions``.
+``make DESIGN=tomato_clm_c3 equiv`` and ``equiv-final`` proved the placed and
+the routed netlist equal to the RTL (EQUIVALENT, 1,585 compare points each,
+none open). ``make DESIGN=tomato_clm_c3 exceptions`` reproduces the sign-off's
+14,254 excepted endpoints. The rise of 1,198 over tomato_clm's 13,056 is
+2 x (1 + 598) on the reset bound and its false path: one more catch-stage end in
+func, and in shift the reset and gated data pins of the 574 further registers
+and their write gating. The other exceptions cover the same endpoints as in
+tomato_clm.
+
+Not run on this layout: the kit's extra DRC rules, and density (no fill, as
+for tomato_clm).
 
 tomato_clm unchanged
 --------------------

@@ -141,7 +141,7 @@ c4fc684 on that layout (runs/r16_c3_first_pass.rst).
 | Cells | <= 62,000 (locked ceiling) | 47,100 after synthesis, 57,485 after layout without fill | met |
 | Utilization at placement | 46% | 46.97% | met |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.27% branches; 28 of 30, 18 of 20 | met |
-| Equivalence, placed netlist | equal to the RTL | EQUIVALENT (`make DESIGN=tomato_clm_c3 equiv`) | met |
+| Equivalence, placed and routed netlists | equal to the RTL | EQUIVALENT, 1,585 compare points each, none open (`make DESIGN=tomato_clm_c3 equiv`, `equiv-final`) | met |
 | Scan shift, four-state reset run | pass | pass | met |
 
 Open for tomato_clm_c3, beyond what it shares with tomato_clm below:
@@ -156,7 +156,7 @@ Open for tomato_clm_c3, beyond what it shares with tomato_clm below:
 - Learning at 256-cycle segments finds no floor at order 3 when every chirp
   starts at the same phase, and order 3 is worse than order 2 there unless the
   bend is large (plan, section Learning at order 3).
-- The kit's extra DRC rules and `make equiv-final` were not run on its layout.
+- The kit's extra DRC rules were not run on its layout.
 
 tomato_clm itself is unchanged: with the derivative's changes in, its
 synthesized netlist, its routed netlist and its final DEF are byte for byte
