@@ -219,10 +219,10 @@ Against tomato_clm
 the routed netlist equal to the RTL (EQUIVALENT, 1,585 compare points each,
 none open). ``make DESIGN=tomato_clm_c3 exceptions`` reproduces the sign-off's
 14,254 excepted endpoints. The rise of 1,198 over tomato_clm's 13,056 is
-2 x (1 + 598) on the reset bound and its false path: one more catch-stage end in
-func, and in shift the reset and gated data pins of the 574 further registers
-and their write gating. The other exceptions cover the same endpoints as in
-tomato_clm.
+2 x (1 + 598) on the reset bound and its false path: one more end in func and
+598 more in shift, where the order-3 build has 574 more registers. We did not
+trace the split by pin. The other exceptions cover the same numbers of
+endpoints as in tomato_clm.
 
 Not run on this layout: the kit's extra DRC rules, and density (no fill, as
 for tomato_clm).
