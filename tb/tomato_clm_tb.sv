@@ -3903,13 +3903,23 @@ module tomato_clm_tb;
       hold_profile = 7;
       start_chirp(7, n);
       x = chirp_end(n, 7) + 3;
+
+      // The engine answers a write some 33 ramp cycles after its last word, which leaves little of
+      // the 44 cycles between the shadow transfer and the table write. The packet therefore goes
+      // out early with no gaps, and its last word is held back until edge X + 4. Offered from the
+      // next fabric edge, it is taken a fabric cycle later, after edge X + 6.
       gap_percent = 0;
       ready_percent = 100;
-      wait_edge(x - 4);
+      wait_edge(x - 60);
       p = packet(OP_WRITE, TARGET_PROFILES, 0, 7, "profile 7 during its last update");
       p.items.push_back(profile_item(28'(longint'(8.31 * 16777216.0)), -int'(0.04 * 16777216.0 / 8192.0), 9, 3, 16'hFFFF));
       p.track = 1;
+      gap_count = 0;
       send(p);
+      wait_words(p, 2);
+      gap_count = 1000;
+      wait_edge(x + 4);
+      gap_count = 0;
       wait_words(p, 3);
       if (redge < x + 6) fail($sformatf("bench: last word of the profile write at X + %0d, before the update", redge - x));
       start_chirp(7, n2);
@@ -3939,8 +3949,12 @@ module tomato_clm_tb;
       read_items(TARGET_TABLE, 7 * 16 + 15, 0, p, "entry 15 of profile 7 before");
       start_chirp(7, n);
       x = chirp_end(n, 7) + 3;
-      wait_edge(x - 10);
+
+      // A register read can take over 80 ramp cycles under back-pressure, so GAIN[7] is read well
+      // after segment 14's update (X - 462) and well before the start at X + 9.
+      wait_edge(x - 300);
       read_register(REG_GAIN + 7, gain_before);
+      if (redge > x + 7) fail($sformatf("bench: GAIN[7] read answered at X + %0d, after the start was due", redge - x));
       wait_edge(x + 7);
       hold_profile = 9;
       start_chirp(9, n2);
