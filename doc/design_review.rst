@@ -374,9 +374,14 @@ targets by 7 ps (mean) and 3 ps (spread).
      - The interface now limits a held start to 8 consecutive edges. The RTL
        is unchanged, because tomato_clm is released and both designs share
        it. Holding the increment and write slots until the entry is read
-       would remove the limit in a later revision of both.
-     - ``sequencer`` (start held 8 edges at offsets during an update, entry,
-       gain and ``seq_update_busy`` against the model)
+       would remove the limit in a later revision of both. The test of the
+       limit then showed that a restarted chirp still makes its scheduled
+       table reads, which the specification now states: a start held 8 edges
+       reads the table for 13 edges, and the update's write lands by
+       ``X + 63`` (``seq_update_busy`` low by ``X + 64``).
+     - ``sequencer`` (start held 8 edges at offsets from ``X + 1`` to
+       ``X + 46`` during an update, entry, gain and ``seq_update_busy``
+       against the model)
    * - DR-27
      - A CONTROL write clearing LEARN commits at ``X + 20`` during an update:
        the RTL writes the entry and steps the gain, because it takes LEARN at

@@ -14,6 +14,7 @@ package clm_model_pkg;
   localparam int START_LATENCY = 8;
   localparam int LATCH_STAGE = 2;
   localparam int FIRST_READ_STAGE = 4;
+  localparam int SECOND_READ_STAGE = 9;
   localparam int TS_LATENCY = 3;
   localparam int SHADOW_DELAY = 6;
   localparam int WRITE_DELAY = 50;
@@ -194,7 +195,7 @@ package clm_model_pkg;
 
     // RAMP GENERATOR
     longint    edge_count;
-    stage_t    stages [START_LATENCY+1];
+    stage_t    stages [SECOND_READ_STAGE+1];
     bit        chirp_active;
     profile_t  chirp;
     int        chirp_profile;
@@ -400,7 +401,7 @@ package clm_model_pkg;
       end
 
       // sequencer pipeline
-      for (int k = START_LATENCY; k > 0; k--) stages[k] = stages[k-1];
+      for (int k = SECOND_READ_STAGE; k > 0; k--) stages[k] = stages[k-1];
       stages[0].valid = 1;
       stages[0].start = start;
       stages[0].profile = profile;
@@ -417,6 +418,15 @@ package clm_model_pkg;
         table_read({stages[FIRST_READ_STAGE].profile, 4'd0}, stages[FIRST_READ_STAGE].coef);
 
       advance_ramp();
+
+      // Every start reads segment 1 at n + 9, also when a later start has already restarted its
+      // chirp. That read only counts against the update's table write, since its data is never used.
+      if (stages[SECOND_READ_STAGE].valid && stages[SECOND_READ_STAGE].start) begin
+        if (chirp_active && cycle == 1)
+          table_read({stages[SECOND_READ_STAGE].profile, 4'd1}, next_coef);
+        else
+          ramp_read = 1;
+      end
 
       now.valid = chirp_active;
       now.cycle = cycle;
@@ -473,7 +483,7 @@ package clm_model_pkg;
           load_segment(next_coef);
         else
           step_segment();
-        if (cycle % length == 1 && (cycle >> chirp.shift) < SEGMENTS - 1)
+        if (cycle % length == 1 && cycle > length && (cycle >> chirp.shift) < SEGMENTS - 1)
           table_read({4'(chirp_profile), 4'((cycle >> chirp.shift) + 1)}, next_coef);
       end else begin
         chirp_active = 0;

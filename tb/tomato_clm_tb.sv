@@ -2582,8 +2582,8 @@ module tomato_clm_tb;
     // on profile 6 inside the new chirp's first segment, so that nothing else writes either of them
     // before they are read back.
     task automatic held_start_sweep();
-      int offsets [8] = '{1, 5, 9, 16, 24, 34, 35, 40};
-      int held_profiles [8] = '{6, 4, 6, 4, 6, 4, 6, 4};
+      int offsets [9] = '{1, 5, 9, 16, 24, 34, 35, 40, 46};
+      int held_profiles [9] = '{6, 4, 6, 4, 6, 4, 6, 4, 6};
       cfg_packet p;
       bit [31:0] value;
 
@@ -2620,15 +2620,21 @@ module tomato_clm_tb;
         wait_edge(n + 1);
         ch = chirps[chirps.size() - 1];
 
-        // table reads: each held start at n + 4, the last chirp's prefetch at cycle 1, the start on 6
-        for (int e = x + offsets[i]; e <= last_start; e++) reads[e + 4] = 1;
-        reads[last_start + 9] = 1;
+        // table reads: each held start at n + 4 and n + 9, whether restarted or not, and the start on 6
+        for (int e = x + offsets[i]; e <= last_start; e++) begin
+          reads[e + 4] = 1;
+          reads[e + 9] = 1;
+        end
         if (held == 4) reads[last_start + 52] = 1;
         write_edge = x + 50;
         while (reads.exists(write_edge)) write_edge++;
 
+        // The bench's own read list follows only chirps that run, so the reads at n + 9 of the
+        // restarted chirps are added to it here for the deadline check of every update.
+        for (int e = x + offsets[i]; e < last_start; e++) ramp_reads[e + 9] = 1;
+
         what = $sformatf("start held for eight edges from X + %0d on profile %0d", offsets[i], held);
-        wait_edge(x + 64);
+        wait_edge(write_edge + 2 > x + 64 ? write_edge + 2 : x + 64);
         expect_equal(deadline_at.exists(x) ? deadline_at[x] : -1, write_edge + 1 - x, {what, ": deadline"});
         expect_equal(alarm_update, 1, {what, ": alarm_update"});
         segment_increments(ch, 0, shadow_step[4], delta);
