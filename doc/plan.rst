@@ -148,8 +148,8 @@ The table entry of segment ``k >= 1`` is read at edge ``E((k-1) N) + 1``, during
 segment ``k - 1``; segment 0's is read at edge ``n + 4``. The read takes the
 whole entry (both banks) in one cycle, so a segment always runs on one entry,
 whole old or whole new. The ramp's read has the first claim on the correction
-table. A chirp that a later start restarts still makes the reads that its
-start has scheduled, segment 1's at ``n + 9`` included. A start pulse held
+table. A chirp that a later start restarts still makes the two reads of its
+own start, segment 0's at ``n + 4`` and segment 1's at ``n + 9``. A start pulse held
 high for ``h`` edges from edge ``n0`` therefore reads the table at every edge
 from ``n0 + 4`` to ``n0 + h + 8``.
 
