@@ -149,6 +149,11 @@ edges ``k - 1`` and ``k``, the domain is in reset just after edge ``k + 1``, and
 with the input rising between edges ``k - 1`` and ``k`` it accepts inputs from
 edge ``k + 4`` (interface specification, section Resets).
 
+The chirp sequencer must not hold ``seq_chirp_start`` high for more than 8
+consecutive edges (interface specification, section Sequencer and ramp). Held
+longer while an update runs, the ramp's table reads can make the update lose
+increments, in both tomato_clm and tomato_clm_c3 (design review DR-26).
+
 In func, ``scan_mode``, ``scan_en`` and every ``scan_in`` must be held at 0. The
 SRAMs' built-in self-test pins are tied inside the block (BIST enable, clock,
 enables, address, data and mask at 0, ``A_DLY`` at 1), so the macro offers no

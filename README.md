@@ -239,6 +239,13 @@ Open, stated plainly:
   Learning law).
 - The RTL raises MOMENT_FULL's clear one edge after its commit (a registered
   release); the ports cannot show the difference. Not changed.
+- A start pulse held high for 14 or more edges (24 in tomato_clm_c3) while an
+  update runs makes the update lose increments (design review DR-26). The RTL
+  is frozen and unchanged; the interface specification now limits a held pulse
+  to 8 edges, the integration notes pass the limit on to the sequencer, and the
+  testbench's `sequencer` run holds a pulse 8 edges at nine offsets. Holding
+  the engine's increment and write slots until its entry is read would remove
+  the limit in a later revision.
 
 ## Running it
 
