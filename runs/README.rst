@@ -183,6 +183,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 47,100
      - 46.97% placed
+   * - r17 (tomato_clm_c3)
+     - a04b28d
+     - whole run, SIGNOFF PASS
+     - +0.758 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,100
+     - 46.97% placed
 
 Records of the runs that decided something:
 
@@ -204,3 +214,4 @@ Records of the runs that decided something:
 - r15_release_1_1.rst: release 1.1, the whole run with the release bars.
 - r16_c3_first_pass.rst: tomato_clm_c3 (FIT_ORDER 3) through the whole flow and a whole
   sign-off run, the rtl check's pairing of a 1-bit array, and what failed.
+- r17_c3_whole_signoff.rst: tomato_clm_c3's whole run after the testbench fixes, SIGNOFF PASS.

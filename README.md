@@ -126,11 +126,14 @@ limits hold no outline goal for it yet.
 
 Figures from run r16, the first full pass: the flow at commit 16eba24 and
 `make DESIGN=tomato_clm_c3 signoff SIGNOFF_FLAGS="--record -j 10"` at commit
-c4fc684 on that layout (runs/r16_c3_first_pass.rst).
+c4fc684 on that layout (runs/r16_c3_first_pass.rst). That run failed only
+gatesim, on the testbench's own timing in the `cubic` run. Run r17 judged the
+same layout with the mended testbench at commit a04b28d and gave SIGNOFF PASS,
+with every figure equal to r16's record (runs/r17_c3_whole_signoff.rst).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, gatesim failed (the `cubic` run's own precondition on the netlists from the second random start) | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, 3 not applicable (r17); r16 failed gatesim on the testbench's own timing | met |
 | Setup, slow corner with OCV | slack >= 0 | +0.758 ns | met |
 | Hold, every corner and mode | slack >= 0 | +0.082 ns | met |
 | Update deadline, throughput | <= 64 cycles, 8 edges a cycle | 51 cycles, 8 (bench figures) | met |
@@ -144,12 +147,10 @@ c4fc684 on that layout (runs/r16_c3_first_pass.rst).
 | Equivalence, placed and routed netlists | equal to the RTL | EQUIVALENT, 1,585 compare points each, none open (`make DESIGN=tomato_clm_c3 equiv`, `equiv-final`) | met |
 | Scan shift, four-state reset run | pass | pass | met |
 
-Open for tomato_clm_c3, beyond what it shares with tomato_clm below:
+Open for tomato_clm_c3, beyond what it shares with tomato_clm below (the
+locked limits hold no outline goal for it yet, so it is signed off against
+the same limits as tomato_clm without one):
 
-- gatesim: the `cubic` run checks that its own profile write is answered before
-  the update it is meant to meet ends; from the second random start the answer
-  comes at `X + 56` on both netlists, and the run stops. The block agrees with
-  the model in every run. Listed in signoff/pending.
 - The clock meets release 1.1's targets by 7 ps (mean) and 3 ps (spread), and
   the limit history's SRAM clock leads its registers by under 1 ps at the fast
   corner.
