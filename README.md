@@ -309,4 +309,6 @@ in tools/README.rst, which also says which runs each step.
 - tb/README.rst: the testbench's runs, the netlist simulations and what each
   covers.
 - runs/: the run table and records; runs/signoff.csv holds the recorded
-  figures of the last whole run.
+  figures of the last whole run of each design.
+- designs/tomato_clm_c3.json and signoff/tomato_clm_c3*.toml: the derivative's
+  design file and sign-off configuration; handoff/tomato_clm_c3.* its views.
