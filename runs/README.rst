@@ -193,6 +193,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 47,100
      - 46.97% placed
+   * - r18
+     - c999ab4
+     - whole run, SIGNOFF PASS
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -215,3 +225,4 @@ Records of the runs that decided something:
 - r16_c3_first_pass.rst: tomato_clm_c3 (FIT_ORDER 3) through the whole flow and a whole
   sign-off run, the rtl check's pairing of a 1-bit array, and what failed.
 - r17_c3_whole_signoff.rst: tomato_clm_c3's whole run after the testbench fixes, SIGNOFF PASS.
+- r18_unchanged_signoff.rst: tomato_clm's whole run after the derivative's changes, SIGNOFF PASS against r14's record.

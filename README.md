@@ -162,7 +162,9 @@ the same limits as tomato_clm without one):
 tomato_clm itself is unchanged: with the derivative's changes in, its
 synthesized netlist, its routed netlist and its final DEF are byte for byte
 those of a clean build of release 1.1 (commit ef7706c), and its GDS is the same
-layout by `scripts/gds_compare.py`.
+layout by `scripts/gds_compare.py`. Its whole sign-off run with the new
+testbench (run r18, `make signoff` at commit c999ab4) gave SIGNOFF PASS, 31
+checks passed, every figure equal to r14's record (runs/r18_unchanged_signoff.rst).
 
 ### RTL freeze
 
