@@ -1,6 +1,6 @@
 # tomato_clm_c3, the chirp linearization and monitor block built at FIT_ORDER 3 (cubic fit,
-# ten moment accumulators): the specification's limits, those of tomato_clm; the outline goal
-# follows from the first full layout at this order
+# ten moment accumulators): the specification's limits, those of tomato_clm, and its own
+# outline from the frozen RTL at 46% utilization
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000                        # ceiling: twice the 31,000-cell estimate before scan, made for the cubic fit
@@ -79,3 +79,6 @@ min = 8.0
 figure = "bench_update_deadline_cycles"   # sustained run: worst last timestamp to last coefficient written
 max = 64
 
+[[goal]]
+figure = "die_area_um2"              # outline at the frozen RTL: 46% utilization of the core less the keep-out
+max = 3160000
