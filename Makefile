@@ -64,7 +64,7 @@ export SYNTH_SDC := constraints/tomato_clm_func.sdc
 export SYNTH_STAGES := $(SYNTH_DIR)/stages
 export SYNTH_REPORTS := $(SYNTH_DIR)/reports
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/tomato_clm.sdc constraints/tomato_clm_func.sdc tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard designs/$(DESIGN_TOP).flow.tcl) constraints/tomato_clm.sdc constraints/tomato_clm_func.sdc tools/tools.mk
 
 # A stage runs again only when the content of its inputs changes: each stage depends on a
 # stamp that holds the hashes of its inputs and settings, and the stamp is rewritten only

@@ -80,7 +80,10 @@ proc build_leaves {label registers leaf_buffer branch_buffer {max_loads 8}} {
 # The pads set an SRAM's clock to within half a pad of its lead, and the size of its clock
 # buffer then sets it finer: the size whose lead comes nearest sram_clock_lead without
 # falling below sram_clock_least_lead is kept.
-proc trim_sram_clocks {} {
+proc trim_sram_clocks {{parasitics -placement} {lead_target ""}} {
+    if {$lead_target eq ""} {
+        set lead_target $::sram_clock_lead
+    }
     set lines {}
     dict for {name entry} [sram_ends] {
         lassign $entry input clock_pin registers
@@ -88,9 +91,9 @@ proc trim_sram_clocks {} {
         set best ""
         foreach master $::clock_sram_trim_buffers {
             replace_cell [get_cells $name] [get_lib_cells $master]
-            estimate_parasitics -placement
+            estimate_parasitics $parasitics
             set lead [expr {[mean_arrival $registers] - [mean_arrival [list $clock_pin]]}]
-            set error [expr {abs($lead - $::sram_clock_lead)}]
+            set error [expr {abs($lead - $lead_target)}]
             if {$lead >= $::sram_clock_least_lead && ($best eq "" || $error < $best_error)} {
                 set best $master
                 set best_error $error
@@ -267,6 +270,209 @@ proc balance_clock_ends {stage rounds parasitics} {
         if {$pads == 0} {
             break
         }
+    }
+    return $lines
+}
+
+# ROUTE BALANCE
+# A tap leaf whose registers span more than clock_leaf_upsize_span takes sg13g2_buf_8, since
+# its own wire made it the slowest stage of its tap. A gated tree's leaves are already that
+# size.
+proc upsize_wide_leaves {} {
+    set lines {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_leaf_tap_* [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne $::clock_leaf_buffer} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            lappend xs [um [$box xCenter]]
+            lappend ys [um [$box yCenter]]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $::clock_leaf_upsize_span} continue
+        $inst setDoNotTouch 0
+        replace_cell [get_cells [$inst getName]] [get_lib_cells sg13g2_buf_8]
+        $inst setDoNotTouch 1
+        incr count
+    }
+    lappend lines "leaves enlarged to sg13g2_buf_8: $count"
+    puts [lindex $lines end]
+    return $lines
+}
+
+# Placement wires read a pad faster than extraction does, the first pad ahead of an end most,
+# so ends with several pads came out late on the routed layout while those without pads set
+# the target. On global-route wires each end is set again to within half a pad of the
+# target: pads are added, or taken out from the end outwards. The SRAM clocks are set
+# against their registers in the same way. Each round is routed again in whole before the
+# next one reads the arrivals, since an incremental route left the moved pads' nets on their
+# old routes.
+proc end_pads {name input} {
+    set pads {}
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $input]
+    while 1 {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} break
+        lappend pads $driver
+        set iterm [$driver findITerm A]
+    }
+    return $pads
+}
+
+proc unpad_end {pad} {
+    set input_net [[$pad findITerm A] getNet]
+    set output_net [[$pad findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input_net
+        $load setDoNotTouch $held
+    }
+    $pad setDoNotTouch 0
+    $output_net setDoNotTouch 0
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output_net
+}
+
+proc route_balance_clock_ends {stage rounds} {
+    set ends [clock_ends]
+    set srams [sram_ends]
+    set lines {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -global_routing
+        set arrivals {}
+        set pad_counts {}
+        dict for {name entry} $ends {
+            dict set arrivals $name [mean_arrival [lindex $entry 1]]
+            dict set pad_counts $name [llength [end_pads $name [lindex $entry 0]]]
+        }
+        if {$round == 1} {
+            set unpadded {}
+            dict for {name count} $pad_counts {
+                if {$count == 0} {
+                    lappend unpadded [dict get $arrivals $name]
+                }
+            }
+            set target [tcl::mathfunc::min $::clock_route_target [tcl::mathfunc::max {*}$unpadded]]
+        }
+        set leads {}
+        dict for {name entry} $srams {
+            lassign $entry input clock_pin registers
+            dict set leads $name [expr {[mean_arrival $registers] - [mean_arrival [list $clock_pin]]}]
+        }
+        set values [dict values $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set line [format "%s round %d: target %.3f ns, ends %.3f to %.3f ns (mean %.3f), SRAM leads %.3f to %.3f ns" $stage $round $target \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
+            [tcl::mathfunc::min {*}[dict values $leads]] [tcl::mathfunc::max {*}[dict values $leads]]]
+        if {$round == $rounds} {
+            lappend lines $line
+            puts $line
+            break
+        }
+        set ::route_balance_target $target
+        set added 0
+        set removed 0
+        set changes {}
+        dict for {name arrival} $arrivals {
+            dict set changes $name [list [lindex [dict get $ends $name] 0] [expr {int(round(($target - $arrival) / $::clock_pad_delay))}]]
+        }
+        # An SRAM keeps at least its lead, since the size of its clock buffer can then only
+        # take the lead down towards the target.
+        dict for {name lead} $leads {
+            dict set changes $name [list A [expr {int(floor(($lead - $::clock_route_sram_lead) / $::clock_pad_delay))}]]
+        }
+        dict for {name change} $changes {
+            lassign $change input count
+            if {$count > 0} {
+                pad_end $name $input $count [label_of $name]_${stage}_$round
+                incr added $count
+            } elseif {$count < 0} {
+                # The last pad stays: without it the end sees its driver's sharp edge, and
+                # comes out about twice a pad earlier.
+                set pads [lrange [end_pads $name $input] 0 end-1]
+                foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
+                    unpad_end $pad
+                    incr removed
+                }
+            }
+        }
+        lappend lines "$line, $added pads added, $removed taken out"
+        puts [lindex $lines end]
+        detailed_placement
+        global_route -congestion_iterations 100
+        if {$added == 0 && $removed == 0} {
+            break
+        }
+    }
+    return $lines
+}
+
+# An end still later than the target by half a pad has the pad beside it enlarged, to the
+# size that brings it nearest the target: a larger pad is faster and gives the end a sharper
+# edge. Every end is then listed with its pads and arrival.
+proc trim_clock_ends {stage} {
+    set ends [clock_ends]
+    set target $::route_balance_target
+    set lines {}
+    estimate_parasitics -global_routing
+    dict for {name entry} $ends {
+        lassign $entry input registers
+        set arrival [mean_arrival $registers]
+        set pads [end_pads $name $input]
+        if {![llength $pads] || $arrival <= $target + $::clock_pad_delay / 2} continue
+        set pad [lindex $pads 0]
+        set pad_name [$pad getName]
+        set best [[$pad getMaster] getName]
+        set best_error [expr {abs($arrival - $target)}]
+        set first $arrival
+        foreach master $::clock_pad_trim_buffers {
+            $pad setDoNotTouch 0
+            replace_cell [get_cells $pad_name] [get_lib_cells $master]
+            estimate_parasitics -global_routing
+            set arrival [mean_arrival $registers]
+            if {abs($arrival - $target) < $best_error} {
+                set best $master
+                set best_error [expr {abs($arrival - $target)}]
+            }
+        }
+        replace_cell [get_cells $pad_name] [get_lib_cells $best]
+        $pad setDoNotTouch 1
+        lappend lines [format "%s: pad %s %s, %.3f ns before" $name $pad_name $best $first]
+        puts [lindex $lines end]
+    }
+    detailed_placement
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    set arrivals {}
+    dict for {name entry} $ends {
+        lassign $entry input registers
+        lappend arrivals [list $name [llength [end_pads $name $input]] [mean_arrival $registers]]
+    }
+    set values [lmap item $arrivals {lindex $item 2}]
+    lappend lines [format "%s trimmed: target %.3f ns, ends %.3f to %.3f ns (mean %.3f)" $stage $target \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    puts [lindex $lines end]
+    foreach item [lsort -real -decreasing -index 2 $arrivals] {
+        lappend lines [format "  end %-56s %d pads %.3f ns" {*}$item]
+        puts [lindex $lines end]
     }
     return $lines
 }

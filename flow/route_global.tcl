@@ -40,6 +40,28 @@ report_stage_timing 8_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# CLK_RAMP BALANCE
+# Where the design sets a target, the ramp clock's ends are set again on global-route wires
+# once setup is repaired, so that the hold repair sees the final tree.
+if {$clock_route_target > 0} {
+    detailed_placement
+    global_route -end_incremental
+    source flow/clock_tree.tcl
+    set_propagated_clock [all_clocks]
+    set balance_lines [upsize_wide_leaves]
+    detailed_placement
+    global_route -congestion_iterations 100
+    set balance_lines [concat $balance_lines [route_balance_clock_ends route $clock_balance_rounds]]
+    set balance_lines [concat $balance_lines [trim_clock_ends route]]
+    set balance_lines [concat $balance_lines [route_balance_clock_ends route_trimmed 2]]
+    global_route -start_incremental
+    set balance_lines [concat $balance_lines [trim_sram_clocks -global_routing $clock_route_sram_lead]]
+    file mkdir $build_dir/reports
+    set report [open $build_dir/reports/8_global_route_clock_balance.rpt w]
+    puts $report [join $balance_lines \n]
+    close $report
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # The func constraints hold the scan inputs at 0, so the path from each scan_in to its

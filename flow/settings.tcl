@@ -64,10 +64,20 @@ set clock_gated_branch_buffer sg13g2_buf_16
 set clock_sram_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_1
 set clock_pad_delay 0.12                ;# ns, one pad buffer at the slow corner
+set clock_pad_trim_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set clock_balance_rounds 4
 set sram_clock_lead 0.08                ;# ns, SRAM clock ahead of its registers at the slow corner
 set sram_clock_least_lead 0.05
 set clock_sram_trim_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# A design may turn these on in its own settings (below); both are off here. Once setup is
+# repaired on global-route wires, tap leaves whose registers span more than
+# clock_leaf_upsize_span (um, half the box's perimeter) take sg13g2_buf_8, and the ends are
+# balanced again to clock_route_target (ns, mean late arrival at the slow corner), or to the
+# latest end without a pad if that is earlier. The SRAM clocks are then set and trimmed
+# again to lead their registers by clock_route_sram_lead.
+set clock_leaf_upsize_span 0
+set clock_route_target 0
+set clock_route_sram_lead $sram_clock_lead
 
 # CLK_FABRIC TREE
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -103,3 +113,11 @@ set extraction_scales {slow 1.12 fast 0.88}   ;# capacitance, the spread of the 
 set eco_hold_margin 0.05
 set eco_sram_hold_margin 0.10
 set eco_delay_cell sg13g2_dlygate4sd1_1   ;# for the ends that hold repair leaves
+
+# DESIGN SETTINGS
+# A design may change the settings above in designs/TOP.flow.tcl. tomato_clm has no such
+# file, so its layout stays that of release 1.1.
+set design_settings designs/$::env(DESIGN_TOP).flow.tcl
+if {[file exists $design_settings]} {
+    source $design_settings
+}
