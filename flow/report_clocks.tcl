@@ -16,7 +16,8 @@ if {[file exists $build_dir/${stage}_slow.spef]} {
 }
 
 # ARRIVALS
-# Each sink's arrival is the midpoint of its early and late rising arrival, derates included.
+# Each sink's arrival is the midpoint of its early and late rising arrival, derates included;
+# the mean of the late arrivals alone is reported beside it.
 proc rising_arrival {pin corner} {
     utl::redirectStringBegin
     report_arrival -scene $corner -digits 4 $pin
@@ -24,12 +25,13 @@ proc rising_arrival {pin corner} {
     if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         return ""
     }
+    set ::late_arrival $late
     expr {($early + $late) / 2}
 }
 
 set failures {}
 set report [open $build_dir/reports/${stage}_clock_tree.rpt w]
-set heading [format "%-10s %-5s %6s %8s %8s %8s %8s" clock corner flops first mean last spread]
+set heading [format "%-10s %-5s %6s %8s %8s %8s %8s %8s" clock corner flops first mean last spread late]
 puts $heading
 puts $report $heading
 set sram_lines {}
@@ -37,6 +39,7 @@ foreach clock {clk_ramp clk_fabric} {
     set sinks [all_registers -clock_pins -rise_clock $clock -edge_triggered]
     foreach corner {slow fast} {
         set flop_times {}
+        set late_times {}
         set times {}
         set srams {}
         foreach pin $sinks {
@@ -55,6 +58,7 @@ foreach clock {clk_ramp clk_fabric} {
                 lappend srams [get_full_name [$pin instance]] $time
             } else {
                 lappend flop_times $time
+                lappend late_times $::late_arrival
             }
         }
         if {![llength $flop_times]} {
@@ -66,7 +70,8 @@ foreach clock {clk_ramp clk_fabric} {
         set first [lindex $flop_times 0]
         set last [lindex $flop_times end]
         set spread [expr {$last - $first}]
-        set line [format "%-10s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $flop_times] $first $mean $last $spread]
+        set late_mean [expr {[tcl::mathop::+ {*}$late_times] / [llength $late_times]}]
+        set line [format "%-10s %-5s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $flop_times] $first $mean $last $spread $late_mean]
         puts $line
         puts $report $line
         if {$spread > $clock_skew_limit} {
