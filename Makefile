@@ -134,7 +134,7 @@ $(FLOW_BUILD)/6_place.odb: $(STAMPS)/6_place.sum
 # extracted parasitics, and the finish reads the ECO's database.
 $(STAMPS)/7_cts.sum: flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_place.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
-$(STAMPS)/8_global_route.sum: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_cts.odb FORCE
+$(STAMPS)/8_global_route.sum: flow/route_global.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_BUILD)/7_cts.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
 $(STAMPS)/9_route.sum: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_global_route.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))

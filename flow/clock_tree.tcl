@@ -84,28 +84,40 @@ proc trim_sram_clocks {{parasitics -placement} {lead_target ""}} {
     if {$lead_target eq ""} {
         set lead_target $::sram_clock_lead
     }
+    # On global-route wires each size is routed before it is timed, since a changed cell
+    # leaves its nets off their old routes.
+    set least_lead $::sram_clock_least_lead
+    if {$parasitics eq "-global_routing"} {
+        set least_lead [expr {$lead_target - $::clock_pad_delay / 2}]
+    }
     set lines {}
     dict for {name entry} [sram_ends] {
         lassign $entry input clock_pin registers
         unset_dont_touch [get_cells $name]
         set best ""
+        set tried {}
         foreach master $::clock_sram_trim_buffers {
             replace_cell [get_cells $name] [get_lib_cells $master]
+            if {$parasitics eq "-global_routing"} {
+                detailed_placement
+                global_route -congestion_iterations 100
+            }
             estimate_parasitics $parasitics
             set lead [expr {[mean_arrival $registers] - [mean_arrival [list $clock_pin]]}]
             set error [expr {abs($lead - $lead_target)}]
-            if {$lead >= $::sram_clock_least_lead && ($best eq "" || $error < $best_error)} {
+            lappend tried [format "%s %.3f" [string map {sg13g2_ ""} $master] $lead]
+            if {$lead >= $least_lead && ($best eq "" || $error < $best_error)} {
                 set best $master
                 set best_error $error
                 set best_lead $lead
             }
         }
         if {$best eq ""} {
-            error "$name: no buffer size gives the SRAM clock a lead of $::sram_clock_least_lead ns"
+            error "$name: no buffer size gives the SRAM clock a lead of $least_lead ns"
         }
         replace_cell [get_cells $name] [get_lib_cells $best]
         set_dont_touch [get_cells $name]
-        lappend lines [format "%s: %s, lead %.3f ns" $name $best $best_lead]
+        lappend lines [format "%s: %s, lead %.3f ns (%s)" $name $best $best_lead [join $tried ", "]]
         puts [lindex $lines end]
     }
     detailed_placement
@@ -370,7 +382,8 @@ proc route_balance_clock_ends {stage rounds} {
                     lappend unpadded [dict get $arrivals $name]
                 }
             }
-            set target [tcl::mathfunc::min $::clock_route_target [tcl::mathfunc::max {*}$unpadded]]
+            set target [tcl::mathfunc::min $::clock_route_target {*}[lrange [lsort -real -decreasing $unpadded] 0 0]]
+            set ::route_balance_target $target
         }
         set leads {}
         dict for {name entry} $srams {
@@ -387,15 +400,14 @@ proc route_balance_clock_ends {stage rounds} {
             puts $line
             break
         }
-        set ::route_balance_target $target
         set added 0
         set removed 0
         set changes {}
         dict for {name arrival} $arrivals {
             dict set changes $name [list [lindex [dict get $ends $name] 0] [expr {int(round(($target - $arrival) / $::clock_pad_delay))}]]
         }
-        # An SRAM keeps at least its lead, since the size of its clock buffer can then only
-        # take the lead down towards the target.
+        # Pads leave an SRAM at least its lead, and the size of its clock buffer then sets
+        # it towards the target.
         dict for {name lead} $leads {
             dict set changes $name [list A [expr {int(floor(($lead - $::clock_route_sram_lead) / $::clock_pad_delay))}]]
         }
@@ -405,9 +417,10 @@ proc route_balance_clock_ends {stage rounds} {
                 pad_end $name $input $count [label_of $name]_${stage}_$round
                 incr added $count
             } elseif {$count < 0} {
-                # The last pad stays: without it the end sees its driver's sharp edge, and
-                # comes out about twice a pad earlier.
-                set pads [lrange [end_pads $name $input] 0 end-1]
+                # Pads go from the driver's side, and the one next to the end stays: without
+                # it the end sees its driver's sharp edge and comes out about twice a pad
+                # earlier, and it may be one that the trim below enlarged.
+                set pads [lreverse [lrange [end_pads $name $input] 1 end]]
                 foreach pad [lrange $pads 0 [expr {-$count - 1}]] {
                     unpad_end $pad
                     incr removed

@@ -55,12 +55,18 @@ if {$clock_route_target > 0} {
     set balance_lines [concat $balance_lines [route_balance_clock_ends route $clock_balance_rounds]]
     set balance_lines [concat $balance_lines [trim_clock_ends route]]
     set balance_lines [concat $balance_lines [route_balance_clock_ends route_trimmed 2]]
-    global_route -start_incremental
     set balance_lines [concat $balance_lines [trim_sram_clocks -global_routing $clock_route_sram_lead]]
+    global_route -congestion_iterations 100
     file mkdir $build_dir/reports
     set report [open $build_dir/reports/8_global_route_clock_balance.rpt w]
     puts $report [join $balance_lines \n]
     close $report
+
+    # The port budgets refer to a register clock pin chosen when the constraints are read,
+    # and the balance has moved it, so they are read again before the hold repair.
+    read_sdc $func_sdc
+    estimate_parasitics -global_routing
+    global_route -start_incremental
 }
 repair_timing -hold -hold_margin $hold_margin
 

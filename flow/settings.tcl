@@ -44,6 +44,8 @@ set moment_density 75                   ;# percent, over the moment network's re
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives at most 8 sinks.
 set clock_fanout 8
 set clock_skew_limit 0.30               ;# ns, register arrivals of one clock after routing
+set clock_ramp_mean_limit 0             ;# ns, clk_ramp's mean arrival at the slow corner, 0 for none
+set sram_clock_routed_lead 0.0          ;# ns, least SRAM clock lead after routing, each corner
 
 # CLK_RAMP DISTRIBUTION
 set clock_trunk_layers Metal4-Metal5
@@ -64,7 +66,7 @@ set clock_gated_branch_buffer sg13g2_buf_16
 set clock_sram_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_1
 set clock_pad_delay 0.12                ;# ns, one pad buffer at the slow corner
-set clock_pad_trim_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set clock_pad_trim_buffers {sg13g2_buf_2}
 set clock_balance_rounds 4
 set sram_clock_lead 0.08                ;# ns, SRAM clock ahead of its registers at the slow corner
 set sram_clock_least_lead 0.05
