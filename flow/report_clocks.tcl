@@ -77,6 +77,9 @@ foreach clock {clk_ramp clk_fabric} {
         if {$spread > $clock_skew_limit} {
             lappend failures [format "%s at %s: register arrivals spread over %.3f ns, limit %.3f" $clock $corner $spread $clock_skew_limit]
         }
+        if {$clock eq "clk_ramp" && $corner eq "slow" && $clock_ramp_mean_limit > 0 && $mean > $clock_ramp_mean_limit} {
+            lappend failures [format "%s at %s: mean arrival %.3f ns, limit %.3f" $clock $corner $mean $clock_ramp_mean_limit]
+        }
 
         # Each SRAM's clock against the mean of its own address and read-data registers.
         foreach {sram time} $srams {
@@ -91,8 +94,8 @@ foreach clock {clk_ramp clk_fabric} {
             }
             set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
             lappend sram_lines [format "%-40s %-5s %8.3f %8.3f %8.3f" $sram $corner $time $own_mean [expr {$time - $own_mean}]]
-            if {$time > $own_mean} {
-                lappend failures [format "%s at %s: clock arrives %.3f ns after its registers' mean" $sram $corner [expr {$time - $own_mean}]]
+            if {$time > $own_mean - $sram_clock_routed_lead} {
+                lappend failures [format "%s at %s: clock leads its registers' mean by %.3f ns, at least %.3f needed" $sram $corner [expr {$own_mean - $time}] $sram_clock_routed_lead]
             }
         }
     }
