@@ -113,3 +113,17 @@ committed = "handoff/tomato_clm_c3_shift.sdc"
 [[rebuilt]]
 built = "$build/handoff/tomato_clm_c3.pins"
 committed = "handoff/tomato_clm_c3.pins"
+
+# RELEASE 1.2 BARS
+# Against run r16, the first pass: the clock's power and the slacks may not get worse.
+[[goal]]
+figure = "clock_power_mw"
+max = 8.65
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.758
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.082
