@@ -203,6 +203,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 43,343
      - 47.02% placed
+   * - r19 (tomato_clm_c3)
+     - 130e473
+     - whole run with the outline goal, SIGNOFF PASS
+     - +0.811 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,100
+     - 46.97% placed
 
 Records of the runs that decided something:
 
@@ -226,3 +236,6 @@ Records of the runs that decided something:
   sign-off run, the rtl check's pairing of a 1-bit array, and what failed.
 - r17_c3_whole_signoff.rst: tomato_clm_c3's whole run after the testbench fixes, SIGNOFF PASS.
 - r18_unchanged_signoff.rst: tomato_clm's whole run after the derivative's changes, SIGNOFF PASS against r14's record.
+- r19_c3_closing.rst: tomato_clm_c3's closing run for release 1.2, with its outline goal: the
+  ramp clock's causes, the attempts and the balance on global-route wires, the worst paths,
+  and the checks on the final layout.

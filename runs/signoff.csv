@@ -16,16 +16,16 @@ tomato_clm,timed_endpoints,39407
 tomato_clm,wire_length_um,2.7966e+06
 tomato_clm_c3,bench_edges_per_cycle,8
 tomato_clm_c3,bench_update_deadline_cycles,51
-tomato_clm_c3,cell_area_um2,960226
+tomato_clm_c3,cell_area_um2,961229
 tomato_clm_c3,core_area_um2,3.09824e+06
 tomato_clm_c3,die_area_um2,3.15283e+06
 tomato_clm_c3,excepted_endpoints,14254
 tomato_clm_c3,exceptions,9
-tomato_clm_c3,hold_slack_ns,0.081561
+tomato_clm_c3,hold_slack_ns,0.086215
 tomato_clm_c3,max_delays_ns,47.272
 tomato_clm_c3,period_ns,7.272
-tomato_clm_c3,power_mw,39.3731
-tomato_clm_c3,setup_slack_ns,0.758309
+tomato_clm_c3,power_mw,39.3664
+tomato_clm_c3,setup_slack_ns,0.810779
 tomato_clm_c3,synth_cells,47100
 tomato_clm_c3,timed_endpoints,42852
-tomato_clm_c3,wire_length_um,3.0458e+06
+tomato_clm_c3,wire_length_um,3.04702e+06
