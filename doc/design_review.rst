@@ -411,3 +411,83 @@ targets by 7 ps (mean) and 3 ps (spread).
      - Figures from ``make DESIGN=tomato_clm_c3 sram-accesses``: 0.1053,
        0.1175 and 0.0967 mW (plan, section Power at order 3).
      - tomato_clm_c3's power run
+
+Release 1.2 review
+------------------
+
+The clock change of tomato_clm_c3 (plan, section Clock distribution at order 3)
+and the draft release notes were reviewed by a reader new to the project, given
+the block requirements, the plan, the change and the reports of a working build
+of it. The five findings were fixed before the closing run r19, whose layout
+carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The notes gave the mean insertion from ``make clocks`` alone (1.458 ns
+       against at most 1.47 ns), while the sign-off command's own clock
+       arrival figure, also a midpoint, read 1.484 ns on the same layout. The
+       derivation of the 1.52 ns balance target mixed a mean over ends with a
+       mean over registers.
+     - high
+     - The target is read on ``make clocks``' measure, as release 1.1's
+       1.440 ns and run r16's 1.493 ns were. The notes now give both figures
+       with their margins (the sign-off figure was 1.456 ns for release 1.1
+       and 1.518 ns for run r16), and state that on the sign-off figure the
+       derivative is over 1.47 ns. The derivation uses register means only.
+     - Run r19: ``clock_latency_ns`` in the sign-off report against the
+       ``clk_ramp slow`` mean of ``make DESIGN=tomato_clm_c3 clocks``
+   * - DR-31
+     - No check held the derivative's clock targets: ``make clocks`` failed
+       only above 0.30 ns of spread or on an SRAM clock behind its registers,
+       and clock power and slacks are not figures that a release compares.
+       A layout at 1.49 ns, 0.25 ns and 8.70 mW would have passed. The plan
+       gave a per-leaf power figure that its own totals did not support.
+     - medium
+     - ``make clocks`` fails on a design's own limits (tomato_clm_c3: spread
+       0.234 ns, mean 1.47 ns, SRAM lead 0.008 ns at each corner; seen to
+       fail three ways with 0.20, 1.44 and 0.035). The sign-off configuration
+       of tomato_clm_c3 holds goals for clock power (8.65 mW), setup
+       (+0.758 ns) and hold (+0.082 ns), so its release run fails below
+       run r16. The margins are stated, and the per-leaf figure comes from the
+       power run's instance table.
+     - ``make DESIGN=tomato_clm_c3 clocks``; the goals check of runs r19 and
+       r20
+   * - DR-32
+     - The hold repair after the balance ran on the port budgets of the tree
+       before it: the budgets refer to a register clock pin chosen when the
+       constraints are read, and the balance moves whole ends by a pad. The
+       timestamp inputs into the lane registers are the worst hold paths.
+     - medium
+     - The func constraints are read again after the balance, before the hold
+       repair.
+     - Run r19's worst hold paths against the working build before the fix
+   * - DR-33
+     - The SRAM clock buffers were sized on routes that no longer fitted the
+       changed cells (the router's warning that pins had left their routes),
+       and two SRAMs kept leads of 0.18 ns where the plan said 0.10 ns.
+     - medium
+     - Each size is routed before it is timed, and the report lists every
+       size's lead. These show that a larger buffer behind its weak pad gives
+       the smaller lead, so the pads leave at least 0.10 ns and the largest
+       buffer is the closest an SRAM can come: leads of 0.10 to 0.19 ns, which
+       the plan now states with the spread counted with the SRAM pins.
+     - 8_global_route_clock_balance.rpt of run r19; ``make clocks``
+   * - DR-34
+     - The balance after the pad step took pads out from the end's side, so a
+       pad that the step had just enlarged would go first; with every end
+       padded the target had no value, and the step read a target set only in
+       a later round.
+     - low
+     - Pads go from the driver's side and the one next to the end stays; with
+       no end free of pads the target is the set one; the target is fixed in
+       the first round.
+     - Run r19: each of the 18 enlarged pads named in the balance report is
+       in the final DEF with its size

@@ -280,18 +280,21 @@ floorplan, and every figure that follows from the outline moves:
      - 7 x 1,010 flops
    * - ``clk_ramp`` insertion, slow (min, max)
      - 1.262, 1.479 ns
-     - 1.309, 1.560 ns
+     - 1.217, 1.487 ns
    * - ``clk_ramp`` insertion, fast (min, max)
      - 0.549, 0.655 ns
-     - 0.578, 0.688 ns
+     - 0.540, 0.687 ns
    * - ``clk_fabric`` insertion, slow (min, max)
      - 0.977, 1.031 ns
-     - 0.818, 0.857 ns
+     - 0.817, 0.863 ns
    * - ``clk_fabric`` insertion, fast (min, max)
      - 0.422, 0.462 ns
-     - 0.358, 0.380 ns
+     - 0.358, 0.381 ns
 
-The insertion delays are those of the Liberty views at the smallest input slew,
-read as for tomato_clm above. The pins keep their order and edge, but their
-places scale with the outline, so tomato_clm_c3.pins gives them. The scan chain
+The insertion delays are those of release 1.2's Liberty views, built from the
+layout of run r19, at the smallest input slew, read as for tomato_clm above.
+The earliest ``clk_ramp`` arrival is an SRAM clock pin: the derivative's SRAM
+clocks lead their own registers by 0.07 to 0.19 ns at the slow corner. The pins
+keep their order and edge, but their places scale with the outline, so
+tomato_clm_c3.pins gives them. The scan chain
 on ``clk_fabric`` keeps 375 flops.

@@ -1450,21 +1450,139 @@ moment sums (570 registers) and the shadow sums (588) need nine and ten
 branches, more than one root may drive, so each of these two gates drives a
 second root buffer beside the first. Their registers then see the same stages as
 every other gated register, and only the gate's own stage is slower, because it
-drives two ``sg13g2_buf_16`` inputs. The distribution of run r16 has 1,287 cells
-(1 root, 3 trunk, 11 column drivers, 12 taps, 63 gate roots, 118 branches, 902
-leaves, 6 SRAM clock buffers and 171 pads), against 1,183 in tomato_clm.
+drives two ``sg13g2_buf_16`` inputs (0.31 to 0.35 ns against 0.20 to 0.22 ns
+for a gate with one root).
 
-The expected insertion follows the stage table of section Clock distribution,
-with the two large moment gates about 0.04 ns slower. On placement wires the
-latest end before balancing was the shadow gate at 1.527 ns (1.484 ns in
-tomato_clm), and the ends were balanced to 1.47 to 1.58 ns at the late derate.
-So every register should see about 1.55 ns at the late derate, or about 1.48 ns
-at the midpoint on which the 1.5 ns target is measured, with little margin.
-``make clocks`` on the routed layout of run r16 gave a mean of 1.493 ns and a
-register spread of 0.251 ns at the slow corner (0.672 and 0.110 ns at the fast
-corner), against release 1.1's targets of 1.5 and 0.254 ns, and every SRAM clock
-ahead of its registers' mean at both corners (least lead 0.000 ns, the limit
-history at the fast corner).
+Run r16 built the tree as tomato_clm's and met release 1.1's targets only just
+(mean 1.493 ns and register spread 0.251 ns at the slow corner, the history
+SRAM's clock 0.000 ns ahead of its registers at the fast corner). Reading its
+routed arrivals end by end against those on placement wires gave the causes:
+
+- The moment gates set the balance target on placement wires (shadow gate
+  1.527 ns, late derate), with profile gates 0, 4 and 5 (1.52 ns, on a column
+  driver 280 um away), and every other end was padded up to them. Extracted,
+  the moment gates' registers were among the earliest (midpoint means 1.444 and
+  1.465 ns): they hang one level higher, on a trunk buffer, and that more than
+  pays for their slow gate stage. They do not set the latest ends.
+- Placement wires read the pads too fast. Ends with two or three pads (history,
+  entry, gain and normalizer gates) came out 0.06 to 0.09 ns later than
+  estimated, ends without a pad 0.01 to 0.04 ns. The first pad ahead of an end
+  costs most, because its weak edge also slows the end's own stage. Extracted,
+  the ends' means spread from 1.43 to 1.56 ns (midpoint), so most registers sat
+  above the target, which set the mean and half the spread.
+- Tap leaves are ``sg13g2_buf_4``, and halving scattered registers into groups
+  of eight left some leaves with registers up to 630 um apart. The slowest
+  (tap 1,0, 476 um, 0.12 pF) took 0.34 ns against 0.14 ns, and its registers
+  were the latest of all (1.647 ns).
+- The SRAM clocks were trimmed on placement wires to lead by 0.08 ns at least
+  0.05 ns. Extraction took the history SRAM's lead to 0.027 ns (slow) and
+  0.000 ns (fast).
+
+Two changes at the clock-tree stage were tried first and dropped. Hanging the
+gates that sit over 250 um from their column driver on the trunk instead
+(profile gates 0, 4 and 5, the ramp run gate and entry gate 3) rebuilt the
+trunk with four buffers, and the shadow gate's end rose to 1.570 ns. Giving
+each two-root gate a trunk buffer of its own on top gained its registers only
+0.014 ns, because the root's net across the die sets that stage, not the trunk
+buffer's load, and profile gate 1 became the latest end at 1.541 ns. The fix
+that was kept leaves the clock-tree stage as it was (the same tree as run
+r16's, so that setup repair on global-route wires starts from the same netlist)
+and corrects the tree on global-route wires once setup is repaired, before the
+hold repair (``flow/route_global.tcl``, settings in
+``designs/tomato_clm_c3.flow.tcl``; tomato_clm has no such file and keeps
+release 1.1's tree):
+
+- Tap leaves whose registers span more than 400 um (three of them, up to
+  633 um) take ``sg13g2_buf_8``. In the power run's instance table such a leaf
+  takes 0.029 mW against 0.012 mW for an ``sg13g2_buf_4`` leaf. At 200 um (33
+  leaves) the register spread was 0.201 ns but the clock power 8.81 mW, above
+  run r16's 8.65 mW, and at 350 um (8 leaves) 8.69 mW.
+- Each end is balanced again on global-route wires to a mean late arrival of
+  1.52 ns, or to the latest end without a pad if that is earlier: pads are
+  added, or taken out from the driver's side, and the global route is run
+  again in whole before each round. The pad next to the end stays, because
+  without it the end came out about twice a pad earlier and the rounds swung.
+  An end still half a pad above the target then has that pad enlarged to
+  ``sg13g2_buf_2`` if that brings it nearer (``sg13g2_buf_4`` as well cost
+  0.04 mW of clock power for 0.01 ns of mean). On run r16's layout the
+  registers' mean late arrival read 1.601 ns on global-route wires and
+  1.568 ns extracted, and the midpoint lies about 0.07 ns below the late
+  figure, so 1.52 ns aims at a midpoint mean near 1.42 ns. The ends that
+  cannot come down (those without a pad, and those with one pad that are
+  late) hold the mean of the ends at about 1.545 ns, and the result is
+  1.460 ns. A target of 1.50 ns took ends with several pads below them, and
+  the spread grew to 0.284 ns.
+- The SRAM clocks are set again on global-route wires. Pads leave each SRAM a
+  lead of at least 0.10 ns, and its clock buffer then takes the size whose
+  lead comes nearest 0.10 ns, each size routed before it is timed. Behind its
+  ``sg13g2_buf_1`` pad a larger buffer is the slower, so ``sg13g2_buf_16`` gives
+  the smallest lead, and four SRAMs keep leads of 0.11 to 0.19 ns on
+  global-route wires. With a lead of 0.08 ns, or pads rounded to the nearest,
+  the correction banks' read paths lost up to 0.02 ns of setup against run
+  r16.
+- The func constraints are read again before the hold repair, since the port
+  budgets refer to a register clock pin chosen when they are read.
+
+On the layout of run r19 the rounds took 44 pads out and enlarged 18 to
+``sg13g2_buf_2``, leaving the ends at 1.451 to 1.614 ns on global-route wires
+(mean 1.544 ns). The distribution has 1,243 cells (1 root, 3 trunk, 11 column
+drivers, 12 taps, 63 gate roots, 118 branches, 902 leaves of which 3 enlarged,
+6 SRAM clock buffers and 127 pads), 44 fewer than in run r16. ``make clocks``
+holds the derivative's limits (spread 0.234 ns, mean 1.47 ns, SRAM lead
+0.008 ns at each corner), set in ``designs/tomato_clm_c3.flow.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_ramp``, routed and extracted
+     - Run r16
+     - Run r19
+     - Target
+   * - Mean insertion, slow, midpoint (``make clocks``)
+     - 1.493 ns
+     - 1.460 ns
+     - at most 1.47 ns
+   * - Mean at the late derate
+     - 1.568 ns
+     - 1.533 ns
+     -
+   * - Sign-off's clock arrival figure, slow (midpoint, its own extraction)
+     - 1.518 ns
+     - 1.490 ns
+     - (release 1.1: 1.456 ns)
+   * - Register spread, slow
+     - 0.251 ns
+     - 0.211 ns
+     - at most 0.234 ns
+   * - Spread with the SRAM clock pins, slow
+     - 0.251 ns
+     - 0.270 ns
+     -
+   * - Mean and spread, fast
+     - 0.672, 0.110 ns
+     - 0.658, 0.114 ns
+     -
+   * - Least SRAM lead, slow
+     - 0.027 ns (history)
+     - 0.074 ns (capture 0)
+     - at least 0.008 ns
+   * - Least SRAM lead, fast
+     - 0.000 ns (history)
+     - 0.031 ns (capture 0)
+     - at least 0.008 ns
+   * - Clock power on the workload
+     - 8.649 mW
+     - 8.646 mW
+     - at most 8.65 mW
+   * - Setup, slow corner; hold, fast corner
+     - +0.758, +0.082 ns
+     - +0.811, +0.086 ns
+     - not worse than run r16
+
+The margins are thin: 0.010 ns on the mean, 0.023 ns on the spread, 0.023 ns
+on the fast SRAM lead and 0.004 mW on the clock power. On the sign-off
+command's own clock arrival figure the mean is 1.490 ns, over 1.47 ns; that
+figure reads 0.016 to 0.030 ns above ``make clocks`` on each layout.
 
 Power at order 3
 ~~~~~~~~~~~~~~~~
