@@ -213,6 +213,26 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 47,100
      - 46.97% placed
+   * - r20 (tomato_clm_c3)
+     - e802a18
+     - release run, SIGNOFF PASS
+     - +0.811 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,100
+     - 46.97% placed
+   * - r21
+     - e802a18
+     - release run, SIGNOFF PASS
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed
 
 Records of the runs that decided something:
 
@@ -239,3 +259,6 @@ Records of the runs that decided something:
 - r19_c3_closing.rst: tomato_clm_c3's closing run for release 1.2, with its outline goal: the
   ramp clock's causes, the attempts and the balance on global-route wires, the worst paths,
   and the checks on the final layout.
+- r20_c3_release_1_2.rst: release 1.2 of tomato_clm_c3, the whole run with the release bars.
+- r21_release_1_2.rst: release 1.2 of tomato_clm, the whole run with the release bars on its
+  unchanged layout.

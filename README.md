@@ -56,10 +56,14 @@ run is named.
 Release 1.2 holds both designs: tomato_clm as released in 1.1, with its layout
 unchanged, and tomato_clm_c3, the derivative at `FIT_ORDER` 3, closed against
 its own outline goal (die area at most 3,160,000 um2 in its locked limits) with
-its ramp clock balanced again on global-route wires. The release commit is the
-one that records run r19; `make DESIGN=tomato_clm_c3 release` (run r20) and
-`make release` (run r21) are made in clean checkouts of it. The derivative's closing run r19 (`make DESIGN=tomato_clm_c3
-signoff SIGNOFF_FLAGS="--record -j 10"` in a clean checkout of commit a28724a)
+its ramp clock balanced again on global-route wires. Release 1.2 is commit
+e802a18. `make DESIGN=tomato_clm_c3 release` (run r20,
+runs/r20_c3_release_1_2.rst: 30 checks passed) and `make release` (run r21,
+runs/r21_release_1_2.rst: 30 checks passed), each in a clean checkout of it,
+gave SIGNOFF PASS with the release bars, nothing open in signoff/pending or
+tb/pending, every figure matching runs/signoff.csv and the committed views
+equal to the rebuilt ones. The later commits add records and documents only. The derivative's closing run r19 (`make DESIGN=tomato_clm_c3
+signoff SIGNOFF_FLAGS="--record -j 10"` in a clean checkout of commit 130e473)
 recorded its figures; runs/r19_c3_closing.rst has its record.
 
 Releases 1.0 (commit 9c2019a) and 1.1 (commit ef7706c) stay buildable from
@@ -230,11 +234,10 @@ c4fc684), failed only gatesim on the testbench's own timing; r17 judged the
 same layout with the mended testbench and gave SIGNOFF PASS
 (runs/r16_c3_first_pass.rst, runs/r17_c3_whole_signoff.rst).
 
-tomato_clm itself is unchanged: with the derivative's changes in, its
-synthesized netlist, its routed netlist and its final DEF are byte for byte
-those of a clean build of release 1.1 (commit ef7706c), checked again at the
-release commit (run r21), and its GDS is the same layout by
-`scripts/gds_compare.py`.
+tomato_clm itself is unchanged: in its release run r21 at the release commit,
+its synthesized netlist, clock-tree DEF, final DEF and routed netlist are byte
+for byte those of a clean build of release 1.1 (commit ef7706c), and its GDS
+is the same layout by `scripts/gds_compare.py`.
 
 ### RTL freeze
 
@@ -313,7 +316,8 @@ Open, stated plainly:
   datasheet figure is the energy of a write with the read enable high, and the
   wrappers' own reads and writes would give 0.473 mW against 0.585 mW entered
   (plan, section Power; design review DR-23).
-- The clock balance works on placement estimates; the SRAM leads shrink by up
+- In tomato_clm the clock balance works on placement estimates (the
+  derivative balances again on global-route wires); the SRAM leads shrink by up
   to 0.044 ns to extraction, four of six end below the 0.05 ns set on
   estimates, and the smallest lead at the fast corner is 0.008 ns (capture
   buffer 1). The lead is a midpoint figure that the derates on unshared clock
@@ -377,8 +381,9 @@ exception covers, `make sram-accesses` counts each SRAM's reads and writes on
 the workload run for the power figures, `make clock-picture` draws the ramp
 clock's distribution, and the kit's extra DRC rules run on a finished layout with
 `signoff run signoff/tomato_clm.extra_rules.toml --only drc --out FOLDER`
-(several hours on one core for the longest deck part; `-D build=FOLDER` judges
-a copy of the layout elsewhere).
+(signoff/tomato_clm_c3.extra_rules.toml for the derivative; several hours on
+one core for the longest deck part; `-D build=FOLDER` judges a copy of the
+layout elsewhere).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and
@@ -402,4 +407,6 @@ in tools/README.rst, which also says which runs each step.
 - runs/: the run table and records; runs/signoff.csv holds the recorded
   figures of the last whole run of each design.
 - designs/tomato_clm_c3.json and signoff/tomato_clm_c3*.toml: the derivative's
-  design file and sign-off configuration; handoff/tomato_clm_c3.* its views.
+  design file and sign-off configuration; designs/tomato_clm_c3.flow.tcl its
+  own flow settings (the clock balance on global-route wires and its clock
+  limits); handoff/tomato_clm_c3.* its views.
