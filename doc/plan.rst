@@ -1474,8 +1474,8 @@ routed arrivals end by end against those on placement wires gave the causes:
   of eight left some leaves with registers up to 630 um apart. The slowest
   (tap 1,0, 476 um, 0.12 pF) took 0.34 ns against 0.14 ns, and its registers
   were the latest of all (1.647 ns).
-- The SRAM clocks were trimmed on placement wires to lead by 0.08 ns at least
-  0.05 ns. Extraction took the history SRAM's lead to 0.027 ns (slow) and
+- The SRAM clocks were trimmed on placement wires to lead by 0.08 ns, and by
+  at least 0.05 ns. Extraction took the history SRAM's lead to 0.027 ns (slow) and
   0.000 ns (fast).
 
 Two changes at the clock-tree stage were tried first and dropped. Hanging the

@@ -290,5 +290,34 @@ The kit's extra DRC rules
 
 ``signoff run signoff/tomato_clm_c3.extra_rules.toml --only drc -D build=COPY
 --out DIR -j 6`` on a copy of this layout (the same final DEF byte for byte,
-and the same GDS by ``scripts/gds_compare.py``) started at 02:05 and is still
-running at this record's commit.
+and the same GDS by ``scripts/gds_compare.py``): drc PASS, 3 of 3 items, with
+the kit's extra rules in and no marker in any of the nine deck parts. The
+command took 4 hours 1 minute, most of it the latch-up part on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck part
+     - Run time (the deck's own figure)
+     - Markers
+   * - front, back, wells (main rules, in tiles)
+     - 813 to 933 s
+     - 0
+   * - extra 1, 2, 3, 5
+     - 965 to 1,895 s
+     - 0
+   * - extra 0 (front-end extra rules)
+     - 9,472 s
+     - 0
+   * - extra 4 (latch-up rules LU.c and LU.c1)
+     - 13,894 s
+     - 0
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   ... KLayout DRC run for maximum ruleSet completed in 13893.65 seconds
+   PASS  drc          3 of 3 items passed, 14465 s
+         note: density was not checked

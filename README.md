@@ -91,7 +91,7 @@ tomato_clm byte for byte (compared against a clean build of ef7706c). Release
 | Update deadline at the ports | 51 cycles (limit 64) | 51 cycles (limit 64) |
 | Congestion over the moment network, routed | 38.0% (Metal2) | 38.6% (Metal2) |
 | Learning, segment lengths | 256 cycles or more | 1,024 cycles; 256 only with a large bend |
-| The kit's extra DRC rules | no marker (r14 layout) | running on r19's layout |
+| The kit's extra DRC rules | no marker (r14 layout) | no marker in nine deck parts (r19 layout, 4 h 1 min) |
 
 Learning comes from the plan (sections Learning law and Learning at order 3,
 scripts/learning_loop.py). At order 2 the rms frequency error settles at 13 to
@@ -209,7 +209,7 @@ is named:
 | Static IR drop | <= 3% per rail | 0.134% (1.60 mV) at 39.37 mW, of which 0.66 mW in the SRAMs (access share an estimate) | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 16.6% placed, 38.6% routed (Metal2), no overflow | met |
 | DRC main rules, LVS | clean | 0 markers, 12 of 12 | met |
-| DRC, the kit's extra rules | no marker | running on r19's layout | open |
+| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in (`signoff/tomato_clm_c3.extra_rules.toml`, `--only drc`, on a copy of the layout) | met |
 | Cells | <= 62,000 (locked ceiling) | 47,100 after synthesis, 57,600 after layout without fill | met |
 | Utilization at placement | 46% | 46.97% | met |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.27% branches; 28 of 30, 18 of 20 | met |
