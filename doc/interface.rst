@@ -185,14 +185,24 @@ Sequencer and ramp
 A chirp starts when ``seq_chirp_start`` is sampled high. ``seq_profile`` is
 sampled at the same edge ``n``. The start pulse is one cycle wide; a pulse held
 high for several cycles starts a chirp at each of them, and the last one wins.
-A pulse must not stay high for more than 8 consecutive edges. Each start reads
-the correction table, and held longer while an update is in progress those reads
-can keep the update from reading its own entry before its first increment is
-due, so that increments are lost (from 14 held edges at ``FIT_ORDER`` 2 and 24 at
-``FIT_ORDER`` 3, design review DR-26). Held for up to 8 edges, the reads can
-delay an update's table write, and the fall of ``seq_update_busy`` with it, by
-up to 13 cycles, so the deadline stays within 64 cycles (specification,
-sections Ramp generator and Schedule and deadline).
+Each start reads the correction table, and the ramp's reads come before those of
+an update (specification, section Ramp generator). An update reads its own entry
+at the first edge from ``X + 9`` at which the ramp does not read the table. If
+the ramp reads the table at every edge from ``X + 9`` to ``X + 22`` (``X + 32``
+at ``FIT_ORDER`` 3), the entry cannot be read before the first increment is due,
+and the update is dropped: it writes neither the entry nor GAIN, and
+``seq_update_busy`` falls at ``X + 51`` as with CONTROL.LEARN at 0. Otherwise
+the update adds every increment to its own entry. A start during an update sets
+``alarm_update`` in both cases.
+
+A start held for up to 8 edges never drops an update at either order. It can
+delay the table write, and the fall of ``seq_update_busy`` with it, by up to 13
+cycles, so the deadline stays within 64 cycles. A start held longer can delay
+the write beyond the deadline (specification, sections Ramp generator and
+Schedule and deadline). The limit of 8 edges is therefore a condition of the
+deadline only. This holds from release 1.3. Releases 1.0 to 1.2 require a start
+to be held for at most 8 consecutive edges, because a longer one there can lose
+increments or write another update's coefficients (design review DR-26).
 ``pll_fcw`` shows chirp cycle 0 from edge ``n + 8``. The chirp lasts
 ``16 * 2^s`` cycles of the profile's segment shift ``s``. Between chirps
 ``pll_fcw`` is the start word of the profile on ``seq_profile`` eight cycles
@@ -750,3 +760,8 @@ last data word (or its header, for a read) and the answer's first word.
      - a start while an update is in progress
      - the update keeps its own profile, segment, shift and step;
        ``alarm_update`` is set
+   * - chirp start
+     - starts held so that the ramp reads the table at every edge from
+       ``X + 9`` to ``X + 22`` (``X + 32`` at ``FIT_ORDER`` 3)
+     - the update is dropped whole and its entry and GAIN keep their values
+       (from release 1.3)

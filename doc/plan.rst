@@ -578,14 +578,33 @@ cycles in tomato_clm_c3 too, and only the moment buffer writes move. A ramp read
 at the edge where the table write is due delays the write by one cycle, and
 ``seq_update_busy`` with it. Each further read that meets the delayed write
 delays it by one more cycle, which only a start pulse held high for several
-cycles can cause. A pulse may be held for at most 8 edges (interface
-specification, section Sequencer and ramp), so the reads run for at most 13
-edges in a row. The write then lands at ``X + 63`` at the latest (a pulse held
-from ``X + 46``), and ``seq_update_busy`` falls by ``X + 64``, within the
-deadline. The update of a segment always ends before the
-next segment's shadow transfer (at least 64 cycles later), and the last
-segment's table write lands 53 cycles after the edge that begins the chirp's
-last cycle, well inside the 138-cycle ramp reset.
+cycles can cause. A pulse held for 8 edges reads the table for 13 edges in a
+row, so the write then lands at ``X + 63`` at the latest (a pulse held from
+``X + 46``), and ``seq_update_busy`` falls by ``X + 64``, within the deadline. A
+pulse held longer delays the write further, and the update is late. The update
+of a segment still ends before the next segment's shadow transfer, because a
+start drops the running segment and the next transfer comes at least 64 cycles
+after the last start, while the reads end 9 edges after it. The last segment's
+table write lands 53 cycles after the edge that begins the chirp's last cycle,
+well inside the 138-cycle ramp reset.
+
+The update reads its entry into the entry registers and adds each increment
+there, the first at edge ``X + 26`` (``X + 36`` at ``FIT_ORDER`` 3), so the
+entry must be captured before that edge. The read is posted as the update
+starts and reaches the table at the first edge from ``X + 9`` without a ramp
+read, and its word is captured three edges later.
+From release 1.3 a register records that capture. If the first increment comes
+before it, the update clears its learn flag: it adds no increment, writes
+neither the table nor GAIN, and ends at ``X + 51`` as with CONTROL.LEARN at 0.
+The ramp must read at every edge from ``X + 9`` to ``X + 22`` for that (``X +
+32`` at ``FIT_ORDER`` 3), which takes starts held for 9 edges or more from ``X +
+5`` (19 or more at ``FIT_ORDER`` 3). A read that is still waiting when the
+update ends is withdrawn, and a word that returns after the end is not
+captured, so a configuration write that follows cannot be overwritten by it.
+Releases 1.0 to 1.2 lack this register. There the late word overwrote the
+increments already added, or the write overtook the read and stored the
+previous entry's coefficients with this update's increments (design review
+DR-26), which is why they limit a held start to 8 edges.
 
 With CONTROL.LEARN at 0 the engine runs the same schedule and writes the moment
 buffer, but neither the table nor the gain estimate. Since there is no table
