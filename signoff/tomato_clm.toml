@@ -1,4 +1,5 @@
-include = ["signoff/tomato_clm.limits.toml", "signoff/tomato_clm.power.toml", "signoff/tomato_clm.design.toml"]
+include = ["signoff/tomato_clm.limits.toml", "signoff/tomato_clm.power.toml", "signoff/tomato_clm.block.toml",
+    "signoff/tomato_clm.design.toml"]
 
 # DECKS
 # Over 10,000 cells the kit's extra rules run on one core each for hours on this layout, so a
