@@ -117,8 +117,8 @@ set eco_sram_hold_margin 0.10
 set eco_delay_cell sg13g2_dlygate4sd1_1   ;# for the ends that hold repair leaves
 
 # DESIGN SETTINGS
-# A design may change the settings above in designs/TOP.flow.tcl. tomato_clm has no such
-# file, so its layout stays that of release 1.1.
+# A design may change the settings above in designs/TOP.flow.tcl. tomato_clm's sets only
+# the limits of its routed clock report, so its layout stays that of release 1.1.
 set design_settings designs/$::env(DESIGN_TOP).flow.tcl
 if {[file exists $design_settings]} {
     source $design_settings
