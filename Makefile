@@ -63,6 +63,39 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_SDC := constraints/tomato_clm_func.sdc
 export SYNTH_STAGES := $(SYNTH_DIR)/stages
 export SYNTH_REPORTS := $(SYNTH_DIR)/reports
+LAYOUT_BASE := $(FLOW_BUILD)
+SIGNOFF_DIR := $(BUILD)/signoff
+EQUIV_DIR := $(BUILD)
+
+# ECOS
+# An ECO changes a routed database by script and keeps everything else: spares adds spare
+# cells to the released layout, and held_start builds the fix of the held chirp start from
+# them. ECO=NAME builds the ECO in $(BUILD)/eco/NAME from its base, which make brings up to
+# date first, and judges it with signoff/DESIGN_NAME.toml. An ECO's RTL and testbench changes
+# are patches in eco/NAME/, applied to a copy of the sources.
+ECO ?=
+ECO_BASE_spares :=
+ECO_BASE_held_start := spares
+ifneq ($(ECO),)
+ECO_BASE := $(ECO_BASE_$(ECO))
+ECO_DIR := $(BUILD)/eco/$(ECO)
+BASE_FLOW_BUILD := $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/pnr,$(BUILD)/pnr)
+export ECO_BASE_BUILD := $(BASE_FLOW_BUILD)
+export FLOW_BUILD := $(ECO_DIR)/pnr
+STAMPS := $(ECO_DIR)/stamps
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+SIGNOFF_DIR := $(ECO_DIR)/signoff
+EQUIV_DIR := $(ECO_DIR)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ifneq ($(ECO_PATCHES),)
+ECO_SOURCE := $(ECO_DIR)/src
+SYNTH_DIR := $(ECO_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+export SYNTH_STAGES := $(SYNTH_DIR)/stages
+export SYNTH_REPORTS := $(SYNTH_DIR)/reports
+export DESIGN_FILES := $(addprefix $(ECO_SOURCE)/,$(DESIGN_FILES))
+endif
+endif
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard designs/$(DESIGN_TOP).flow.tcl) constraints/tomato_clm.sdc constraints/tomato_clm_func.sdc tools/tools.mk
 
@@ -75,7 +108,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
+.PHONY: FORCE eco-source synth floorplan scan pdn global stitch place flow-ci congestion equiv clean-flow \
     ci function-ci early-ci picture cts route finish gds handoff clocks congestion-routed \
     scan-shift reset-x signoff equiv-final worst-paths mutant-proofs handoff-commit release eco \
     exceptions sram-accesses clock-picture power-sources unit-cells
@@ -93,6 +126,7 @@ eco: $(FLOW_BUILD)/10_eco.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
+ifeq ($(ECO),)
 # SYNTHESIS
 $(STAMPS)/synth.sum: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/tomato_clm.sdc $(SYNTH_SDC) FORCE
 	$(call content_stamp,$(KIT_SLOW_LIBS) $(KIT_CELL_LEFS) $(KIT_DONT_USE) $(DESIGN_TOP) $(DESIGN_DEFINES))
@@ -142,8 +176,6 @@ $(STAMPS)/10_eco.sum: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/9_route.odb FORC
 	$(call content_stamp,$(KIT_FAST_LIBS))
 $(STAMPS)/final.sum: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/10_eco.odb FORCE
 	$(call content_stamp,$(KIT_FAST_LIBS))
-$(STAMPS)/gds.sum: flow/gds_merge.py $(FLOW_BUILD)/final.odb FORCE
-	$(call content_stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_CELL_GDS))
 
 $(FLOW_BUILD)/7_cts.odb: $(STAMPS)/7_cts.sum
 	$(call run_layout,flow/cts.tcl,$(FLOW_BUILD)/7_cts.log)
@@ -155,6 +187,49 @@ $(FLOW_BUILD)/10_eco.odb: $(STAMPS)/10_eco.sum
 	$(call run_layout,flow/eco.tcl,$(FLOW_BUILD)/10_eco.log)
 $(FLOW_BUILD)/final.odb: $(STAMPS)/final.sum
 	$(call run_layout,flow/finish.tcl,$(FLOW_BUILD)/final.log)
+else
+# THE ECO'S SOURCES
+# The sources are copied, the ECO's patches applied in order, and the copy's design
+# description made to name the copy's files.
+ifneq ($(ECO_PATCHES),)
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(DESIGN_JSON) design.json $(wildcard designs/*.json) $(wildcard tb/*.sv) $(wildcard tb/*.rst) $(wildcard rtl/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb design.json designs $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SOURCE) $(DESIGN_JSON)
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(STAMPS)/synth.sum: $(ECO_SOURCE)/design.json tools/synth.tcl tools/tools.mk constraints/tomato_clm.sdc $(SYNTH_SDC) FORCE
+	$(call content_stamp,$(KIT_SLOW_LIBS) $(KIT_CELL_LEFS) $(KIT_DONT_USE) $(DESIGN_TOP) $(DESIGN_DEFINES) $(shell cat $(DESIGN_FILES) 2>/dev/null | sha256sum))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_REPORTS)
+	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
+
+ECO_SYNTH := $(SYNTH_NETLIST)
+endif
+
+# THE ECO'S LAYOUT
+# The base is brought up to date by its own make, and the ECO runs again when its base
+# database, its script or its netlist changes.
+$(STAMPS)/eco.sum: eco/$(ECO).tcl eco/common.tcl eco/settings.tcl $(FLOW_COMMON) $(ECO_SYNTH) FORCE
+	$(MAKE) DESIGN=$(DESIGN) ECO=$(ECO_BASE) gds
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)) $(BASE_FLOW_BUILD)/final.odb; echo '$(KIT_FAST_LIBS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(FLOW_BUILD)/reports
+	cp $(BASE_FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+	$(call run_layout,eco/$(ECO).tcl,$(FLOW_BUILD)/$(ECO).log)
+
+$(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/final.odb
+endif
+
+$(STAMPS)/gds.sum: flow/gds_merge.py $(FLOW_BUILD)/final.odb FORCE
+	$(call content_stamp,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_CELL_GDS))
 
 # The GDS merges the final DEF with the kit's cell and SRAM layouts. The DEF reader only
 # warns where it drops a via, a wire or a cell's size, so every warning fails the merge but
@@ -171,7 +246,7 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sum
 
 # HAND-OFF
 # The views of the block for the transceiver, each timing view in a session of its own.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(if $(ECO),$(ECO_DIR)/handoff,$(BUILD)/handoff)
 HANDOFF_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_slow_1p08V_125C.lib $(DESIGN_TOP)_fast_1p32V_m40C.lib \
     $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc
 handoff: $(FLOW_BUILD)/final.gds flow/timing_view.tcl flow/block_views.tcl flow/handoff_sdc.tcl
@@ -214,8 +289,8 @@ power-sources: $(FLOW_BUILD)/final.odb scripts/power_sources.py
 clocks: $(FLOW_BUILD)/final.odb
 	CLOCK_STAGE=final $(call run_layout,flow/report_clocks.tcl,$(FLOW_BUILD)/clocks.log)
 
-congestion-routed: $(FLOW_BUILD)/8_global_route.odb
-	CONGESTION_STAGE=8_global_route $(call run_layout,flow/report_congestion.tcl,$(FLOW_BUILD)/congestion_routed.log)
+congestion-routed: $(LAYOUT_BASE)/8_global_route.odb
+	FLOW_BUILD=$(LAYOUT_BASE) CONGESTION_STAGE=8_global_route $(call run_layout,flow/report_congestion.tcl,$(FLOW_BUILD)/congestion_routed.log)
 
 # TIMING EXCEPTIONS
 # The endpoints that each exception covers in each mode, and their sum, on the routed
@@ -257,7 +332,7 @@ equiv: $(FLOW_BUILD)/6_place.odb
 	$(call run_equivalence,$(FLOW_BUILD)/6_place.v,$(BUILD)/equiv,$(BUILD)/equiv.log)
 
 equiv-final: $(FLOW_BUILD)/final.odb
-	$(call run_equivalence,$(FLOW_BUILD)/final.v,$(BUILD)/equiv_final,$(BUILD)/equiv_final.log)
+	$(call run_equivalence,$(FLOW_BUILD)/final.v,$(EQUIV_DIR)/equiv_final,$(EQUIV_DIR)/equiv_final.log)
 
 # Layout picture for the README, from the placed DEF.
 picture: $(FLOW_BUILD)/6_place.odb
@@ -278,10 +353,10 @@ ifeq ($(DESIGN),tomato_clm)
 endif
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function
 
 early-ci: $(FLOW_BUILD)/6_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(SIGNOFF_DIR)/early
 
 # NETLIST SIMULATION
 # The scan shift through every chain and the four-state reset run, on the routed netlist.
@@ -289,14 +364,16 @@ early-ci: $(FLOW_BUILD)/6_place.odb
 # same run.
 SIM_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-SIM_DIR := $(BUILD)/sim
+SIM_DIR := $(if $(ECO),$(ECO_DIR),$(BUILD))/sim
 KIT_SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
 KIT_SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(KIT_SRAM_MODELS)
 
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+ifeq ($(ECO),)
 $(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/5_stitch.odb
+endif
 
 # The testbench checks every listed flop by instance name, from a list written here each
 # run so that it always follows SCAN_CHAINS.
@@ -366,8 +443,8 @@ signoff: $(FLOW_BUILD)/final.gds
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clocks || status=1; \
 	$(MAKE) congestion-routed || status=1; \
-	checks/floorplan_check $(FLOW_BUILD)/6_place.def || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	checks/floorplan_check $(LAYOUT_BASE)/6_place.def || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full || status=1; \
 	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
@@ -380,11 +457,11 @@ release:
 # The sign-off run's ten worst setup paths in func at the slow corner and five worst hold
 # paths at the fast corner, for the run record.
 worst-paths:
-	python3 scripts/worst_paths.py $(BUILD)/signoff/full --corner slow_1p08V_125C --delay max --count 10 \
-	    --log $(BUILD)/signoff/worst_setup.log > $(BUILD)/signoff/worst_setup.txt
-	python3 scripts/worst_paths.py $(BUILD)/signoff/full --corner fast_1p32V_m40C --delay min --count 5 \
-	    --log $(BUILD)/signoff/worst_hold.log > $(BUILD)/signoff/worst_hold.txt
-	cat $(BUILD)/signoff/worst_setup.txt $(BUILD)/signoff/worst_hold.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/full --corner slow_1p08V_125C --delay max --count 10 \
+	    --log $(SIGNOFF_DIR)/worst_setup.log > $(SIGNOFF_DIR)/worst_setup.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/full --corner fast_1p32V_m40C --delay min --count 5 \
+	    --log $(SIGNOFF_DIR)/worst_hold.log > $(SIGNOFF_DIR)/worst_hold.txt
+	cat $(SIGNOFF_DIR)/worst_setup.txt $(SIGNOFF_DIR)/worst_hold.txt
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD) $(STAMPS) $(BUILD)/equiv $(BUILD)/equiv.log $(SIM_DIR)
