@@ -93,13 +93,41 @@ proc new_output {inst pin name} {
     return $net
 }
 
-# The clock and reset of the new register: those of the update's own registers, from the
-# net whose driver lies nearest and has a sink to spare under the fanout limit.
+# The clock and reset of the new register: a leaf net of the same tree as the update's own
+# registers, with a sink to spare under the fanout limit, whose driver lies nearest. A net
+# belongs to the tree of the first net above it that no buffer drives, which is the clock
+# port for the ungated clock and the reset synchronizer's output for the reset.
+set roots {}
+proc net_root {net} {
+    set start [$net getName]
+    if {[dict exists $::roots $start]} {
+        return [dict get $::roots $start]
+    }
+    for {set step 0} {$step < 40} {incr step} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    dict set ::roots $start [$net getName]
+    return [$net getName]
+}
+
 proc nearest_net {pin target} {
+    set root [net_root [[[lindex $::update_cells 0] findITerm $pin] getNet]]
     set box [$target getBBox]
     set best NULL
     set best_distance 1e30
-    foreach net [lsort -unique [lmap inst $::update_cells {[$inst findITerm $pin] getNet}]] {
+    set seen {}
+    foreach inst [$::block getInsts] {
+        if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
         set sinks 0
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -109,7 +137,7 @@ proc nearest_net {pin target} {
                 incr sinks
             }
         }
-        if {$driver eq "NULL" || $sinks >= $::clock_fanout} continue
+        if {$driver eq "NULL" || $sinks >= $::clock_fanout || [net_root $net] ne $root} continue
         set dbox [$driver getBBox]
         set distance [expr {abs([$dbox xCenter] - [$box xCenter]) + abs([$dbox yCenter] - [$box yCenter])}]
         if {$distance < $best_distance} {
@@ -118,8 +146,9 @@ proc nearest_net {pin target} {
         }
     }
     if {$best eq "NULL"} {
-        error "no $pin net with room for [$target getName]"
+        error "no $pin net of $root with room for [$target getName]"
     }
+    puts [format "%s of %s: %s, its driver %.1f um away" $pin [$target getName] [$best getName] [um $best_distance]]
     return $best
 }
 
@@ -248,6 +277,9 @@ if {$router_violations > 0 || $antenna_count > 0 || [llength $unexpected] > 0} {
     error "held start: $router_violations router violations, $antenna_count antenna violations,\
         [llength $unexpected] cells added, changed or moved"
 }
+
+# SPARE CELL LIST
+write_spare_list $build_dir/spare_cells.txt held_start
 
 # FINAL DATABASE
 save_stage final

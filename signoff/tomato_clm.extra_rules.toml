@@ -1,4 +1,5 @@
-include = ["signoff/tomato_clm.limits.toml", "signoff/tomato_clm.power.toml", "signoff/tomato_clm.design.toml"]
+include = ["signoff/tomato_clm.limits.toml", "signoff/tomato_clm.power.toml", "signoff/tomato_clm.block.toml",
+    "signoff/tomato_clm.design.toml"]
 name = "tomato_clm"
 
 # The kit's extra DRC rules, run with --only drc on the same layout as the whole run. Two deck

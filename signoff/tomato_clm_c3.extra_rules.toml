@@ -1,4 +1,5 @@
-include = ["signoff/tomato_clm_c3.limits.toml", "signoff/tomato_clm_c3.power.toml", "signoff/tomato_clm_c3.design.toml"]
+include = ["signoff/tomato_clm_c3.limits.toml", "signoff/tomato_clm_c3.power.toml", "signoff/tomato_clm_c3.block.toml",
+    "signoff/tomato_clm_c3.design.toml"]
 name = "tomato_clm_c3"
 
 # The kit's extra DRC rules, run with --only drc on the same layout as the whole run. Two deck

@@ -1,36 +1,6 @@
-include = ["signoff/tomato_clm_c3.limits.toml", "signoff/tomato_clm_c3.power.toml", "signoff/tomato_clm_c3.block.toml"]
-design = "$build/src/designs/tomato_clm_c3.json"
-
-# ECO HELD_START
-# The fix of a start held during an update, built from the spare cells of the spares layout
-# with new connections only (make ECO=held_start). Its RTL and testbench are those of the
-# release with the patches in eco/held_start/, and files.synth is the patched RTL
-# synthesized again.
-[vars]
-base = "build/tomato_clm_c3"
-build = "build/tomato_clm_c3/eco/held_start"
-
-[files]
-synth = "$build/synth/tomato_clm_c3.v"
-def = "$build/pnr/final.def"
-gds = "$build/pnr/final.gds"
-
-# Every cell keeps its place and master, fill included, so only the wires and vias of
-# Metal1 to Metal5 change.
-[frozen]
-start = "$base/eco/spares/pnr/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: spare inputs leave their tie cells for the fix's nets, and the nets with changed pins are routed again on Metal1 to Metal5"
+include = ["signoff/tomato_clm_c3.limits.toml", "signoff/tomato_clm_c3.power.toml", "signoff/tomato_clm_c3.block.toml",
+    "signoff/tomato_clm_c3_held_start.design.toml"]
 
 # DECKS
 [decks]
 extra_rules = false
-
-# TARGETS
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0
