@@ -63,6 +63,11 @@ generated it.
      - ``tomato_clm.scan``
      - no
      - each chain's clock, ports, length and flops in shift order
+   * - Spare cells
+     - ``tomato_clm.spares``
+     - yes
+     - every spare cell with its place, and the net it drives if a change has
+       taken it (from release 1.3)
 
 Each timing view is written with one corner loaded, so the fast view carries
 the fast clock to output and hold at the transceiver's level is not hidden. The
@@ -246,6 +251,50 @@ func.
 
 The order of the flops in each chain is in ``tomato_clm.scan`` with the other
 views.
+
+Held chirp start
+----------------
+
+From release 1.3 a start held on ``seq_chirp_start`` during an update can no
+longer corrupt the correction table. Either the update adds every increment to
+its own entry, or, when the held starts' table reads keep it from reading its
+entry before the first increment is due, it is dropped whole and leaves the
+entry and GAIN as they were (interface specification, section Sequencer and
+ramp). ``alarm_update`` is set in both cases. The 8-edge rule on a held start
+therefore bounds only the deadline: held up to 8 edges, the table write lands by
+``X + 63`` and ``seq_update_busy`` falls by ``X + 64``, and no update is dropped
+at either order. A start stuck high, for a whole chirp or longer, drops at most
+the update in progress, and the block learns again once the start falls.
+Releases 1.0 to 1.2 require the sequencer to keep to 8 edges.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 carries 1,078 spare cells in tomato_clm and 1,120 in tomato_clm_c3,
+in groups of 14 with their tie cells, spread so that nearly every point of the
+core lies within 150 um of a whole group (specification, section Spare cells).
+``tomato_clm.spares`` lists each one. Their inputs are tied low and their outputs
+are open, the spare flip-flops are held in reset with their clocks tied low,
+and none is in a scan chain, so they switch nothing and the timing views, pins
+and scan chains are those of the layout without them.
+
+A later logic change can be made in Metal1 to Metal5 and their vias alone, as
+the held-start fix was:
+
+#. Write the change in the RTL as a patch in eco/, and check it with the
+   testbench on a patched copy (``make ECO=NAME function-ci``).
+#. Write the layout change as a script on the last routed database: find the
+   registers it touches by name, take the nearest free spare of each kind from
+   ``tomato_clm.spares``, move the spare's inputs from its tie cell to the new
+   nets, and route again the nets whose pins changed. A spare flip-flop takes
+   its clock from the nearest leaf net of its clock with a free sink under the
+   fanout limit of 8, and its reset from the registers that it joins.
+#. Give the change a sign-off configuration whose ``[frozen]`` table keeps the
+   base layers, pins, pin order, outline and ports of the last layout, and whose
+   synthesized netlist is the patched RTL synthesized again, so that equivalence
+   is proved against the new RTL.
+#. Hand off the new views, the spare list among them, and the GDS of the metal
+   and via layers.
 
 tomato_clm_c3
 -------------

@@ -1160,6 +1160,129 @@ The block is flat. Its sign-off timing is its flat timing: the whole netlist
 with extracted parasitics, macros by their Liberty, at the slow corner
 (1.08 V, 125 C, maximum RC) for setup and at both corners for hold, with 5% OCV.
 
+Spare cells
+-----------
+
+From release 1.3 both designs carry spare cells, so that a later logic change can be
+made in the metal and via layers alone. They are placed into the released layout
+by an ECO (``make ECO=spares``) that moves no cell of the release and leaves its
+clock trees as they were. The held-start fix of release 1.3 is the first change
+built from them (``make ECO=held_start``, section Schedule and deadline).
+
+Group
+~~~~~
+
+A group holds the cells that the netlist uses most, two sizes of buffer for
+timing, and a flip-flop of the design's kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sg13g2_inv_1``
+     - 2
+     - 5.44
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 7.26
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 9.07
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 10.89
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.52
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - 9.07, 23.59
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 63.50
+   * - ``sg13g2_tielo``
+     - 4
+     - 7.26
+
+Fourteen spares and four tie cells take 227 um2. Every spare input is tied low,
+eight to a tie cell, which is the kit's fanout limit. Outputs stay open. Because
+unused inputs of a spare stay tied, the complex gates also serve as simpler ones:
+an ``a21oi`` or ``o21ai`` with one input left low is a NAND2, and a ``nor2`` or
+``xnor2`` with one input low is an inverter.
+
+The flip-flop's clock and reset are tied low as well. It is held in reset, sees
+no clock edge and costs leakage only, the clock trees gain no sink, and it is in
+no scan chain. A change that uses it connects its clock to the nearest leaf net
+of the right clock with a sink to spare under the fanout limit, and its reset to
+the reset net of the registers it joins. It then stays outside the chains, so
+its stuck-at faults are not tested.
+
+Spread
+~~~~~~
+
+Every point of the core outside the keep-out and the macros' halos should lie
+within 150 um of each cell of some whole group. The groups start on a staggered
+grid of 216 by 187 um, whose farthest point is 125 um from a grid point, which
+leaves 25 um for a group's own extent (a median half-diagonal of 21 um was
+seen). A grid point inside a halo or the keep-out moves to the nearest point
+outside within half a row of the grid. Groups are then added at the farthest
+point of a 10 um raster until every point is covered, or until the group placed
+for a point cannot reach it. The stage fails if any point lies more than 200 um
+from a whole group.
+
+Each group takes the place of plain fill: the flip-flop goes to the free run of
+fill nearest the group's point and the other cells to the runs nearest the
+flip-flop, with the fill under them removed and new fill placed in what is left.
+The tie nets are then routed with the rest of the routing in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Groups
+     - Spares
+     - Share of cells
+     - Tie cells
+     - Area (um2)
+     - Farthest point
+   * - tomato_clm
+     - 63 on the grid, 14 added
+     - 1,078
+     - 2.0%
+     - 308
+     - 17,464
+     - 149.8 um, 20 points out of reach (up to 188.7 um)
+   * - tomato_clm_c3
+     - 64 on the grid, 16 added
+     - 1,120
+     - 1.9%
+     - 320
+     - 18,144
+     - 149.6 um
+
+In tomato_clm the read band between capture buffer 1 and correction bank 1 is
+filled by the read registers, and no free run near its middle is long enough for
+a flip-flop. Twenty raster points there, a patch of about 70 by 30 um, are up to
+189 um from a whole group. A change in that patch can still take the gates of
+the two nearest groups, which lie within 150 um of most of it.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change is written as a script on the routed database. It finds the registers
+that it touches by name, which synthesis keeps, takes for each new gate the
+nearest free spare of the kind it needs, and moves that spare's inputs from its
+tie cell to the change's nets. The nets whose pins changed lose their wires and
+are routed again. No cell is added, moved or resized, so the base layers stay as
+they are, and the sign-off configuration holds that with a ``[frozen]`` table
+whose start is the spares layout. The RTL of the change is a patch in eco/, and
+its synthesis is the reference that the routed netlist must equal.
+
 Derivative tomato_clm_c3
 ------------------------
 
