@@ -368,20 +368,24 @@ targets by 7 ps (mean) and 3 ps (spread).
        reading its entry until slot 25, the entry lands on top of ``a0``'s
        increment, and ``a0``'s increment is lost (64-cycle segments: 1, 2, 3
        became 1, 20, -15 where 15,997, 20, -15 was due). Held to ``X + 49``,
-       the entry takes another update's coefficients. At order 2 ``a0`` is
-       lost from 14 held edges.
+       the entry takes another update's coefficients. At order 2 increments
+       are lost from 9 held edges (a start held from ``X + 5``).
      - medium
-     - The interface now limits a held start to 8 consecutive edges. The RTL
-       is unchanged, because tomato_clm is released and both designs share
-       it. Holding the increment and write slots until the entry is read
-       would remove the limit in a later revision of both. The test of the
-       limit then showed that a restarted chirp still makes its scheduled
-       table reads, which the specification now states: a start held 8 edges
-       reads the table for 13 edges, and the update's write lands by
-       ``X + 63`` (``seq_update_busy`` low by ``X + 64``).
-     - ``sequencer`` (start held 8 edges at offsets from ``X + 1`` to
-       ``X + 46`` during an update, entry, gain and ``seq_update_busy``
-       against the model)
+     - Releases up to 1.2 limit a held start to 8 consecutive edges, with the
+       RTL unchanged. Release 1.3 fixes it in both designs as the held_start
+       ECO, built from spare cells with new connections only: a register
+       records that the update's entry has been read, and an update whose
+       first increment comes before that is dropped whole, as with LEARN 0.
+       A read still waiting when an update ends is withdrawn and a late word
+       is not captured, so a configuration write behind a dropped update
+       lands intact. A start held up to 8 edges still never drops an update,
+       and the write still lands by ``X + 63``.
+     - ``sequencer`` of the held_start configuration (starts held 1, 8, 9,
+       14, 24, 40, 49 and 1,100 edges from ``X - 9`` to ``X + 46``, entry
+       writes behind a dropped update, recovery chirps, at both orders and
+       against the model bit for bit; it fails on the released RTL), the
+       gate-level runs of the sign-off on the patched netlists, and the
+       routed netlists proved equal to the patched RTL
    * - DR-27
      - A CONTROL write clearing LEARN commits at ``X + 20`` during an update:
        the RTL writes the entry and steps the gain, because it takes LEARN at

@@ -14,11 +14,12 @@ synth = "$build/synth/tomato_clm_c3.v"
 def = "$build/pnr/final.def"
 gds = "$build/pnr/final.gds"
 
-# Every cell keeps its place and master, fill included, so only the wires and vias of
-# Metal1 to Metal5 change.
+# Every cell keeps its place and master, fill included, and TopMetal1 and TopMetal2 stay as
+# they were, so only the wires and vias of Metal1 to Metal5 change.
 [frozen]
 start = "$base/eco/spares/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
 reason = "a metal-only change: spare inputs leave their tie cells for the fix's nets, and the nets with changed pins are routed again on Metal1 to Metal5"
 
 # HAND-OFF VIEWS
