@@ -29,3 +29,18 @@ tomato_clm_c3,setup_slack_ns,0.810779
 tomato_clm_c3,synth_cells,47100
 tomato_clm_c3,timed_endpoints,42852
 tomato_clm_c3,wire_length_um,3.04702e+06
+tomato_clm_spares,bench_edges_per_cycle,8
+tomato_clm_spares,bench_update_deadline_cycles,51
+tomato_clm_spares,cell_area_um2,900274
+tomato_clm_spares,core_area_um2,2.93112e+06
+tomato_clm_spares,die_area_um2,2.98423e+06
+tomato_clm_spares,excepted_endpoints,13056
+tomato_clm_spares,exceptions,9
+tomato_clm_spares,hold_slack_ns,0.087231
+tomato_clm_spares,max_delays_ns,47.272
+tomato_clm_spares,period_ns,7.272
+tomato_clm_spares,power_mw,36.6338
+tomato_clm_spares,setup_slack_ns,0.751704
+tomato_clm_spares,synth_cells,43343
+tomato_clm_spares,timed_endpoints,39407
+tomato_clm_spares,wire_length_um,2.80962e+06
