@@ -55,28 +55,95 @@ puts [format "registers of the fix around (%.1f, %.1f) um, spread %.1f x %.1f um
     [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
 
 # SPARES
-# The nearest free spare of each kind to the registers of the fix. A spare's inputs leave
-# its tie cell as they are connected.
-set used {}
-proc take_spare {master} {
-    set best NULL
-    set best_distance 1e30
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![string match spare_* $name] || [dict exists $::used $name]} continue
-        if {[[$inst getMaster] getName] ne $master} continue
-        set box [$inst getBBox]
-        set distance [expr {abs([$box xCenter] - $::center_x) + abs([$box yCenter] - $::center_y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+# The functions that the fix needs, and the spare cells that can serve each, with the pins
+# that take its inputs and the output. Inputs that a function leaves out stay tied low, so an
+# a21oi, o21ai or a22oi serves as a NAND2 and an xnor2, a21oi or nor2 as an inverter.
+set functions {
+    flop  {{sg13g2_sdfrbpq_1 {} Q}}
+    mux   {{sg13g2_mux2_1 {A0 A1 S} X}}
+    oai21 {{sg13g2_o21ai_1 {A1 A2 B1} Y}}
+    nor2  {{sg13g2_nor2_1 {A B} Y}}
+    nand2 {{sg13g2_nand2_1 {A B} Y} {sg13g2_a21oi_1 {A1 A2} Y} {sg13g2_o21ai_1 {A1 B1} Y} {sg13g2_a22oi_1 {A1 A2} Y}}
+    inv   {{sg13g2_inv_1 {A} Y} {sg13g2_xnor2_1 {A} Y} {sg13g2_a21oi_1 {B1} Y} {sg13g2_nor2_1 {A} Y}}
+}
+set needs {flop 1 mux 1 oai21 1 nor2 2 nand2 2 inv 4}
+
+# Free spares by group, and a group's assignment of spares to the needs, scarcest function
+# first, or an empty list if the group cannot serve them all.
+set groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(\d+)_\d+$} $name -> group]} continue
+    set taken 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set taken 1
         }
     }
-    if {$best eq "NULL"} {
-        error "no free spare $master"
+    if {!$taken} {
+        dict lappend groups $group $inst
     }
-    dict set ::used [$best getName] $master
-    return $best
+}
+
+proc serve {spares} {
+    set free $spares
+    set plan {}
+    dict for {function count} $::needs {
+        for {set k 0} {$k < $count} {incr k} {
+            set found 0
+            foreach choice [dict get $::functions $function] {
+                lassign $choice master inputs output
+                set index [lsearch -exact [lmap inst $free {[$inst getMaster] getName}] $master]
+                if {$index < 0} continue
+                lappend plan $function [list [lindex $free $index] $inputs $output]
+                set free [lreplace $free $index $index]
+                set found 1
+                break
+            }
+            if {!$found} {
+                return {}
+            }
+        }
+    }
+    return $plan
+}
+
+# The nearest group, by its flip-flop, that can serve the whole fix.
+set best_plan {}
+set best_distance 1e30
+dict for {group spares} $groups {
+    set plan [serve $spares]
+    if {![llength $plan]} continue
+    set box [[lindex [dict get $plan flop] 0] getBBox]
+    set distance [expr {abs([$box xCenter] - $center_x) + abs([$box yCenter] - $center_y)}]
+    if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_plan $plan
+    }
+}
+if {![llength $best_plan]} {
+    error "no spare group can serve the fix"
+}
+set used {}
+proc take_spare {function} {
+    set index [lsearch -exact $::best_plan $function]
+    if {$index < 0} {
+        error "no spare left for $function"
+    }
+    set gate [lindex $::best_plan [expr {$index + 1}]]
+    set ::best_plan [lreplace $::best_plan $index [expr {$index + 1}]]
+    set inst [lindex $gate 0]
+    dict set ::used [$inst getName] "$function [[$inst getMaster] getName]"
+    return $gate
+}
+
+# A gate of the fix: its inputs on the given nets, its output on a new net.
+proc make_gate {function inputs name} {
+    lassign [take_spare $function] inst pins output
+    foreach pin $pins net $inputs {
+        connect_pin $inst $pin $net
+    }
+    return [new_output $inst $output $name]
 }
 
 proc connect_pin {inst pin net} {
@@ -156,49 +223,27 @@ global_route -start_incremental
 
 # ENTRY READY
 # entry_ready_q = ~shadow_event & (entry_ready_q | entry_capture_q)
-set ready_flop [take_spare sg13g2_sdfrbpq_1]
+lassign [take_spare flop] ready_flop
 set entry_ready [new_output $ready_flop Q u_update.entry_ready_q]
-connect_pin $ready_flop CLK [nearest_net CLK $ready_flop]
+set ready_clock [nearest_net CLK $ready_flop]
+connect_pin $ready_flop CLK $ready_clock
 connect_pin $ready_flop RESET_B [nearest_net RESET_B $ready_flop]
-set hold_gate [take_spare sg13g2_nor2_1]
-connect_pin $hold_gate A $entry_ready
-connect_pin $hold_gate B $entry_capture
-set ready_gone [new_output $hold_gate Y held_start_ready_gone]
-set ready_gate [take_spare sg13g2_nor2_1]
-connect_pin $ready_gate A $shadow_event
-connect_pin $ready_gate B $ready_gone
-connect_pin $ready_flop D [new_output $ready_gate Y held_start_ready_next]
+set ready_gone [make_gate nor2 [list $entry_ready $entry_capture] held_start_ready_gone]
+connect_pin $ready_flop D [make_gate nor2 [list $shadow_event $ready_gone] held_start_ready_next]
 
 # LEARN FLAG
 # job_learn_q = shadow_event ? learn : job_learn_q & (~increment_now_q | entry_ready_q)
-set increment_inverter [take_spare sg13g2_inv_1]
-connect_pin $increment_inverter A $increment_now
-set no_increment [new_output $increment_inverter Y held_start_no_increment]
-set keep_gate [take_spare sg13g2_o21ai_1]
-connect_pin $keep_gate A1 $no_increment
-connect_pin $keep_gate A2 $entry_ready
-connect_pin $keep_gate B1 $job_learn
-set drop [new_output $keep_gate Y held_start_learn_drop]
-set keep_inverter [take_spare sg13g2_inv_1]
-connect_pin $keep_inverter A $drop
-set keep [new_output $keep_inverter Y held_start_learn_keep]
-set learn_mux [take_spare sg13g2_mux2_1]
-connect_pin $learn_mux S $shadow_event
-connect_pin $learn_mux A1 $learn
-connect_pin $learn_mux A0 $keep
-connect_pin [register_cell $job_learn] D [new_output $learn_mux X held_start_learn_next]
+set no_increment [make_gate inv [list $increment_now] held_start_no_increment]
+set drop [make_gate oai21 [list $no_increment $entry_ready $job_learn] held_start_learn_drop]
+set keep [make_gate inv [list $drop] held_start_learn_keep]
+connect_pin [register_cell $job_learn] D [make_gate mux [list $keep $learn $shadow_event] held_start_learn_next]
 
 # LATE WORD
 # entry_capture_q takes its old input only while the update is busy.
 set capture_flop [register_cell $entry_capture]
 set capture_input [[$capture_flop findITerm D] getNet]
-set capture_gate [take_spare sg13g2_nand2_1]
-connect_pin $capture_gate A $capture_input
-connect_pin $capture_gate B $busy
-set capture_off [new_output $capture_gate Y held_start_capture_off]
-set capture_inverter [take_spare sg13g2_inv_1]
-connect_pin $capture_inverter A $capture_off
-connect_pin $capture_flop D [new_output $capture_inverter Y held_start_capture_next]
+set capture_off [make_gate nand2 [list $capture_input $busy] held_start_capture_off]
+connect_pin $capture_flop D [make_gate inv [list $capture_off] held_start_capture_next]
 
 # WAITING READ
 # The logic that read_wanted_q feeds sees it only while the update is busy. The scan path
@@ -208,17 +253,91 @@ foreach iterm [$read_wanted getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
     lappend read_loads $iterm
 }
-set read_gate [take_spare sg13g2_nand2_1]
-connect_pin $read_gate A $read_wanted
-connect_pin $read_gate B $busy
-set read_off [new_output $read_gate Y held_start_read_off]
-set read_inverter [take_spare sg13g2_inv_1]
-connect_pin $read_inverter A $read_off
-set read_on [new_output $read_inverter Y held_start_read_on]
+set read_off [make_gate nand2 [list $read_wanted $busy] held_start_read_off]
+set read_on [make_gate inv [list $read_off] held_start_read_on]
 foreach iterm $read_loads {
     $iterm disconnect
     $iterm connect $read_on
 }
+
+# SCAN
+# The new register joins the chain of a register on its own clock leaf, after it: it shifts
+# from that register's output with its scan enable, and the register that followed shifts
+# from the new one. The chain list is written again.
+set chains {}
+set chain_file [open $build_dir/scan_chains.txt r]
+set chain_lines [split [string trimright [read $chain_file] \n] \n]
+close $chain_file
+set chain -1
+set chain_of {}
+foreach line $chain_lines {
+    if {[regexp {^chain (\d+) } $line -> chain]} continue
+    if {[regexp {^  (\S+)$} $line -> name]} {
+        dict lappend chains $chain $name
+        dict set chain_of $name $chain
+    }
+}
+set scan_before NULL
+set scan_distance 1e30
+set ready_box [$ready_flop getBBox]
+foreach iterm [$ready_clock getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {$inst eq $ready_flop || ![dict exists $chain_of $name]} continue
+    set order [dict get $chains [dict get $chain_of $name]]
+    if {[lsearch -exact $order $name] == [llength $order] - 1} continue
+    set enable [[$inst findITerm SCE] getNet]
+    if {[llength [$enable getITerms]] > $clock_fanout} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xCenter] - [$ready_box xCenter]) + abs([$box yCenter] - [$ready_box yCenter])}]
+    if {$distance < $scan_distance} {
+        set scan_distance $distance
+        set scan_before $inst
+    }
+}
+if {$scan_before eq "NULL"} {
+    error "no register of a chain on [$ready_clock getName] to follow"
+}
+set before_name [$scan_before getName]
+set chain [dict get $chain_of $before_name]
+set order [dict get $chains $chain]
+set scan_after [$block findInst [lindex $order [expr {[lsearch -exact $order $before_name] + 1}]]]
+# Hold repair may have put delay cells on the link, so the new register takes the link as it
+# reaches the next register, delay cells included.
+set link [[$scan_after findITerm SCD] getNet]
+set source $link
+for {set step 0} {$step < 10} {incr step} {
+    set driver NULL
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || $driver eq $scan_before} break
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+    set source [[$driver findITerm A] getNet]
+}
+if {$source ne [[$scan_before findITerm Q] getNet]} {
+    error "[$scan_after getName] does not shift from $before_name"
+}
+connect_pin $ready_flop SCD $link
+connect_pin $ready_flop SCE [[$scan_before findITerm SCE] getNet]
+connect_pin $scan_after SCD $entry_ready
+set scan_file [open $build_dir/scan_chains.txt w]
+set current -1
+foreach line $chain_lines {
+    if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> current clock scan_in scan_out length]} {
+        if {$current == $chain} {
+            set line "chain $current $clock $scan_in $scan_out [expr {$length + 1}]"
+        }
+    }
+    puts $scan_file $line
+    if {$line eq "  $before_name"} {
+        puts $scan_file "  [$ready_flop getName]"
+    }
+}
+close $scan_file
+puts "scan: [$ready_flop getName] joins chain $chain after $before_name, before [$scan_after getName]"
 
 # ROUTE THE CHANGED NETS
 # Only connections change, so the wires of every net with a changed pin are taken out and
@@ -260,10 +379,14 @@ foreach name [lsort [dict keys $used]] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         [$iterm getNet] getName
     }]
-    puts $file [format "  %-14s %-16s (%7.1f, %7.1f) um, %5.1f um from the registers, drives %s" $name [dict get $used $name] \
+    puts $file [format "  %-14s %-24s (%7.1f, %7.1f) um, %5.1f um from the registers, drives %s" $name [dict get $used $name] \
         [um [$box xMin]] [um [$box yMin]] \
         [um [expr {abs([$box xCenter] - $center_x) + abs([$box yCenter] - $center_y)}]] [join $outputs]]
 }
+puts $file "scan: [$ready_flop getName] in chain $chain after $before_name, before [$scan_after getName]"
+lassign [coverage_shortfall] short_count short_farthest free_groups
+puts $file [format "whole free groups: %d; points beyond %.0f um of every one: %d, farthest %.1f um" \
+    $free_groups $spare_reach $short_count $short_farthest]
 puts $file "nets with changed pins, rerouted: [dict size [dict get $changes nets]]"
 puts $file "cells added, resized, moved or removed: [llength $unexpected]"
 foreach line $unexpected {

@@ -18,28 +18,7 @@ report_stage_timing spares_before
 set cells_before [cell_states]
 
 # AREAS WITHOUT SPARES
-# The macros with their halos and the placement blockages, which hold the keep-out.
-set excluded {}
-set halo [dbu $macro_halo]
-foreach sram [sram_instances] {
-    set box [$sram getBBox]
-    lappend excluded [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend excluded [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc overlaps_excluded {x0 y0 x1 y1} {
-    foreach box $::excluded {
-        lassign $box bx0 by0 bx1 by1
-        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
-            return 1
-        }
-    }
-    return 0
-}
+set excluded [excluded_areas]
 
 # FREE RUNS
 # Spares take the place of plain fill. Abutting fill cells of one row form a run, cut where
@@ -263,22 +242,7 @@ proc make_group {number cells box} {
 # The farthest point of the core outside the halos and blockages from any whole group. A
 # point is covered by a group if every corner of the group's box lies within reach.
 set core [$block getCoreArea]
-set coverage_points {}
-set step [dbu $spare_coverage_step]
-for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-        if {![overlaps_excluded $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
-            lappend coverage_points [list $x $y]
-        }
-    }
-}
-
-proc group_reach {x y box} {
-    lassign $box number x0 y0 x1 y1
-    set dx [expr {max(abs($x - $x0), abs($x - $x1))}]
-    set dy [expr {max(abs($y - $y0), abs($y - $y1))}]
-    expr {hypot($dx, $dy)}
-}
+set coverage_points [coverage_points]
 
 # Each point's distance to its nearest whole group, kept up to date as groups are made.
 set nearest {}
