@@ -240,7 +240,7 @@ func.
      - Out
    * - 0 to 6
      - ``clk_ramp``
-     - 928 each
+     - 928 each, chain 3 929 from release 1.3
      - ``scan_in[0]`` to ``scan_in[6]``
      - ``scan_out[0]`` to ``scan_out[6]``
    * - 7
@@ -271,12 +271,16 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Release 1.3 carries 1,078 spare cells in tomato_clm and 1,120 in tomato_clm_c3,
-in groups of 14 with their tie cells, spread so that nearly every point of the
-core lies within 150 um of a whole group (specification, section Spare cells).
-``tomato_clm.spares`` lists each one. Their inputs are tied low and their outputs
-are open, the spare flip-flops are held in reset with their clocks tied low,
-and none is in a scan chain, so they switch nothing and the timing views, pins
-and scan chains are those of the layout without them.
+in groups of 14 with their tie cells (specification, section Spare cells). Before
+the held-start fix every point of the core outside the keep-out and the halos
+lay within 150 um of a whole group, except 20 raster points of tomato_clm's read
+band between capture buffer 1 and correction bank 1 (up to 189 um). The fix
+spent one group in each design, next to the update engine, where points now lie
+up to 206 um (tomato_clm) and 229 um (tomato_clm_c3) from a whole group.
+``tomato_clm.spares`` lists each spare, and the net that it drives if the fix has
+taken it. Free spares have their inputs tied low and their outputs open, and
+the free spare flip-flops are held in reset with their clocks tied low and are
+in no scan chain, so they switch nothing.
 
 A later logic change can be made in Metal1 to Metal5 and their vias alone, as
 the held-start fix was:
@@ -288,7 +292,8 @@ the held-start fix was:
    ``tomato_clm.spares``, move the spare's inputs from its tie cell to the new
    nets, and route again the nets whose pins changed. A spare flip-flop takes
    its clock from the nearest leaf net of its clock with a free sink under the
-   fanout limit of 8, and its reset from the registers that it joins.
+   fanout limit of 8 and its reset from the registers that it joins, and is
+   linked into the scan chain of a register on that leaf. Update the chain list.
 #. Give the change a sign-off configuration whose ``[frozen]`` table keeps the
    base layers, pins, pin order, outline and ports of the last layout, and whose
    synthesized netlist is the patched RTL synthesized again, so that equivalence
@@ -325,8 +330,8 @@ floorplan, and every figure that follows from the outline moves:
      - six of each net, at y = 943.36 um
      - six of each net, at y = 973.60 um
    * - Scan chains on ``clk_ramp``
-     - 7 x 928 flops
-     - 7 x 1,010 flops
+     - 7 x 928 flops, chain 3 929 from release 1.3
+     - 7 x 1,010 flops, chain 4 1,011 from release 1.3
    * - ``clk_ramp`` insertion, slow (min, max)
      - 1.262, 1.479 ns
      - 1.217, 1.487 ns

@@ -1151,7 +1151,9 @@ Full scan with ``sg13g2_sdfrbp`` flops, swapped after the floorplan and stitched
 by location after the first global placement: eight chains, seven in the ramp
 domain and one in the fabric domain, so no chain crosses a clock. No chain ends
 on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers
-and forces no clock.
+and forces no clock. From release 1.3 the held-start register is linked into one
+ramp chain by the ECO (section Spare cells), which then holds one flop more than
+the others.
 
 Sign-off timing
 ---------------
@@ -1218,9 +1220,10 @@ an ``a21oi`` or ``o21ai`` with one input left low is a NAND2, and a ``nor2`` or
 The flip-flop's clock and reset are tied low as well. It is held in reset, sees
 no clock edge and costs leakage only, the clock trees gain no sink, and it is in
 no scan chain. A change that uses it connects its clock to the nearest leaf net
-of the right clock with a sink to spare under the fanout limit, and its reset to
-the reset net of the registers it joins. It then stays outside the chains, so
-its stuck-at faults are not tested.
+of the right clock with a sink to spare under the fanout limit, its reset to the
+reset tree of the registers it joins, and links it into the scan chain of a
+register on the same leaf, right after that register, so that it is tested as
+every other register is.
 
 Spread
 ~~~~~~
@@ -1267,21 +1270,34 @@ The tie nets are then routed with the rest of the routing in place.
 
 In tomato_clm the read band between capture buffer 1 and correction bank 1 is
 filled by the read registers, and no free run near its middle is long enough for
-a flip-flop. Twenty raster points there, a patch of about 70 by 30 um, are up to
-189 um from a whole group. A change in that patch can still take the gates of
-the two nearest groups, which lie within 150 um of most of it.
+a flip-flop. Twenty raster points there, a patch of about 70 by 30 um, are 150 to
+189 um from the nearest whole group.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 A change is written as a script on the routed database. It finds the registers
-that it touches by name, which synthesis keeps, takes for each new gate the
-nearest free spare of the kind it needs, and moves that spare's inputs from its
-tie cell to the change's nets. The nets whose pins changed lose their wires and
-are routed again. No cell is added, moved or resized, so the base layers stay as
-they are, and the sign-off configuration holds that with a ``[frozen]`` table
-whose start is the spares layout. The RTL of the change is a patch in eco/, and
-its synthesis is the reference that the routed netlist must equal.
+that it touches by name, which synthesis keeps, and takes its gates from the
+nearest group that can serve all of them, a complex gate standing in for a
+simpler one where the group has no more of that kind. That spends one group and
+leaves the others whole. The spares' inputs move from their tie cells to the
+change's nets, and the nets whose pins changed lose their wires and are routed
+again. No cell is added, moved or resized, so the base layers stay as they are,
+and the sign-off configuration holds that with a ``[frozen]`` table whose start
+is the spares layout. The RTL of the change is a patch in eco/, and its
+synthesis is the reference that the routed netlist must equal.
+
+The held-start fix of release 1.3 takes eleven cells of one group: the
+flip-flop for ``entry_ready_q``, two NOR2 for its next state, an inverter, an
+``o21ai``, a second inverter and the mux for the learn flag, and two NAND2 with
+two inverters for the capture and the waiting read. Group 26 of tomato_clm serves
+it, 54 to 91 um from the update's registers, and group 37 of tomato_clm_c3, 87 to
+115 um away. The inverters beyond the group's two are its ``xnor2`` and
+``a21oi``. Each fix links its register into a ramp chain (chain 3 of tomato_clm,
+chain 4 of tomato_clm_c3), which grows by one flop. With that group spent, the
+points around the update engine are farther from a whole group: 198 raster
+points of tomato_clm are beyond 150 um, up to 206 um, and 273 of tomato_clm_c3,
+up to 229 um.
 
 Derivative tomato_clm_c3
 ------------------------
