@@ -495,3 +495,75 @@ carries the fixes.
        the first round.
      - Run r19: each of the 18 enlarged pads named in the balance report is
        in the final DEF with its size
+
+Release 1.3 review
+------------------
+
+The two ECOs of release 1.3, spares and held_start (plan, sections Spare cells
+and Schedule and deadline), were reviewed by a reader new to the project, given
+the block requirements, the plan, the interface specification, the ECO scripts
+and patches, and the reports of a working build. The reader ran the cases below
+on the patched RTL, a unit testbench of the update engine and the routed
+netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The 8-edge rule is per pulse, while table reads of several pulses add
+       up. Starts high at ``X + 5`` to ``X + 9`` and ``X + 15`` to ``X + 18``
+       read the table at every edge from ``X + 9`` to ``X + 22``. On the
+       released RTL ``a0``'s increment is lost while ``a1``'s lands (entry
+       ``0x...0000c2000039`` against ``0x...ffffd9000039``). Two 8-edge pulses
+       from ``X + 5`` and ``X + 18`` do the same at order 3, and pulses from
+       ``X + 46`` and at ``X + 59`` give a deadline of 65 cycles on the fixed
+       RTL.
+     - high for releases 1.0 to 1.2, medium for 1.3
+     - The rule becomes at most 8 starts in any 19 consecutive edges. Reads at
+       every edge of 14 in a row need 9 starts within 19 edges (all 2^19
+       patterns were counted), so the rule keeps the write by ``X + 63``,
+       never drops an update and keeps releases 1.0 to 1.2 whole.
+     - held-start cases of ``sequencer``: the three cases above
+   * - DR-36
+     - A configuration access of the correction table that the engine took
+       before the update started holds the table's request register while
+       the ramp reads, so the update's read takes the second free edge. A
+       start held 13 edges from ``X`` with an entry write committed at
+       ``X + 3`` drops the update, where the interface said it is kept.
+     - medium
+     - The drop stays whole, and the interface states that with such an
+       access waiting, keeping or dropping the update is free. The model and
+       testbench accept either outcome there, but only a whole one.
+     - held-start cases of ``sequencer``: a start held 13 edges from ``X``
+       with an entry write taken just before it
+   * - DR-37
+     - The ECO took each gate of the fix from the nearest spare of its exact
+       kind, so the third and fourth inverters came from groups 27 and 36,
+       238 and 228 um away, and spent three groups around the update engine,
+       while the nearest group still had an ``xnor2`` and an ``a21oi`` free.
+       The plan's claim that nearby groups cover the read band patch held for
+       2 of its 20 points.
+     - low
+     - The fix is taken from one group, complex gates standing in as
+       inverters and NAND2, and the ECO reports the coverage of the whole
+       groups left. The plan and integration notes give the coverage before
+       and after the fix as the reports do.
+     - held_start.rpt of ``make ECO=held_start`` (11 spares of group 26 in
+       tomato_clm, group 37 in tomato_clm_c3; 198 and 273 raster points then
+       beyond 150 um)
+   * - DR-38
+     - The fix's register was in no scan chain (SCE and SCD tied), so a
+       stuck-at fault on ``entry_ready_q``, which would drop every update,
+       could not be tested.
+     - low
+     - The ECO links the register into the chain of a register on its own
+       clock leaf, after it, with new connections only, and writes the chain
+       list again (chain 3 of tomato_clm, chain 4 of tomato_clm_c3).
+     - ``make ECO=held_start scan-shift`` on both designs (SCAN SHIFT PASS)
+       and the sign-off's slack in shift mode

@@ -260,12 +260,14 @@ longer corrupt the correction table. Either the update adds every increment to
 its own entry, or, when the held starts' table reads keep it from reading its
 entry before the first increment is due, it is dropped whole and leaves the
 entry and GAIN as they were (interface specification, section Sequencer and
-ramp). ``alarm_update`` is set in both cases. The 8-edge rule on a held start
-therefore bounds only the deadline: held up to 8 edges, the table write lands by
-``X + 63`` and ``seq_update_busy`` falls by ``X + 64``, and no update is dropped
-at either order. A start stuck high, for a whole chirp or longer, drops at most
-the update in progress, and the block learns again once the start falls.
-Releases 1.0 to 1.2 require the sequencer to keep to 8 edges.
+ramp). ``alarm_update`` is set in both cases. The sequencer's rule, at most 8
+starts in any 19 consecutive edges, therefore bounds only the deadline: under it
+the table write lands by ``X + 63``, ``seq_update_busy`` falls by ``X + 64``, and
+no update is dropped at either order. A start stuck high, for a whole chirp or
+longer, drops at most the update in progress, and the block learns again once
+the start falls. Releases 1.0 to 1.2 need the same rule for correctness, and
+the 8 consecutive edges that their notes gave are not enough (design review
+DR-35).
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -195,14 +195,24 @@ and the update is dropped: it writes neither the entry nor GAIN, and
 the update adds every increment to its own entry. A start during an update sets
 ``alarm_update`` in both cases.
 
-A start held for up to 8 edges never drops an update at either order. It can
-delay the table write, and the fall of ``seq_update_busy`` with it, by up to 13
-cycles, so the deadline stays within 64 cycles. A start held longer can delay
-the write beyond the deadline (specification, sections Ramp generator and
-Schedule and deadline). The limit of 8 edges is therefore a condition of the
-deadline only. This holds from release 1.3. Releases 1.0 to 1.2 require a start
-to be held for at most 8 consecutive edges, because a longer one there can lose
-increments or write another update's coefficients (design review DR-26).
+A configuration access of the correction table that the block has already
+taken when the update starts goes to the table first, so the update's read then
+needs a second edge without a ramp read. Whether such an update is kept or
+dropped is free, and it is whole either way.
+
+The sequencer must sample ``seq_chirp_start`` high at most 8 times in any 19
+consecutive edges. Under that rule the ramp never reads the table at 14 edges in
+a row, so no update is dropped at either order, and the reads can delay the
+table write, and the fall of ``seq_update_busy`` with it, by up to 13 cycles, so
+the deadline stays within 64 cycles (specification, sections Ramp generator and
+Schedule and deadline). Starts beyond the rule can delay the write past the
+deadline, but from release 1.3 they never corrupt the table, so the rule is a
+condition of the deadline only. Releases 1.0 to 1.2 need the rule for
+correctness, because a read held off too long there loses increments or writes
+another update's coefficients (design review DR-26 and DR-35). Their earlier
+wording, at most 8 consecutive edges high, is not enough: two shorter pulses can
+read the table as long as one pulse of 9 edges.
+
 ``pll_fcw`` shows chirp cycle 0 from edge ``n + 8``. The chirp lasts
 ``16 * 2^s`` cycles of the profile's segment shift ``s``. Between chirps
 ``pll_fcw`` is the start word of the profile on ``seq_profile`` eight cycles
@@ -765,3 +775,8 @@ last data word (or its header, for a read) and the answer's first word.
        ``X + 9`` to ``X + 22`` (``X + 32`` at ``FIT_ORDER`` 3)
      - the update is dropped whole and its entry and GAIN keep their values
        (from release 1.3)
+   * - chirp start
+     - the same with a correction-table access taken before the update starts
+       and waiting for the table
+     - order free: the update is kept or dropped, whole either way (from
+       release 1.3)

@@ -578,10 +578,12 @@ cycles in tomato_clm_c3 too, and only the moment buffer writes move. A ramp read
 at the edge where the table write is due delays the write by one cycle, and
 ``seq_update_busy`` with it. Each further read that meets the delayed write
 delays it by one more cycle, which only a start pulse held high for several
-cycles can cause. A pulse held for 8 edges reads the table for 13 edges in a
-row, so the write then lands at ``X + 63`` at the latest (a pulse held from
-``X + 46``), and ``seq_update_busy`` falls by ``X + 64``, within the deadline. A
-pulse held longer delays the write further, and the update is late. The update
+cycles can cause. Under the interface's rule of at most 8 starts in any 19
+consecutive edges the ramp reads the table for at most 13 edges in a row (a
+pulse of 8 edges reads it for 13, and 14 reads in a row take 9 starts within 19
+edges), so the write lands at ``X + 63`` at the latest (a pulse held from
+``X + 46``), and ``seq_update_busy`` falls by ``X + 64``, within the deadline.
+More starts delay the write further, and the update is late. The update
 of a segment still ends before the next segment's shadow transfer, because a
 start drops the running segment and the next transfer comes at least 64 cycles
 after the last start, while the reads end 9 edges after it. The last segment's
@@ -598,7 +600,12 @@ before it, the update clears its learn flag: it adds no increment, writes
 neither the table nor GAIN, and ends at ``X + 51`` as with CONTROL.LEARN at 0.
 The ramp must read at every edge from ``X + 9`` to ``X + 22`` for that (``X +
 32`` at ``FIT_ORDER`` 3), which takes starts held for 9 edges or more from ``X +
-5`` (19 or more at ``FIT_ORDER`` 3). A read that is still waiting when the
+5`` (19 or more at ``FIT_ORDER`` 3), or 9 starts within 19 edges in any pattern.
+A configuration access of the table that the engine posted before the update
+started holds the request register until an edge without a ramp read, and the
+update's read then takes the next such edge, which can move the drop by an edge.
+The interface leaves the outcome free in that case, since the posting edge is
+not seen at the ports. A read that is still waiting when the
 update ends is withdrawn, and a word that returns after the end is not
 captured, so a configuration write that follows cannot be overwritten by it.
 Releases 1.0 to 1.2 lack this register. There the late word overwrote the
