@@ -29,6 +29,21 @@ tomato_clm_c3,setup_slack_ns,0.810779
 tomato_clm_c3,synth_cells,47100
 tomato_clm_c3,timed_endpoints,42852
 tomato_clm_c3,wire_length_um,3.04702e+06
+tomato_clm_c3_spares,bench_edges_per_cycle,8
+tomato_clm_c3_spares,bench_update_deadline_cycles,51
+tomato_clm_c3_spares,cell_area_um2,979373
+tomato_clm_c3_spares,core_area_um2,3.09824e+06
+tomato_clm_c3_spares,die_area_um2,3.15283e+06
+tomato_clm_c3_spares,excepted_endpoints,14254
+tomato_clm_c3_spares,exceptions,9
+tomato_clm_c3_spares,hold_slack_ns,0.086268
+tomato_clm_c3_spares,max_delays_ns,47.272
+tomato_clm_c3_spares,period_ns,7.272
+tomato_clm_c3_spares,power_mw,39.3729
+tomato_clm_c3_spares,setup_slack_ns,0.810857
+tomato_clm_c3_spares,synth_cells,47100
+tomato_clm_c3_spares,timed_endpoints,42852
+tomato_clm_c3_spares,wire_length_um,3.06051e+06
 tomato_clm_spares,bench_edges_per_cycle,8
 tomato_clm_spares,bench_update_deadline_cycles,51
 tomato_clm_spares,cell_area_um2,900274

@@ -61,3 +61,19 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# RELEASE 1.2 BARS, MOVED BY THE COST OF THE ECOS
+# Clock power may rise by what the spares cost on the router's moved clock wires (0.0035 mW,
+# run r23) and by the fix's register on a clock leaf (0.0028 mW), so 8.65 mW becomes
+# 8.656 mW. The spares and the fix leave setup and hold as they were.
+[[goal]]
+figure = "clock_power_mw"
+max = 8.656
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.758
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.082
