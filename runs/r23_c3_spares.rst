@@ -2,7 +2,7 @@ r23: tomato_clm_c3_spares
 =========================
 
 ``make DESIGN=tomato_clm_c3 ECO=spares signoff SIGNOFF_FLAGS="--record -j 8"``
-in the working tree at commit 4b3af0b, whose layout stages are those of the
+in the working tree at commit 03d2659, whose layout stages are those of the
 release. Make rebuilt the released layout of tomato_clm_c3 first: its final DEF
 is byte for byte that of run r20 (release 1.2). The spares stage placed 80
 groups, and the target took 41 minutes.
