@@ -376,10 +376,11 @@ targets by 7 ps (mean) and 3 ps (spread).
        ECO, built from spare cells with new connections only: a register
        records that the update's entry has been read, and an update whose
        first increment comes before that is dropped whole, as with LEARN 0.
-       A read still waiting when an update ends is withdrawn and a late word
-       is not captured, so a configuration write behind a dropped update
-       lands intact. A start held up to 8 edges still never drops an update,
-       and the write still lands by ``X + 63``.
+       Increments wait for the entry, and a word that returns after the
+       update has ended is not captured, so a configuration write behind or
+       ahead of a dropped update lands intact. Under the sequencer's rule
+       (DR-35) no update is dropped, and the write still lands by
+       ``X + 63``.
      - ``sequencer`` of the held_start configuration (starts held 1, 8, 9,
        14, 24, 40, 49 and 1,100 edges from ``X - 9`` to ``X + 46``, entry
        writes behind a dropped update, recovery chirps, at both orders and

@@ -605,10 +605,14 @@ A configuration access of the table that the engine posted before the update
 started holds the request register until an edge without a ramp read, and the
 update's read then takes the next such edge, which can move the drop by an edge.
 The interface leaves the outcome free in that case, since the posting edge is
-not seen at the ports. A read that is still waiting when the
-update ends is withdrawn, and a word that returns after the end is not
-captured, so a configuration write that follows cannot be overwritten by it.
-Releases 1.0 to 1.2 lack this register. There the late word overwrote the
+not seen at the ports. The entry registers take an increment only once the
+entry is in them. A configuration write that the engine queued before the update
+waits in those registers for the table, and a dropped update would otherwise add
+its increments to that write's data. A read that is still waiting when a
+dropped update ends goes to the table afterwards, and its word is not captured,
+because the capture also needs the update to be busy, so a configuration write
+that follows cannot be overwritten by it. Releases 1.0 to 1.2 lack this
+register. There the late word overwrote the
 increments already added, or the write overtook the read and stored the
 previous entry's coefficients with this update's increments (design review
 DR-26), which is why they limit a held start to 8 edges.
@@ -1297,7 +1301,7 @@ synthesis is the reference that the routed netlist must equal.
 The held-start fix of release 1.3 takes eleven cells of one group: the
 flip-flop for ``entry_ready_q``, two NOR2 for its next state, an inverter, an
 ``o21ai``, a second inverter and the mux for the learn flag, and two NAND2 with
-two inverters for the capture and the waiting read. Group 26 of tomato_clm serves
+two inverters that gate the capture and the increments. Group 26 of tomato_clm serves
 it, 54 to 91 um from the update's registers, and group 37 of tomato_clm_c3, 87 to
 115 um away. The inverters beyond the group's two are its ``xnor2`` and
 ``a21oi``. Each fix links its register into a ramp chain (chain 3 of tomato_clm,

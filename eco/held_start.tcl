@@ -42,9 +42,8 @@ set busy [register_net u_update.busy_q]
 set job_learn [register_net u_update.job_learn_q]
 set increment_now [register_net u_update.increment_now_q]
 set entry_capture [register_net u_update.entry_capture_q]
-set read_wanted [register_net u_update.read_wanted_q]
-set update_cells [lmap net [list $busy $job_learn $increment_now $entry_capture $read_wanted] {register_cell $net}]
-set fix_cells [lmap net [list $busy $job_learn $increment_now $entry_capture $read_wanted $shadow_event] {register_cell $net}]
+set update_cells [lmap net [list $busy $job_learn $increment_now $entry_capture] {register_cell $net}]
+set fix_cells [lmap net [list $busy $job_learn $increment_now $entry_capture $shadow_event] {register_cell $net}]
 
 set xs [lmap inst $fix_cells {[$inst getBBox] xCenter}]
 set ys [lmap inst $fix_cells {[$inst getBBox] yCenter}]
@@ -245,19 +244,21 @@ set capture_input [[$capture_flop findITerm D] getNet]
 set capture_off [make_gate nand2 [list $capture_input $busy] held_start_capture_off]
 connect_pin $capture_flop D [make_gate inv [list $capture_off] held_start_capture_next]
 
-# WAITING READ
-# The logic that read_wanted_q feeds sees it only while the update is busy. The scan path
-# keeps the register's own output.
-set read_loads {}
-foreach iterm [$read_wanted getITerms] {
+# INCREMENTS
+# The entry registers take an increment only once the entry is in them, so the logic that
+# increment_now_q feeds sees it gated by entry_ready_q. The learn flag above and the scan
+# path keep the register's own output.
+set increment_loads {}
+foreach iterm [$increment_now getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-    lappend read_loads $iterm
+    if {[string match spare_* [[$iterm getInst] getName]]} continue
+    lappend increment_loads $iterm
 }
-set read_off [make_gate nand2 [list $read_wanted $busy] held_start_read_off]
-set read_on [make_gate inv [list $read_off] held_start_read_on]
-foreach iterm $read_loads {
+set increment_off [make_gate nand2 [list $increment_now $entry_ready] held_start_increment_off]
+set increment_on [make_gate inv [list $increment_off] held_start_increment_on]
+foreach iterm $increment_loads {
     $iterm disconnect
-    $iterm connect $read_on
+    $iterm connect $increment_on
 }
 
 # SCAN

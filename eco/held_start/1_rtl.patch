@@ -18,16 +18,7 @@
        end
      end
    end
-@@ -488,7 +492,7 @@
-   assign config_moment = item.target == TARGET_MOMENTS;
-   assign config_gain = ~config_table & ~config_moment;
- 
--  assign read_wanted = shadow_event | read_wanted_q;
-+  assign read_wanted = shadow_event | (read_wanted_q & busy_q);
-   assign write_wanted = (busy_q & job_learn_q & slot_q == 6'(WRITE_SLOT)) | write_wanted_q;
-   assign post_read = read_wanted & table_free;
-   assign post_write = write_wanted & ~read_wanted & table_free;
-@@ -540,10 +544,25 @@
+@@ -540,10 +544,26 @@
      end else begin
        table_return_q <= {table_return_q[0], table_accept & ~table_write_q};
        table_return_update_q <= {table_return_update_q[0], table_update_q};
@@ -39,8 +30,9 @@
 +  // LATE ENTRY
 +  // Held starts can keep the update's read off the table until its first increment is due.
 +  // The update then drops its increments and ends as with LEARN 0, so that neither the table
-+  // nor the gain estimate takes a part of them. A read still waiting when the update ends is
-+  // withdrawn, and a late word is not captured.
++  // nor the gain estimate takes a part of them. Increments go into the entry registers only
++  // once the entry is in them, because a configuration write queued ahead of the update
++  // waits there for the table, and a late word is not captured.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      entry_ready_q <= 1'b0;
@@ -54,3 +46,12 @@
    // ENTRY
    // The entry is read at the start of an update, takes the increments in place and is
    // written back whole. Configuration writes pass through it too.
+@@ -581,7 +601,7 @@
+     logic [COEF_BITS-1:0] value_q;
+ 
+     if (coefficient < LEARNED) begin : g_learned
+-      assign entry_increment = increment_now_q & increment_index_q == 2'(coefficient);
++      assign entry_increment = increment_now_q & entry_ready_q & increment_index_q == 2'(coefficient);
+     end else begin : g_kept
+       assign entry_increment = 1'b0;
+     end
