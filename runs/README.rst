@@ -233,6 +233,26 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 43,343
      - 47.02% placed
+   * - r22 (tomato_clm_spares)
+     - 4b3af0b
+     - spares ECO, whole run, SIGNOFF PASS
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - 47.02% placed, 45.28% routed with the spares
+   * - r23 (tomato_clm_c3_spares)
+     - 03d2659
+     - spares ECO, whole run, SIGNOFF PASS
+     - +0.811 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,100
+     - 46.97% placed, 45.39% routed with the spares
 
 Records of the runs that decided something:
 
@@ -262,3 +282,7 @@ Records of the runs that decided something:
 - r20_c3_release_1_2.rst: release 1.2 of tomato_clm_c3, the whole run with the release bars.
 - r21_release_1_2.rst: release 1.2 of tomato_clm, the whole run with the release bars on its
   unchanged layout.
+- r22_spares.rst: the spares ECO of tomato_clm, its spare groups and coverage, and the whole
+  run against release 1.2's figures.
+- r23_c3_spares.rst: the spares ECO of tomato_clm_c3 and its whole run with the release 1.2
+  bars.
