@@ -530,19 +530,26 @@ netlists.
        every edge of 14 in a row need 9 starts within 19 edges (all 2^19
        patterns were counted), so the rule keeps the write by ``X + 63``,
        never drops an update and keeps releases 1.0 to 1.2 whole.
-     - held-start cases of ``sequencer``: the three cases above
+     - held-start cases of ``sequencer``: the three cases above (dropped
+       at order 2, the second also at order 3, the third kept with a deadline
+       of 65 cycles; the released RTL loses increments in the dropped ones),
+       and two patterns within the rule with 13 reads in a row, which keep
+       the update and the write by ``X + 63``
    * - DR-36
      - A configuration access of the correction table that the engine took
        before the update started holds the table's request register while
        the ramp reads, so the update's read takes the second free edge. A
-       start held 13 edges from ``X`` with an entry write committed at
-       ``X + 3`` drops the update, where the interface said it is kept.
+       start held 13 edges from ``X`` with an entry write that the engine
+       queues after the ramp's reads have begun drops the update, where the
+       interface said it is kept.
      - medium
      - The drop stays whole, and the interface states that with such an
        access waiting, keeping or dropping the update is free. The model and
        testbench accept either outcome there, but only a whole one.
      - held-start cases of ``sequencer``: a start held 13 edges from ``X``
-       with an entry write taken just before it
+       with an entry write queued ahead (dropped at order 2, kept at order 3),
+       and a read queued ahead of starts that leave ``X + 22`` as the first
+       free edge (dropped at both orders); each outcome whole
    * - DR-37
      - The ECO took each gate of the fix from the nearest spare of its exact
        kind, so the third and fourth inverters came from groups 27 and 36,
