@@ -118,6 +118,7 @@ dict for {group spares} $groups {
     if {$distance < $best_distance} {
         set best_distance $distance
         set best_plan $plan
+        set best_group $group
     }
 }
 if {![llength $best_plan]} {
@@ -340,6 +341,60 @@ foreach line $chain_lines {
 close $scan_file
 puts "scan: [$ready_flop getName] joins chain $chain after $before_name, before [$scan_after getName]"
 
+# FANOUT
+# A net that the fix loads beyond the kit's fanout limit of 8 gets one of the group's spare
+# buffers, which takes the fix's pins and the existing loads nearest to it until both nets
+# keep to the limit. The group's buffers are otherwise left free.
+proc net_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }
+}
+
+set buffers {}
+foreach inst [dict get $groups $best_group] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $used [$inst getName]]} {
+        lappend buffers [list $inst [[$inst getMaster] getName]]
+    }
+}
+set buffers [lmap entry [lsort -index 1 $buffers] {lindex $entry 0}]
+set buffered {}
+foreach net [list $shadow_event $learn $busy $job_learn $entry_capture $entry_ready] {
+    set loads [net_loads $net]
+    if {[llength $loads] <= $clock_fanout} continue
+    if {![llength $buffers]} {
+        error "[$net getName] has [llength $loads] loads and no spare buffer is left"
+    }
+    set buffer [lindex $buffers 0]
+    set buffers [lrange $buffers 1 end]
+    dict set used [$buffer getName] "buffer [[$buffer getMaster] getName]"
+    set box [$buffer getBBox]
+    set ranked {}
+    set own 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set distance [expr {abs([[$inst getBBox] xCenter] - [$box xCenter]) + abs([[$inst getBBox] yCenter] - [$box yCenter])}]
+        if {[string match spare_* [$inst getName]]} {
+            set distance -1
+            incr own
+        } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+            set distance 1e12
+        }
+        lappend ranked [list $iterm $distance]
+    }
+    set moving [expr {max([llength $loads] + 1 - $clock_fanout, $own)}]
+    set branch [new_output $buffer X "[$net getName]_held_start"]
+    connect_pin $buffer A $net
+    foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$moving - 1}]] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    lappend buffered [format "%s: %d loads, %d moved behind %s" [$net getName] [llength $loads] $moving [$buffer getName]]
+    puts [lindex $buffered end]
+}
+
 # ROUTE THE CHANGED NETS
 # Only connections change, so the wires of every net with a changed pin are taken out and
 # routed again.
@@ -385,6 +440,10 @@ foreach name [lsort [dict keys $used]] {
         [um [expr {abs([$box xCenter] - $center_x) + abs([$box yCenter] - $center_y)}]] [join $outputs]]
 }
 puts $file "scan: [$ready_flop getName] in chain $chain after $before_name, before [$scan_after getName]"
+puts $file "nets buffered for fanout: [llength $buffered]"
+foreach line $buffered {
+    puts $file "  $line"
+}
 lassign [coverage_shortfall] short_count short_farthest free_groups
 puts $file [format "whole free groups: %d; points beyond %.0f um of every one: %d, farthest %.1f um" \
     $free_groups $spare_reach $short_count $short_farthest]
