@@ -29,6 +29,21 @@ tomato_clm_c3,setup_slack_ns,0.810779
 tomato_clm_c3,synth_cells,47100
 tomato_clm_c3,timed_endpoints,42852
 tomato_clm_c3,wire_length_um,3.04702e+06
+tomato_clm_c3_held_start,bench_edges_per_cycle,8
+tomato_clm_c3_held_start,bench_update_deadline_cycles,51
+tomato_clm_c3_held_start,cell_area_um2,979373
+tomato_clm_c3_held_start,core_area_um2,3.09824e+06
+tomato_clm_c3_held_start,die_area_um2,3.15283e+06
+tomato_clm_c3_held_start,excepted_endpoints,14256
+tomato_clm_c3_held_start,exceptions,9
+tomato_clm_c3_held_start,hold_slack_ns,0.08629
+tomato_clm_c3_held_start,max_delays_ns,47.272
+tomato_clm_c3_held_start,period_ns,7.272
+tomato_clm_c3_held_start,power_mw,39.3805
+tomato_clm_c3_held_start,setup_slack_ns,0.810957
+tomato_clm_c3_held_start,synth_cells,47135
+tomato_clm_c3_held_start,timed_endpoints,42858
+tomato_clm_c3_held_start,wire_length_um,3.06284e+06
 tomato_clm_c3_spares,bench_edges_per_cycle,8
 tomato_clm_c3_spares,bench_update_deadline_cycles,51
 tomato_clm_c3_spares,cell_area_um2,979373
