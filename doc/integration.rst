@@ -349,6 +349,9 @@ floorplan, and every figure that follows from the outline moves:
 
 The insertion delays are those of release 1.2's Liberty views, built from the
 layout of run r19, at the smallest input slew, read as for tomato_clm above.
+Release 1.3's views, built from the held_start layouts, give the same
+``clk_ramp`` figures at the slow corner for tomato_clm_c3 (1.217 and 1.487 ns);
+the other figures were not read again.
 The earliest ``clk_ramp`` arrival is an SRAM clock pin: the derivative's SRAM
 clocks lead their own registers by 0.07 to 0.19 ns at the slow corner. The pins
 keep their order and edge, but their places scale with the outline, so

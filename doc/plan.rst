@@ -1298,13 +1298,16 @@ and the sign-off configuration holds that with a ``[frozen]`` table whose start
 is the spares layout. The RTL of the change is a patch in eco/, and its
 synthesis is the reference that the routed netlist must equal.
 
-The held-start fix of release 1.3 takes eleven cells of one group: the
+The held-start fix of release 1.3 takes eleven cells of one group (twelve in
+tomato_clm, see below): the
 flip-flop for ``entry_ready_q``, two NOR2 for its next state, an inverter, an
 ``o21ai``, a second inverter and the mux for the learn flag, and two NAND2 with
 two inverters that gate the capture and the increments. Group 26 of tomato_clm serves
 it, 54 to 91 um from the update's registers, and group 37 of tomato_clm_c3, 87 to
 115 um away. The inverters beyond the group's two are its ``xnor2`` and
-``a21oi``. Each fix links its register into a ramp chain (chain 3 of tomato_clm,
+``a21oi``. In tomato_clm ``shadow_event`` already drove eight pins, so the
+group's ``buf_2`` drives the fix's two and the nearest existing one, which keeps
+both nets within the fanout limit of 8. Each fix links its register into a ramp chain (chain 3 of tomato_clm,
 chain 4 of tomato_clm_c3), which grows by one flop. With that group spent, the
 points around the update engine are farther from a whole group: 198 raster
 points of tomato_clm are beyond 150 um, up to 206 um, and 273 of tomato_clm_c3,

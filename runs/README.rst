@@ -253,6 +253,36 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 47,100
      - 46.97% placed, 45.39% routed with the spares
+   * - r24 (tomato_clm_held_start)
+     - f492647
+     - held_start closing run, SIGNOFF FAIL (electrical: one net's fanout)
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,589
+     - 45.28% routed
+   * - r25 (tomato_clm_c3_held_start)
+     - f492647
+     - held_start closing run, SIGNOFF PASS
+     - +0.811 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,135
+     - 45.39% routed
+   * - r26 (tomato_clm_held_start)
+     - 4fe8c4c
+     - held_start closing run, SIGNOFF PASS
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,589
+     - 45.28% routed
 
 Records of the runs that decided something:
 
@@ -286,3 +316,7 @@ Records of the runs that decided something:
   run against release 1.2's figures.
 - r23_c3_spares.rst: the spares ECO of tomato_clm_c3 and its whole run with the release 1.2
   bars.
+- r24_held_start_electrical.rst: tomato_clm's first held_start closing run, which failed on the
+  fanout of a net that the fix extends, and the buffer from the same spare group that mends it.
+- r25_c3_held_start_closing.rst: the held_start closing run of tomato_clm_c3.
+- r26_held_start_closing.rst: the held_start closing run of tomato_clm.

@@ -59,6 +59,21 @@ tomato_clm_c3_spares,setup_slack_ns,0.810857
 tomato_clm_c3_spares,synth_cells,47100
 tomato_clm_c3_spares,timed_endpoints,42852
 tomato_clm_c3_spares,wire_length_um,3.06051e+06
+tomato_clm_held_start,bench_edges_per_cycle,8
+tomato_clm_held_start,bench_update_deadline_cycles,51
+tomato_clm_held_start,cell_area_um2,900274
+tomato_clm_held_start,core_area_um2,2.93112e+06
+tomato_clm_held_start,die_area_um2,2.98423e+06
+tomato_clm_held_start,excepted_endpoints,13058
+tomato_clm_held_start,exceptions,9
+tomato_clm_held_start,hold_slack_ns,0.087237
+tomato_clm_held_start,max_delays_ns,47.272
+tomato_clm_held_start,period_ns,7.272
+tomato_clm_held_start,power_mw,36.6421
+tomato_clm_held_start,setup_slack_ns,0.75169
+tomato_clm_held_start,synth_cells,43589
+tomato_clm_held_start,timed_endpoints,39413
+tomato_clm_held_start,wire_length_um,2.81084e+06
 tomato_clm_spares,bench_edges_per_cycle,8
 tomato_clm_spares,bench_update_deadline_cycles,51
 tomato_clm_spares,cell_area_um2,900274

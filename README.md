@@ -51,6 +51,72 @@ run is named.
 | Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r14 | met |
 | Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r14 | met |
 
+## Release 1.3, in progress
+
+Release 1.3 adds spare cells to both released layouts and builds the fix of a
+start held during an update (design review DR-26) from them, in the metal and
+via layers alone, as two ECOs on the released databases: `make ECO=spares` and
+`make ECO=held_start`, each with `DESIGN=tomato_clm_c3` for the derivative. The
+released RTL, testbench and flow scripts are unchanged, so make rebuilds each
+released database first (byte for byte the final DEFs of runs r20 and r21); the
+RTL and testbench changes are the patches in eco/held_start/, applied to a copy
+of the sources (specification, sections Spare cells and Schedule and deadline;
+interface specification, section Sequencer and ramp). Each ECO has its own
+sign-off configuration with the same locked limits and a `[frozen]` table.
+
+| Figure | tomato_clm 1.1 (r21) | spares (r22) | held_start (r26) | tomato_clm_c3 1.2 (r20) | spares (r23) | held_start (r25) |
+|---|---|---|---|---|---|---|
+| Sign-off | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 |
+| Cells after layout without fill (spares and ties) | 52,711 | 54,097 (1,078 + 308) | 54,097 (12 spares taken) | 57,600 | 59,040 (1,120 + 320) | 59,040 (11 spares taken) |
+| Cell area | 882,811 um2 | 900,274 um2 | 900,274 um2 | 961,229 um2 | 979,373 um2 | 979,373 um2 |
+| Utilization, sign-off's figure | 44.69% | 45.28% | 45.28% | 44.81% | 45.39% | 45.39% |
+| Setup slack, slow corner | +0.752 ns | +0.752 ns | +0.752 ns | +0.811 ns | +0.811 ns | +0.811 ns |
+| Hold slack, fast corner | +0.087 ns | +0.087 ns | +0.087 ns | +0.086 ns | +0.086 ns | +0.086 ns |
+| `clk_ramp` mean, spread (`make clocks`, slow) | 1.440, 0.194 ns | 1.440, 0.194 ns | 1.440, 0.194 ns | 1.460, 0.211 ns | 1.461, 0.211 ns | 1.461, 0.211 ns |
+| Clock power | 8.119 mW | 8.123 mW | 8.126 mW | 8.646 mW | 8.649 mW | 8.652 mW |
+| Power, of which SRAMs (estimate) | 36.627, 0.602 mW | 36.634, 0.602 mW | 36.642, 0.602 mW | 39.366, 0.658 mW | 39.373, 0.658 mW | 39.381, 0.658 mW |
+| Static IR drop | 0.123% | 0.123% | 0.123% | 0.134% | 0.134% | 0.134% |
+| Update deadline | 51 cycles | 51 cycles | 51 cycles | 51 cycles | 51 cycles | 51 cycles |
+| Congestion over the moment network, routed | 38.0% (Metal2) | unchanged (global route not redone) | unchanged | 38.6% (Metal2) | unchanged | unchanged |
+| `[frozen]` figures | | 1,386 cells added, 0 moved or removed, 708 nets rerouted | 0 cells added, moved, removed or resized; 33 nets rerouted | | 1,440 added, 0 moved or removed, 734 rerouted | 0 cells added, moved, removed or resized; 39 nets rerouted |
+| The kit's extra DRC rules | no marker (r14) | not run | not run yet | no marker (r19) | not run | not run yet |
+
+The held-start fix takes eleven cells of one spare group in each design, and in
+tomato_clm a buffer of the same group for a net that it loads past the fanout
+limit, and adds no cell. Its register joins a ramp scan chain. Equivalence of each routed
+netlist with the patched RTL resynthesized is proved by the sign-off's equiv
+check and by `make ECO=held_start equiv-final`. The testbench's held-start cases
+run at both orders against the model bit for bit, also in the sign-off's
+gate-level runs, and fail on the released RTL (tb/README.rst, after the patch).
+
+Closed so far:
+
+- Both designs give SIGNOFF PASS for the spares configuration (runs r22 and r23,
+  recorded) and for the held_start configuration in recorded closing runs from a
+  clean checkout (runs r26 and r25). The first closing run of tomato_clm, r24,
+  failed on the fanout of one net that the fix extends, which the ECO now
+  buffers from the same spare group.
+- A held or stuck start never corrupts the table in the testbench at both
+  orders, on the RTL and in gate-level simulation, and the new cases fail on the
+  released RTL.
+- One review by a fresh reader, four findings (DR-35 to DR-38), each fixed and
+  covered.
+
+Open for release 1.3:
+
+- The kit's extra DRC rules have not run on the final held_start layouts (about
+  four hours on one core each; a run on an earlier held_start layout was stopped
+  when the review changed it).
+- The release runs of both designs in a clean checkout of the release commit,
+  and with them the release commit itself.
+- Spare coverage: 20 raster points of tomato_clm's read band lie up to 189 um
+  from a whole group, and after the fix 198 points of tomato_clm and 273 of
+  tomato_clm_c3 around the update engine lie beyond 150 um, up to 206 and
+  229 um (plan, section Spare cells).
+- The sequencer's rule is now at most 8 starts in any 19 edges (DR-35).
+  Releases 1.0 to 1.2 need it for correctness, and their notes gave the weaker
+  8 consecutive edges.
+
 ## Release 1.2
 
 Release 1.2 holds both designs: tomato_clm as released in 1.1, with its layout
@@ -335,13 +401,11 @@ Open, stated plainly:
   Learning law).
 - The RTL raises MOMENT_FULL's clear one edge after its commit (a registered
   release); the ports cannot show the difference. Not changed.
-- A start pulse held high for 14 or more edges (24 in tomato_clm_c3) while an
-  update runs makes the update lose increments (design review DR-26). The RTL
-  is frozen and unchanged; the interface specification now limits a held pulse
-  to 8 edges, the integration notes pass the limit on to the sequencer, and the
-  testbench's `sequencer` run holds a pulse 8 edges at nine offsets. Holding
-  the engine's increment and write slots until its entry is read would remove
-  the limit in a later revision.
+- Releases 1.0 to 1.2: a start pulse held high while an update runs, 9 or more
+  edges at order 2 or two shorter pulses close together, makes the update lose
+  increments or store another update's coefficients (design review DR-26 and
+  DR-35). Their RTL is frozen; the sequencer must keep to at most 8 starts in
+  any 19 edges. Release 1.3 fixes it in both designs (section Release 1.3).
 
 ## Running it
 
@@ -353,7 +417,8 @@ It runs the sign-off command on lock, design, bench, mutants and coverage, the
 flow through detailed placement with its checks (constraints of both modes,
 supplies, floorplan, SRAM reset rule, reset-on-edge rule), equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed layout, for
-tomato_clm and then for tomato_clm_c3.
+tomato_clm and then for tomato_clm_c3, each followed by lock, design, bench,
+mutants and coverage of its held_start ECO on the patched copy of the sources.
 
 Every target below takes `DESIGN=tomato_clm_c3` to work on the derivative in
 build/tomato_clm_c3/; without it, make builds tomato_clm in build/ exactly as
@@ -384,6 +449,17 @@ clock's distribution, and the kit's extra DRC rules run on a finished layout wit
 (signoff/tomato_clm_c3.extra_rules.toml for the derivative; several hours on
 one core for the longest deck part; `-D build=FOLDER` judges a copy of the
 layout elsewhere).
+
+`ECO=spares` or `ECO=held_start` (with either design) turns the flow targets to
+that ECO, in build/eco/NAME/ (build/tomato_clm_c3/eco/NAME/): make brings the
+ECO's base up to date first, `make ECO=held_start gds` patches a copy of the
+sources into build/eco/held_start/src/, synthesizes it and builds the fix on the
+spares layout, and `make ECO=NAME signoff`, `handoff`, `handoff-commit`,
+`clocks`, `scan-shift`, `reset-x`, `equiv-final` and `function-ci` work on the
+ECO's layout and configuration (signoff/DESIGN_NAME.toml). The held_start
+reports are build/eco/held_start/pnr/reports/held_start.rpt and the spare list
+build/eco/held_start/pnr/spare_cells.txt; the extra DRC rules run with
+signoff/DESIGN_held_start.extra_rules.toml.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD and
