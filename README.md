@@ -63,11 +63,14 @@ RTL and testbench changes are the patches in eco/held_start/, applied to a copy
 of the sources (specification, sections Spare cells and Schedule and deadline;
 interface specification, section Sequencer and ramp). Each ECO has its own
 sign-off configuration with the same locked limits and a `[frozen]` table.
+Releases 1.0 to 1.2 stay buildable from their commits (9c2019a, ef7706c,
+e802a18); the flow at this commit also rebuilds the released layouts of 1.1 and
+1.2 byte for byte, while release 1.0's commit was not rebuilt.
 
 | Figure | tomato_clm 1.1 (r21) | spares (r22) | held_start (r26) | tomato_clm_c3 1.2 (r20) | spares (r23) | held_start (r25) |
 |---|---|---|---|---|---|---|
 | Sign-off | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 |
-| Cells after layout without fill (spares and ties) | 52,711 | 54,097 (1,078 + 308) | 54,097 (12 spares taken) | 57,600 | 59,040 (1,120 + 320) | 59,040 (11 spares taken) |
+| Placed cells, sign-off's count (spares and ties) | 52,711 | 54,097 (1,078 + 308) | 54,097 (12 spares taken) | 57,600 | 59,040 (1,120 + 320) | 59,040 (11 spares taken) |
 | Cell area | 882,811 um2 | 900,274 um2 | 900,274 um2 | 961,229 um2 | 979,373 um2 | 979,373 um2 |
 | Utilization, sign-off's figure | 44.69% | 45.28% | 45.28% | 44.81% | 45.39% | 45.39% |
 | Setup slack, slow corner | +0.752 ns | +0.752 ns | +0.752 ns | +0.811 ns | +0.811 ns | +0.811 ns |
