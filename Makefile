@@ -396,13 +396,18 @@ reset-x: $(SIM_NETLIST) tb/netlist/reset_x_tb.sv
 # SRAM ACCESSES
 # The workload run of the testbench on the RTL, with its plusargs and clock period from
 # design.json as the sign-off gives them, and a probe bound to the testbench that traces the
-# SRAM enables. The reads and writes of each macro are counted from the trace.
-SRAM_DIR := $(BUILD)/sram
+# SRAM enables. The reads and writes of each macro are counted from the trace. With an ECO
+# that patches the sources, the run takes the patched copy of the RTL and testbench.
+SRAM_DIR := $(if $(ECO),$(ECO_DIR),$(BUILD))/sram
 bench_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); $(1)')
 BENCH_TOP := $(call bench_field,print(d["bench"]["top"]))
 BENCH_FILES := $(call bench_field,print(" ".join(d["bench"]["files"])))
 WORKLOAD_PLUSARGS := $(call bench_field,print(" ".join(p for p in d["bench"]["plusargs"] if p.startswith("+test=workload")))) \
     +period_ns=$(call bench_field,print(d["clocks"][0]["period_ns"]))
+ifneq ($(ECO_SOURCE),)
+BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+$(ECO_SOURCE)/%: $(ECO_SOURCE)/design.json ;
+endif
 SRAM_TRACE_SOURCES := $(KIT_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v $(DESIGN_FILES) $(BENCH_FILES) scripts/sram_trace_probe.sv
 
 $(SRAM_DIR)/obj/bench: $(SRAM_TRACE_SOURCES) tools/sram_trace.vlt tools/tools.mk $(DESIGN_JSON)
