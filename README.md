@@ -22,7 +22,9 @@ unit name grey.
 
 Figures come from run r14, the whole sign-off run `make signoff` from a clean
 checkout of commit da6022a (runs/r14_release_1_1_closing.rst), unless another
-run is named.
+run is named. They describe tomato_clm's layout as released in 1.1; release 1.3
+adds spare cells and the held-start fix to it in the metal layers alone, and its
+section below gives that layout's figures, which the hand-off views describe.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -51,7 +53,7 @@ run is named.
 | Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r14 | met |
 | Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r14 | met |
 
-## Release 1.3, in progress
+## Release 1.3
 
 Release 1.3 adds spare cells to both released layouts and builds the fix of a
 start held during an update (design review DR-26) from them, in the metal and
@@ -62,19 +64,33 @@ released database first (byte for byte the final DEFs of runs r20 and r21); the
 RTL and testbench changes are the patches in eco/held_start/, applied to a copy
 of the sources (specification, sections Spare cells and Schedule and deadline;
 interface specification, section Sequencer and ramp). Each ECO has its own
-sign-off configuration with the same locked limits and a `[frozen]` table.
-Releases 1.0 to 1.2 stay buildable from their commits (9c2019a, ef7706c,
-e802a18); the flow at this commit also rebuilds the released layouts of 1.1 and
-1.2 byte for byte, while release 1.0's commit was not rebuilt.
+sign-off configuration with the same locked limits and a `[frozen]` table. The
+hand-off views under handoff/ are those of the held_start layouts, with each
+design's spare-cell list (handoff/*.spares).
+
+The release commit is the one that turns this section from "in progress" to
+"Release 1.3"; `make ECO=held_start release` and `make DESIGN=tomato_clm_c3
+ECO=held_start release` are made in clean checkouts of it (runs r27 and r28).
+The closing runs r26 (tomato_clm, clean checkout of 4fe8c4c) and r25
+(tomato_clm_c3, clean checkout of f492647) recorded the held_start figures;
+the later commits change records, documents and the SRAM-access count of an
+ECO only (after f492647 also the fanout repair, which leaves tomato_clm_c3's
+layout byte for byte r25's, as its record says), and the layouts rebuilt at
+the release commit give hand-off views byte for byte the committed ones. Releases 1.0 to 1.2 stay
+buildable from their commits (9c2019a, ef7706c, e802a18); the flow at this
+commit also rebuilds the released layouts of 1.1 and 1.2 byte for byte, while
+release 1.0's commit was not rebuilt.
 
 | Figure | tomato_clm 1.1 (r21) | spares (r22) | held_start (r26) | tomato_clm_c3 1.2 (r20) | spares (r23) | held_start (r25) |
 |---|---|---|---|---|---|---|
 | Sign-off | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 |
-| Placed cells, sign-off's count (spares and ties) | 52,711 | 54,097 (1,078 + 308) | 54,097 (12 spares taken) | 57,600 | 59,040 (1,120 + 320) | 59,040 (11 spares taken) |
+| Placed cells without spares and their ties, sign-off's count | 52,711 | 52,711 | 52,711 | 57,600 | 57,600 | 57,600 |
+| Placed cells with spares and ties | | 54,097 (1,078 + 308) | 54,097 (12 spares taken) | | 59,040 (1,120 + 320) | 59,040 (11 spares taken) |
 | Cell area | 882,811 um2 | 900,274 um2 | 900,274 um2 | 961,229 um2 | 979,373 um2 | 979,373 um2 |
+| Die area | 2,984,227 um2 | same | same | 3,152,827 um2 | same | same |
 | Utilization, sign-off's figure | 44.69% | 45.28% | 45.28% | 44.81% | 45.39% | 45.39% |
-| Setup slack, slow corner | +0.752 ns | +0.752 ns | +0.752 ns | +0.811 ns | +0.811 ns | +0.811 ns |
-| Hold slack, fast corner | +0.087 ns | +0.087 ns | +0.087 ns | +0.086 ns | +0.086 ns | +0.086 ns |
+| Setup slack, slow corner, worst path | +0.752 ns, `u_corr_bank1` `read_data[8]` | same | same | +0.811 ns, `u_corr_bank0` `read_data[34]` | same | same |
+| Hold slack, fast corner, worst path | +0.087 ns, `ts_time[5]` | same | same | +0.086 ns, `ts_time[16]` | same | same |
 | `clk_ramp` mean, spread (`make clocks`, slow) | 1.440, 0.194 ns | 1.440, 0.194 ns | 1.440, 0.194 ns | 1.460, 0.211 ns | 1.461, 0.211 ns | 1.461, 0.211 ns |
 | Clock power | 8.119 mW | 8.123 mW | 8.126 mW | 8.646 mW | 8.649 mW | 8.652 mW |
 | Power, of which SRAMs (estimate) | 36.627, 0.602 mW | 36.634, 0.602 mW | 36.642, 0.602 mW | 39.366, 0.658 mW | 39.373, 0.658 mW | 39.381, 0.658 mW |
@@ -82,7 +98,8 @@ e802a18); the flow at this commit also rebuilds the released layouts of 1.1 and
 | Update deadline | 51 cycles | 51 cycles | 51 cycles | 51 cycles | 51 cycles | 51 cycles |
 | Congestion over the moment network, routed | 38.0% (Metal2) | unchanged (global route not redone) | unchanged | 38.6% (Metal2) | unchanged | unchanged |
 | `[frozen]` figures | | 1,386 cells added, 0 moved or removed, 708 nets rerouted | 0 cells added, moved, removed or resized; 33 nets rerouted | | 1,440 added, 0 moved or removed, 734 rerouted | 0 cells added, moved, removed or resized; 39 nets rerouted |
-| The kit's extra DRC rules | no marker (r14) | not run | not run yet | no marker (r19) | not run | not run yet |
+| Timing exceptions, excepted endpoints (`make exceptions`) | 13,056 | | 13,058 | 14,254 | | 14,256 |
+| The kit's extra DRC rules | no marker (r14) | not run | running | no marker (r19) | not run | running |
 
 The held-start fix takes eleven cells of one spare group in each design, and in
 tomato_clm a buffer of the same group for a net that it loads past the fanout
@@ -92,7 +109,22 @@ check and by `make ECO=held_start equiv-final`. The testbench's held-start cases
 run at both orders against the model bit for bit, also in the sign-off's
 gate-level runs, and fail on the released RTL (tb/README.rst, after the patch).
 
-Closed so far:
+Checks outside the whole run, on both final held_start layouts rebuilt at the
+release commit's parent on this machine (hand-off views byte for byte the
+committed ones): `make ECO=held_start equiv-final` EQUIVALENT for both designs (no difference
+found); `make ECO=held_start exceptions` 13,058 and 14,256
+excepted endpoints, two more than the release's, from the new register's reset
+pin, which the reset ports reach in shift (one endpoint under the bound and one
+under the hold-only false path); `make ECO=held_start sram-accesses` on the
+patched copy gives the release's counts (tomato_clm: 351 reads and 187 writes a
+correction bank in the window; tomato_clm_c3: 388 and 201, and 480 moment
+buffer writes), so the SRAM power entered stands;
+`make ECO=held_start clocks` passes with each release's limits (tomato_clm:
+mean 1.440 ns, spread 0.194 ns, least SRAM lead 0.008 ns at the fast corner;
+tomato_clm_c3: 1.461, 0.211 and 0.031 ns), as in the closing runs. `make equiv`, which proves the placed netlist, has no held_start stage of
+its own: the ECOs place nothing, and the placed netlists are the releases'.
+
+Closed:
 
 - Both designs give SIGNOFF PASS for the spares configuration (runs r22 and r23,
   recorded) and for the held_start configuration in recorded closing runs from a
@@ -107,11 +139,9 @@ Closed so far:
 
 Open for release 1.3:
 
-- The kit's extra DRC rules have not run on the final held_start layouts (about
-  four hours on one core each; a run on an earlier held_start layout was stopped
-  when the review changed it).
-- The release runs of both designs in a clean checkout of the release commit,
-  and with them the release commit itself.
+- The kit's extra DRC rules are running on both final held_start layouts (about
+  four hours on one core each).
+- The release runs r27 and r28.
 - Spare coverage: 20 raster points of tomato_clm's read band lie up to 189 um
   from a whole group, and after the fix 198 points of tomato_clm and 273 of
   tomato_clm_c3 around the update engine lie beyond 150 um, up to 206 and
@@ -119,6 +149,8 @@ Open for release 1.3:
 - The sequencer's rule is now at most 8 starts in any 19 edges (DR-35).
   Releases 1.0 to 1.2 need it for correctness, and their notes gave the weaker
   8 consecutive edges.
+- Density is not checked (the block carries no fill), and the SRAM power is the
+  datasheet estimate, as in the earlier releases.
 
 ## Release 1.2
 
@@ -319,6 +351,8 @@ start pulse) is answered in the interface specification, not in the RTL, for
 that reason.
 
 ## What is closed and what is open
+
+Release 1.3's closed and open items are listed in its section above.
 
 Closed in release 1.2, for tomato_clm_c3 (run r19 and its release run r20):
 
