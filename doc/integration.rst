@@ -137,8 +137,8 @@ maximum clock tree paths. At the smallest input slew of their tables:
      - Slow corner, min and max (ns)
      - Fast corner, min and max (ns)
    * - ``clk_ramp``
-     - 1.262, 1.479
-     - 0.549, 0.655
+     - 1.262, 1.480
+     - 0.550, 0.655
    * - ``clk_fabric``
      - 0.977, 1.031
      - 0.422, 0.462
@@ -154,10 +154,13 @@ edges ``k - 1`` and ``k``, the domain is in reset just after edge ``k + 1``, and
 with the input rising between edges ``k - 1`` and ``k`` it accepts inputs from
 edge ``k + 4`` (interface specification, section Resets).
 
-The chirp sequencer must not hold ``seq_chirp_start`` high for more than 8
-consecutive edges (interface specification, section Sequencer and ramp). Held
-longer while an update runs, the ramp's table reads can make the update lose
-increments, in both tomato_clm and tomato_clm_c3 (design review DR-26).
+The chirp sequencer must raise ``seq_chirp_start`` on at most 8 of any 19
+consecutive edges (interface specification, section Sequencer and ramp). From
+release 1.3 the rule bounds only the update deadline, and a longer or stuck
+start drops at most the update in progress (section Held chirp start below). In
+releases 1.0 to 1.2 a start held longer while an update runs can make the update
+lose increments, in both tomato_clm and tomato_clm_c3 (design review DR-26 and
+DR-35).
 
 In func, ``scan_mode``, ``scan_en`` and every ``scan_in`` must be held at 0. The
 SRAMs' built-in self-test pins are tied inside the block (BIST enable, clock,
@@ -335,10 +338,10 @@ floorplan, and every figure that follows from the outline moves:
      - 7 x 928 flops, chain 3 929 from release 1.3
      - 7 x 1,010 flops, chain 4 1,011 from release 1.3
    * - ``clk_ramp`` insertion, slow (min, max)
-     - 1.262, 1.479 ns
+     - 1.262, 1.480 ns
      - 1.217, 1.487 ns
    * - ``clk_ramp`` insertion, fast (min, max)
-     - 0.549, 0.655 ns
+     - 0.550, 0.655 ns
      - 0.540, 0.687 ns
    * - ``clk_fabric`` insertion, slow (min, max)
      - 0.977, 1.031 ns
@@ -347,11 +350,13 @@ floorplan, and every figure that follows from the outline moves:
      - 0.422, 0.462 ns
      - 0.358, 0.381 ns
 
-The insertion delays are those of release 1.2's Liberty views, built from the
-layout of run r19, at the smallest input slew, read as for tomato_clm above.
-Release 1.3's views, built from the held_start layouts, give the same
-``clk_ramp`` figures at the slow corner for tomato_clm_c3 (1.217 and 1.487 ns);
-the other figures were not read again.
+The insertion delays of both designs are those of release 1.3's Liberty views
+under handoff/, built from the held_start layouts, read as the first entry (the
+smallest input slew) of the rising ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables. Against release 1.2's views, read the same way
+and rounded to the picosecond, only tomato_clm's ``clk_ramp`` figures moved, by
+1 ps: the slow maximum from 1.479 to 1.480 ns and the fast minimum from 0.549
+to 0.550 ns.
 The earliest ``clk_ramp`` arrival is an SRAM clock pin: the derivative's SRAM
 clocks lead their own registers by 0.07 to 0.19 ns at the slow corner. The pins
 keep their order and edge, but their places scale with the outline, so
