@@ -11,8 +11,10 @@ hand-off.
 Views
 -----
 
-``make handoff`` builds every view from the routed database into
-build/handoff/. The views that the transceiver reads at integration are also
+``make ECO=held_start handoff`` builds every view of release 1.3 from the
+held_start layout's routed database into build/eco/held_start/handoff/
+(``make handoff`` does the same for the layout released in 1.1, into
+build/handoff/). The views that the transceiver reads at integration are also
 committed under handoff/, and every whole sign-off run proves them equal to the
 ones it has just built. Each starts with a line saying that make handoff
 generated it.
@@ -183,8 +185,9 @@ crossing of a TopMetal1 strap with a TopMetal2 strap of the same net, for
 TopMetal2 straps at a pitch of 201.6 um (``VDD`` at 50.4 um and ``VSS`` at 151.2
 um in each pitch). The block holds its own drop to 3% of the supply on each rail
 from those crossings, and measured 0.12% (1.48 mV) on the workload in run r14,
-with the SRAMs' access power in. The block takes 36.6 mW on that workload at
-the typical corner, 8.1 mW of it in the clock network and 0.60 mW in the SRAMs'
+with the SRAMs' access power in, and 0.123% on the release 1.3 layout (run
+r26). The block takes 36.6 mW on that workload at
+the typical corner (36.64 mW in release 1.3), 8.1 mW of it in the clock network and 0.60 mW in the SRAMs'
 accesses, which is an estimate from their datasheets (specification, section
 Power). The drop of the transceiver's TopMetal2 grid
 adds to it, so the transceiver's grid must keep its own share within the chip's
@@ -221,7 +224,8 @@ to treat the macro as follows:
 
 Fill adds coupling capacitance that the block's views do not hold. The chip's
 timing should be run once with fill extracted, and the block's margins (setup
-+0.75 ns and hold +0.087 ns in run r14, slow and fast corner) are what that run
++0.75 ns and hold +0.087 ns in run r14, slow and fast corner, the same in
+release 1.3's run r26) are what that run
 draws on. The hold margin is small, so hold at the fast corner is the figure to
 watch.
 

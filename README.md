@@ -68,9 +68,9 @@ sign-off configuration with the same locked limits and a `[frozen]` table. The
 hand-off views under handoff/ are those of the held_start layouts, with each
 design's spare-cell list (handoff/*.spares).
 
-The release commit is the one that turns this section from "in progress" to
-"Release 1.3"; `make ECO=held_start release` and `make DESIGN=tomato_clm_c3
-ECO=held_start release` are made in clean checkouts of it (runs r27 and r28).
+`make ECO=held_start release` and `make DESIGN=tomato_clm_c3 ECO=held_start
+release` are made in clean checkouts of the release commit (runs r27 and r28),
+which the commit that records them names.
 The closing runs r26 (tomato_clm, clean checkout of 4fe8c4c) and r25
 (tomato_clm_c3, clean checkout of f492647) recorded the held_start figures;
 the later commits change records, documents and the SRAM-access count of an
