@@ -283,6 +283,26 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 43,589
      - 45.28% routed
+   * - r27 (tomato_clm_held_start)
+     - 3c9b08c
+     - release 1.3 run, SIGNOFF PASS with the release bars
+     - +0.752 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,589
+     - 45.28% routed
+   * - r28 (tomato_clm_c3_held_start)
+     - 3c9b08c
+     - release 1.3 run, SIGNOFF PASS with the release bars
+     - +0.811 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 47,135
+     - 45.39% routed
 
 Records of the runs that decided something:
 
@@ -320,3 +340,6 @@ Records of the runs that decided something:
   fanout of a net that the fix extends, and the buffer from the same spare group that mends it.
 - r25_c3_held_start_closing.rst: the held_start closing run of tomato_clm_c3.
 - r26_held_start_closing.rst: the held_start closing run of tomato_clm.
+- r27_release_1_3.rst: release 1.3 of tomato_clm, the held_start layout's whole run with the
+  release bars.
+- r28_c3_release_1_3.rst: release 1.3 of tomato_clm_c3, the same.

@@ -68,9 +68,15 @@ sign-off configuration with the same locked limits and a `[frozen]` table. The
 hand-off views under handoff/ are those of the held_start layouts, with each
 design's spare-cell list (handoff/*.spares).
 
-`make ECO=held_start release` and `make DESIGN=tomato_clm_c3 ECO=held_start
-release` are made in clean checkouts of the release commit (runs r27 and r28),
-which the commit that records them names.
+Release 1.3 is commit 3c9b08c. `make ECO=held_start release` (run r27,
+runs/r27_release_1_3.rst) and `make DESIGN=tomato_clm_c3 ECO=held_start release`
+(run r28, runs/r28_c3_release_1_3.rst), each in a clean checkout of it with an
+empty build folder, gave SIGNOFF PASS with the release bars (31 checks passed
+each; tomato_clm_c3's goals 8 of 8), nothing open in signoff/pending or
+tb/pending, every figure matching runs/signoff.csv and the committed views equal
+to the rebuilt ones. Their final DEFs are byte for byte those of the working
+build on which the checks below and the kit's extra DRC rules ran. The later
+commits add records and documents only.
 The closing runs r26 (tomato_clm, clean checkout of 4fe8c4c) and r25
 (tomato_clm_c3, clean checkout of f492647) recorded the held_start figures;
 the later commits change records, documents and the SRAM-access count of an
@@ -83,7 +89,7 @@ release 1.0's commit was not rebuilt.
 
 | Figure | tomato_clm 1.1 (r21) | spares (r22) | held_start (r26) | tomato_clm_c3 1.2 (r20) | spares (r23) | held_start (r25) |
 |---|---|---|---|---|---|---|
-| Sign-off | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 | PASS, 30 |
+| Sign-off | PASS, 30 | PASS, 30 | PASS, 30; release run r27 PASS, 31 | PASS, 30 | PASS, 30 | PASS, 30; release run r28 PASS, 31 |
 | Placed cells without spares and their ties, sign-off's count | 52,711 | 52,711 | 52,711 | 57,600 | 57,600 | 57,600 |
 | Placed cells with spares and ties | | 54,097 (1,078 + 308) | 54,097 (12 spares taken) | | 59,040 (1,120 + 320) | 59,040 (11 spares taken) |
 | Cell area | 882,811 um2 | 900,274 um2 | 900,274 um2 | 961,229 um2 | 979,373 um2 | 979,373 um2 |
@@ -109,9 +115,9 @@ check and by `make ECO=held_start equiv-final`. The testbench's held-start cases
 run at both orders against the model bit for bit, also in the sign-off's
 gate-level runs, and fail on the released RTL (tb/README.rst, after the patch).
 
-Checks outside the whole run, on both final held_start layouts rebuilt at the
-release commit's parent on this machine (hand-off views byte for byte the
-committed ones): `make ECO=held_start equiv-final` EQUIVALENT for both designs (no difference
+Checks outside the whole run, on both final held_start layouts as rebuilt in
+the working build (the same final DEFs as runs r27 and r28, hand-off views byte
+for byte the committed ones): `make ECO=held_start equiv-final` EQUIVALENT for both designs (no difference
 found); `make ECO=held_start exceptions` 13,058 and 14,256
 excepted endpoints, two more than the release's, from the new register's reset
 pin, which the reset ports reach in shift (one endpoint under the bound and one
@@ -127,8 +133,9 @@ its own: the ECOs place nothing, and the placed netlists are the releases'.
 Closed:
 
 - Both designs give SIGNOFF PASS for the spares configuration (runs r22 and r23,
-  recorded) and for the held_start configuration in recorded closing runs from a
-  clean checkout (runs r26 and r25). The first closing run of tomato_clm, r24,
+  recorded), for the held_start configuration in recorded closing runs from a
+  clean checkout (runs r26 and r25), and in release runs of the release commit
+  3c9b08c (runs r27 and r28). The first closing run of tomato_clm, r24,
   failed on the fanout of one net that the fix extends, which the ECO now
   buffers from the same spare group.
 - A held or stuck start never corrupts the table in the testbench at both
@@ -141,7 +148,6 @@ Open for release 1.3:
 
 - The kit's extra DRC rules are running on both final held_start layouts (about
   four hours on one core each).
-- The release runs r27 and r28.
 - Spare coverage: 20 raster points of tomato_clm's read band lie up to 189 um
   from a whole group, and after the fix 198 points of tomato_clm and 273 of
   tomato_clm_c3 around the update engine lie beyond 150 um, up to 206 and
