@@ -303,6 +303,16 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0 (main rules)
      - 47,135
      - 45.39% routed
+   * - r29 (tomato_clm)
+     - 9c2019a
+     - release 1.0 rebuilt from its commit, SIGNOFF PASS with the release bars
+     - +0.666 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 43,343
+     - as recorded at that commit
 
 Records of the runs that decided something:
 
@@ -343,3 +353,4 @@ Records of the runs that decided something:
 - r27_release_1_3.rst: release 1.3 of tomato_clm, the held_start layout's whole run with the
   release bars.
 - r28_c3_release_1_3.rst: release 1.3 of tomato_clm_c3, the same.
+- r29_release_1_0_rebuilt.rst: release 1.0 rebuilt and signed off from its own commit.

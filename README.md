@@ -84,8 +84,10 @@ ECO only (after f492647 also the fanout repair, which leaves tomato_clm_c3's
 layout byte for byte r25's, as its record says), and the layouts rebuilt at
 the release commit give hand-off views byte for byte the committed ones. Releases 1.0 to 1.2 stay
 buildable from their commits (9c2019a, ef7706c, e802a18); the flow at this
-commit also rebuilds the released layouts of 1.1 and 1.2 byte for byte, while
-release 1.0's commit was not rebuilt.
+commit also rebuilds the released layouts of 1.1 and 1.2 byte for byte, and
+`make release` in a clean checkout of release 1.0's commit, with the sign-off
+command of these runs, gave SIGNOFF PASS with every figure equal to that
+commit's record (run r29, runs/r29_release_1_0_rebuilt.rst).
 
 | Figure | tomato_clm 1.1 (r21) | spares (r22) | held_start (r26) | tomato_clm_c3 1.2 (r20) | spares (r23) | held_start (r25) |
 |---|---|---|---|---|---|---|
