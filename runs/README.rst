@@ -312,7 +312,7 @@ network. Hold, DRC and LVS wait for the clock tree and routing.
      - 0
      - 0 (main rules)
      - 43,343
-     - as recorded at that commit
+     - 45.11% routed
 
 Records of the runs that decided something:
 
