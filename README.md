@@ -131,6 +131,12 @@ buffer writes), so the SRAM power entered stands;
 mean 1.440 ns, spread 0.194 ns, least SRAM lead 0.008 ns at the fast corner;
 tomato_clm_c3: 1.461, 0.211 and 0.031 ns), as in the closing runs. `make equiv`, which proves the placed netlist, has no held_start stage of
 its own: the ECOs place nothing, and the placed netlists are the releases'.
+As a probe outside make, a stricter reading of the kit's antenna deck, in which
+a protection diode counts only at the metal levels that already join it to the
+gate (the kit's deck counts it at every level once any metal joins it), ran
+once by hand on both final GDS files: no marker in any of its 31 rule
+categories (31 and 34 minutes). It is not a project check and was not shown to
+flag a bad input.
 
 Closed:
 
