@@ -86,5 +86,7 @@ update's registers. The new register's clock is the tap leaf
      - 51 cycles
      - 51 cycles
 
-The kit's extra DRC rules have not run on this layout, and density was not
-checked.
+The kit's extra DRC rules had not run on this layout when this record was
+written, and density was not checked. They ran later on a copy of the same
+layout, rebuilt for release 1.3 (12,820 s, drc PASS, no marker in any of the nine
+deck parts; README, section Release 1.3).

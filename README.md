@@ -107,7 +107,7 @@ commit's record (run r29, runs/r29_release_1_0_rebuilt.rst).
 | Congestion over the moment network, routed | 38.0% (Metal2) | unchanged (global route not redone) | unchanged | 38.6% (Metal2) | unchanged | unchanged |
 | `[frozen]` figures | | 1,386 cells added, 0 moved or removed, 708 nets rerouted | 0 cells added, moved, removed or resized; 33 nets rerouted | | 1,440 added, 0 moved or removed, 734 rerouted | 0 cells added, moved, removed or resized; 39 nets rerouted |
 | Timing exceptions, excepted endpoints (`make exceptions`) | 13,056 | | 13,058 | 14,254 | | 14,256 |
-| The kit's extra DRC rules | no marker (r14) | not run | running | no marker (r19) | not run | running |
+| The kit's extra DRC rules | no marker (r14) | not run | no marker in nine deck parts (r26 layout, 3 h 13 min) | no marker (r19) | not run | no marker in nine deck parts (r25 layout, 3 h 34 min) |
 
 The held-start fix takes eleven cells of one spare group in each design, and in
 tomato_clm a buffer of the same group for a net that it loads past the fanout
@@ -151,11 +151,20 @@ Closed:
   released RTL.
 - One review by a fresh reader, four findings (DR-35 to DR-38), each fixed and
   covered.
+- The kit's extra DRC rules on both final held_start layouts, each with
+  `signoff run signoff/DESIGN_held_start.extra_rules.toml --only drc -D
+  build=COPY -j 4` on a copy of the layout (the final DEF byte for byte that of
+  release runs r27 and r28, the same GDS by `scripts/gds_compare.py`), both
+  started at the same time:
+  drc PASS, 3 of 3 items, no marker in any of the nine deck parts (front, back,
+  wells, extra 0 to 5), in 11,569 s for tomato_clm and 12,820 s for
+  tomato_clm_c3, most of it the front-end extra part (extra 0) and the
+  latch-up part (extra 4), each on one core. The command
+  notes that the SRAMs are the kit's black boxes and that density was not
+  checked.
 
 Open for release 1.3:
 
-- The kit's extra DRC rules are running on both final held_start layouts (about
-  four hours on one core each).
 - Spare coverage: 20 raster points of tomato_clm's read band lie up to 189 um
   from a whole group, and after the fix 198 points of tomato_clm and 273 of
   tomato_clm_c3 around the update engine lie beyond 150 um, up to 206 and
