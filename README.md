@@ -77,6 +77,7 @@ tb/pending, every figure matching runs/signoff.csv and the committed views equal
 to the rebuilt ones. Their final DEFs are byte for byte those of the working
 build on which the checks below and the kit's extra DRC rules ran. The later
 commits add records and documents only.
+
 The closing runs r26 (tomato_clm, clean checkout of 4fe8c4c) and r25
 (tomato_clm_c3, clean checkout of f492647) recorded the held_start figures;
 the later commits change records, documents and the SRAM-access count of an
