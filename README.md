@@ -72,8 +72,8 @@ Release 1.3 is commit 3c9b08c. `make ECO=held_start release` (run r27,
 runs/r27_release_1_3.rst) and `make DESIGN=tomato_clm_c3 ECO=held_start release`
 (run r28, runs/r28_c3_release_1_3.rst), each in a clean checkout of it with an
 empty build folder, gave SIGNOFF PASS with the release bars (31 checks passed
-each; tomato_clm_c3's goals 8 of 8), nothing open in signoff/pending or
-tb/pending, every figure matching runs/signoff.csv and the committed views equal
+each; tomato_clm_c3's goals 8 of 8), nothing open (signoff/pending holds no row,
+and there is no tb/pending), every figure matching runs/signoff.csv and the committed views equal
 to the rebuilt ones. Their final DEFs are byte for byte those of the working
 build on which the checks below and the kit's extra DRC rules ran. The later
 commits add records and documents only.
@@ -185,8 +185,8 @@ its ramp clock balanced again on global-route wires. Release 1.2 is commit
 e802a18. `make DESIGN=tomato_clm_c3 release` (run r20,
 runs/r20_c3_release_1_2.rst: 30 checks passed) and `make release` (run r21,
 runs/r21_release_1_2.rst: 30 checks passed), each in a clean checkout of it,
-gave SIGNOFF PASS with the release bars, nothing open in signoff/pending or
-tb/pending, every figure matching runs/signoff.csv and the committed views
+gave SIGNOFF PASS with the release bars, nothing open (signoff/pending holds no row,
+and there is no tb/pending), every figure matching runs/signoff.csv and the committed views
 equal to the rebuilt ones. The later commits add records and documents only. The derivative's closing run r19 (`make DESIGN=tomato_clm_c3
 signoff SIGNOFF_FLAGS="--record -j 10"` in a clean checkout of commit 130e473)
 recorded its figures; runs/r19_c3_closing.rst has its record.
