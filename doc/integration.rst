@@ -183,15 +183,16 @@ The transceiver feeds the straps from TopMetal2 horizontal straps, which it
 owns. The block's static drop is analysed with the supply applied at every
 crossing of a TopMetal1 strap with a TopMetal2 strap of the same net, for
 TopMetal2 straps at a pitch of 201.6 um (``VDD`` at 50.4 um and ``VSS`` at 151.2
-um in each pitch). The block holds its own drop to 3% of the supply on each rail
-from those crossings, and measured 0.12% (1.48 mV) on the workload in run r14,
+um in each pitch). The block holds its own drop to 1.5% of the supply on each
+rail from those crossings, its share of the 3% budget, and measured 0.12%
+(1.48 mV) on the workload in run r14,
 with the SRAMs' access power in, and 0.123% on the release 1.3 layout (run
 r26). The block takes 36.6 mW on that workload at
 the typical corner (36.64 mW in release 1.3), 8.1 mW of it in the clock network and 0.60 mW in the SRAMs'
 accesses, which is an estimate from their datasheets (specification, section
 Power). The drop of the transceiver's TopMetal2 grid
-adds to it, so the transceiver's grid must keep its own share within the chip's
-total budget minus 3%.
+adds to it, so the transceiver's grid must keep its own drop to the other 1.5%
+per rail at the block's straps.
 
 Antennas
 --------

@@ -1047,7 +1047,7 @@ With the figures entered, the same power and IR run on release 1.0's layout gave
      - 0.067% (0.80 mV)
 
 The worst drop stays at the same node, on the west edge south of the keep-out,
-against the limit of 3%. At the macros' own supply pins the worst drop rises
+against the block's share of 1.5% (section Power grid). At the macros' own supply pins the worst drop rises
 from 0.012 mV to 0.021 mV (``VDD`` of the east correction bank).
 
 Size
@@ -1149,11 +1149,14 @@ The east edge between the captures carries 98 pins.
 Power grid
 ~~~~~~~~~~
 
-Metal1 follow-pins, Metal5 horizontal straps (also across the SRAMs to reach
-their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins), and TopMetal1 vertical
-straps, which are the block's ``VDD`` and ``VSS`` pins. Nothing is drawn in the
-keep-out. Static IR drop is at most 3% per rail, fed at the crossings of the
-transceiver's TopMetal2 straps (pitch in the integration notes).
+The core grid is Metal1 follow-pin rails and TopMetal1 vertical straps, which
+are the block's ``VDD`` and ``VSS`` pins, joined by via stacks at every
+crossing. Metal5 straps are drawn only over the SRAMs, to reach their Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and connect up to TopMetal1. Nothing
+is drawn in the keep-out. The static IR-drop budget of 3% per rail is shared
+with the transceiver, whose drop adds to the block's: the block's share is 1.5%
+per rail, fed at the crossings of the transceiver's TopMetal2 straps (pitch in
+the integration notes).
 
 Scan
 ~~~~

@@ -6,7 +6,7 @@ kit = "ihp-sg13g2"
 cells = 62000                        # ceiling: twice the 31,000-cell estimate before scan, made for the cubic fit
 
 [limits]
-ir_drop_pct = 3                      # static drop per rail
+ir_drop_pct = 1.5                    # static drop per rail: the block's share of the 3% budget, the transceiver's grid takes the rest
 
 [routing]
 top_layer = "Metal5"                 # TopMetal2 belongs to the transceiver

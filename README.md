@@ -38,7 +38,7 @@ section below gives that layout's figures, which the hand-off views describe.
 | Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.194 ns spread (0.216 with the SRAM pins); fast 0.639, 0.094 | r14 | reported, release 1.1 targets met |
 | Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r14 | met |
 | Throughput | 8 edges per cycle | 8 (bench figure) | r14 | met |
-| Static IR drop | <= 3% per rail | 0.12% (1.48 mV) at 36.6 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r14 | met |
+| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.12% (1.48 mV) at 36.6 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r14 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database | r14 | met |
 | DRC, main rules | no marker | 0 | r14 | met |
 | DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 3 h 35 min (`signoff/tomato_clm.extra_rules.toml`, `--only drc`, on a copy of the layout) | r14 layout | met |
@@ -331,7 +331,7 @@ is named:
 | `clk_ramp` register spread, slow | <= 0.234 ns | 0.211 ns | met |
 | SRAM clock lead, each corner | >= 0.008 ns | 0.074 ns slow, 0.031 ns fast (capture 0) | met |
 | Clock power | <= 8.65 mW (r16) | 8.646 mW | met, 0.004 mW to spare |
-| Static IR drop | <= 3% per rail | 0.134% (1.60 mV) at 39.37 mW, of which 0.66 mW in the SRAMs (access share an estimate) | met |
+| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.134% (1.60 mV) at 39.37 mW, of which 0.66 mW in the SRAMs (access share an estimate) | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 16.6% placed, 38.6% routed (Metal2), no overflow | met |
 | DRC main rules, LVS | clean | 0 markers, 12 of 12 | met |
 | DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in (`signoff/tomato_clm_c3.extra_rules.toml`, `--only drc`, on a copy of the layout) | met |
