@@ -482,13 +482,19 @@ Register map (target 0)
      - 6
      - read
      - 0
-     - CHIRP_ACTIVE, a chirp is running
+     - CHIRP_ACTIVE, 1 from edge ``E(0)`` to ``E(16 N - 1)`` of a chirp
+       (specification, section Chirp timeline), the edges at which
+       ``pll_fcw`` shows its cycles
    * - 0x03
      - MIN_VALID
      - 15:0
      - read, write
      - 0
-     - least number of valid samples in a segment
+     - least number of valid samples in a segment. Each segment takes
+       MIN_VALID as it stands after edge ``X + 6`` of its update
+       (specification, section Schedule and deadline), so a write committed
+       at that edge or earlier applies to it and a later one from the next
+       segment on
    * - 0x04
      - CAPTURE_DROPS
      - 15:0
@@ -500,7 +506,8 @@ Register map (target 0)
      - 15:0
      - read; a write clears
      - 0
-     - valid edges dropped as misaligned, stops at 65,535
+     - valid edges dropped as misaligned, stops at 65,535, counted at edge
+       ``S + 3`` for an edge sampled at ``S``
    * - 0x10 to 0x1F
      - GAIN[p]
      - 15:0
@@ -544,6 +551,7 @@ Profiles (target 1)
      - 0xFFFF
 
 Profiles are registers and return to their reset values with the ramp domain.
+Other bits read as 0 and are ignored on write.
 
 Memory maps
 -----------
@@ -611,7 +619,8 @@ buffer. Between the two, the SRAM wrapper holds each write at ``X + 12 + q``
 (``FIT_ORDER`` 2) or ``X + 18 + q`` (``FIT_ORDER`` 3), and a write that the wrapper
 holds when a ramp reset acts still lands (section Resets).
 After the clear (and after a ramp reset) the buffer is armed again at the next
-segment 0, so it always holds sums of one chirp.
+segment 0, so it always holds sums of one chirp. A write of 1 while the flag is
+0 has no effect.
 
 .. list-table:: Limit history entry ``{profile[3:0], segment[3:0]}``, two words
    :header-rows: 1
@@ -675,11 +684,16 @@ Resets
 
 The engine sees the bridge down from two edges of ``clk_fabric`` after the
 bridge's fabric half enters reset, and up again from edge ``k + 6`` of
-``clk_fabric`` after the input's rise (``k`` as below), so CODE 6 can still
-answer a packet taken up to six fabric edges after the rise, when the ramp
+``clk_fabric`` after the rise of ``rst_ramp_n`` (``k`` as below), so CODE 6 can
+still answer a packet taken up to six fabric edges after the rise, when the ramp
 domain itself may already be out of reset. A packet whose items all committed
-before the bridge went down is answered normally, and one taken at the first
-fabric edge after the rise always gets CODE 6.
+before the bridge went down is answered normally. Once the engine sees the
+bridge go down, no later item of the open packet is carried out, even one that
+arrives after the bridge is up again. In a packet taken while the engine sees
+the bridge down, an item is carried out only if the engine sees the bridge up
+when it issues the item, and no item after the first one that is not. A packet
+taken at the first fabric edge after the rise always gets CODE 6. After
+``rst_fabric_n`` alone the first packet is answered normally.
 
 A stream partner neither offers nor takes a word from the fall of
 ``rst_fabric_n`` until the fabric domain accepts inputs again. The bridge's ramp
@@ -714,7 +728,8 @@ Collisions
 Where two requests meet on one resource, the outcome is fixed as below, or the
 order is stated to be free. A configuration item access commits at one ramp
 edge that the ports do not show, some time between the transfer of the item's
-last data word (or its header, for a read) and the answer's first word.
+last data word (or its header, for a read) and the item's own first answer word
+(its first data word for a read, the status word otherwise).
 
 .. list-table::
    :header-rows: 1

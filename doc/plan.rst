@@ -101,8 +101,8 @@ segment ``k = c >> s`` at segment cycle ``t = c mod N``.
 A start pulse that arrives while a chirp runs, or while an earlier start is in
 its latency, restarts the ramp: the new chirp's cycle 0 begins at ``n + 8`` and
 the old chirp ends at ``n + 7``. The segment that the old chirp was in is then
-dropped: it is not monitored and not learned. Updates of its completed segments
-go on as usual.
+dropped: it is not monitored and not learned, but the capture keeps its words.
+Updates of its completed segments go on as usual.
 
 Outside chirps (the ramp reset between chirps, at least 1 us or 138 cycles) the
 word is the idle word: the start word of the profile on ``seq_profile``, with
@@ -654,6 +654,13 @@ configuration clears its full flag. A sample whose turn falls on a held buffer
 is dropped and counted in CAPTURE_DROPS. So a read-back is never overwritten
 part-way.
 
+Clearing CAPTURE stops the words without moving the write position, and setting
+it again continues from there. A write of CAPTURE, DECIMATION or CAPTURE_LANE
+applies from the first sample taken after its commit, and each word is taken
+under one setting. For an edge sampled at ``S``, the monitor registers the word
+at ``S + 3`` and it reaches its buffer at ``S + 5``. A full flag is set at
+``S + 4``, and a dropped word counts in CAPTURE_DROPS at ``S + 5``.
+
 Alarms
 ~~~~~~
 
@@ -673,10 +680,11 @@ Both alarm outputs are registered at the east edge. Their timing at the port:
    * - exceedance in the segment whose last timestamps are sampled at ``X``
      - ``alarm_limit`` at ``X + 9``
    * - chirp start sampled at ``n`` with ``X + 6 <= n + 2 <= W - 1`` for an
-       update whose table write is at edge ``W``
+       update whose table write is at edge ``W`` (``W = X + 50`` for an update
+       that writes no table)
      - ``alarm_update`` at ``n + 5``
    * - table write at edge ``W > X + 64``
-     - ``alarm_update`` at ``W + 3``
+     - ``alarm_update`` at ``W + 2``
 
 Configuration
 -------------
