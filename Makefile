@@ -69,13 +69,16 @@ EQUIV_DIR := $(BUILD)
 
 # ECOS
 # An ECO changes a routed database by script and keeps everything else: spares adds spare
-# cells to the released layout, and held_start builds the fix of the held chirp start from
-# them. ECO=NAME builds the ECO in $(BUILD)/eco/NAME from its base, which make brings up to
-# date first, and judges it with signoff/DESIGN_NAME.toml. An ECO's RTL and testbench changes
-# are patches in eco/NAME/, applied to a copy of the sources.
+# cells to the released layout, held_start builds the fix of the held chirp start from
+# them, and ramp_reset the fix of the answers across a ramp reset on top of it. ECO=NAME
+# builds the ECO in $(BUILD)/eco/NAME from its base, which make brings up to date first, and
+# judges it with signoff/DESIGN_NAME.toml. An ECO's RTL and testbench changes are patches in
+# eco/NAME/, applied to a copy of the sources after those of the ECOs below it.
 ECO ?=
 ECO_BASE_spares :=
 ECO_BASE_held_start := spares
+ECO_BASE_ramp_reset := held_start
+eco_chain = $(if $(ECO_BASE_$(1)),$(call eco_chain,$(ECO_BASE_$(1)))) $(1)
 ifneq ($(ECO),)
 ECO_BASE := $(ECO_BASE_$(ECO))
 ECO_DIR := $(BUILD)/eco/$(ECO)
@@ -86,7 +89,7 @@ STAMPS := $(ECO_DIR)/stamps
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 SIGNOFF_DIR := $(ECO_DIR)/signoff
 EQUIV_DIR := $(ECO_DIR)
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_PATCHES := $(foreach eco,$(call eco_chain,$(ECO)),$(sort $(wildcard eco/$(eco)/*.patch)))
 ifneq ($(ECO_PATCHES),)
 ECO_SOURCE := $(ECO_DIR)/src
 SYNTH_DIR := $(ECO_DIR)/synth
@@ -348,12 +351,12 @@ clock-picture: $(FLOW_BUILD)/final.odb
 # The CI run: the bench and the design through the sign-off command, the flow through
 # placement with its checks, equivalence of the placed netlist, and the early sign-off on
 # the placed layout, for tomato_clm and then for tomato_clm_c3, each followed by the bench of
-# its held_start ECO on the patched copy of the sources.
+# its ramp_reset ECO on the patched copy of the sources, which holds held_start's patches.
 ci: function-ci flow-ci equiv early-ci
 ifeq ($(DESIGN),tomato_clm)
-	$(MAKE) ECO=held_start function-ci
+	$(MAKE) ECO=ramp_reset function-ci
 	$(MAKE) DESIGN=tomato_clm_c3 function-ci flow-ci equiv early-ci
-	$(MAKE) DESIGN=tomato_clm_c3 ECO=held_start function-ci
+	$(MAKE) DESIGN=tomato_clm_c3 ECO=ramp_reset function-ci
 endif
 
 function-ci: $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)

@@ -22,37 +22,6 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "a metal-only change: spare inputs leave their tie cells for the fix's nets, and the nets with changed pins are routed again on Metal1 to Metal5"
 
-# HAND-OFF VIEWS
-# From release 1.3 the views that the transceiver reads under handoff/ are this layout's,
-# with the list of spare cells; make handoff builds them again before every whole run.
-[[rebuilt]]
-built = "$build/handoff/tomato_clm.lef"
-committed = "handoff/tomato_clm.lef"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_slow_1p08V_125C.lib"
-committed = "handoff/tomato_clm_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_fast_1p32V_m40C.lib"
-committed = "handoff/tomato_clm_fast_1p32V_m40C.lib"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_func.sdc"
-committed = "handoff/tomato_clm_func.sdc"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_shift.sdc"
-committed = "handoff/tomato_clm_shift.sdc"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm.pins"
-committed = "handoff/tomato_clm.pins"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm.spares"
-committed = "handoff/tomato_clm.spares"
-
 # TARGETS
 [[goal]]
 figure = "setup_slack_ns"
