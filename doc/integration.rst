@@ -11,10 +11,10 @@ hand-off.
 Views
 -----
 
-``make ECO=held_start handoff`` builds every view of release 1.3 from the
-held_start layout's routed database into build/eco/held_start/handoff/
-(``make handoff`` does the same for the layout released in 1.1, into
-build/handoff/). The views that the transceiver reads at integration are also
+``make ECO=ramp_reset handoff`` builds every view of release 1.4 from the
+ramp_reset layout's routed database into build/eco/ramp_reset/handoff/
+(``make ECO=held_start handoff`` does the same for release 1.3, and ``make
+handoff`` for the layout released in 1.1, into build/handoff/). The views that the transceiver reads at integration are also
 committed under handoff/, and every whole sign-off run proves them equal to the
 ones it has just built. Each starts with a line saying that make handoff
 generated it.
@@ -248,12 +248,12 @@ func.
      - Out
    * - 0 to 6
      - ``clk_ramp``
-     - 928 each, chain 3 929 from release 1.3
+     - 928 each, chain 3 929 from release 1.3, chain 2 929 from release 1.4
      - ``scan_in[0]`` to ``scan_in[6]``
      - ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``clk_fabric``
-     - 375
+     - 375, 379 from release 1.4
      - ``scan_in[7]``
      - ``scan_out[7]``
 
@@ -280,20 +280,23 @@ DR-35).
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.3 carries 1,078 spare cells in tomato_clm and 1,120 in tomato_clm_c3,
-in groups of 14 with their tie cells (specification, section Spare cells). Before
-the held-start fix every point of the core outside the keep-out and the halos
-lay within 150 um of a whole group, except 20 raster points of tomato_clm's read
-band between capture buffer 1 and correction bank 1 (up to 189 um). The fix
-spent one group in each design, next to the update engine, where points now lie
-up to 206 um (tomato_clm) and 229 um (tomato_clm_c3) from a whole group.
-``tomato_clm.spares`` lists each spare, and the net that it drives if the fix has
-taken it. Free spares have their inputs tied low and their outputs open, and
+Releases 1.3 and 1.4 carry 1,078 spare cells in tomato_clm and 1,120 in
+tomato_clm_c3, in groups of 14 with their tie cells (specification, section
+Spare cells). Before the held-start fix every point of the core outside the
+keep-out and the halos lay within 150 um of a whole group, except 20 raster
+points of tomato_clm's read band between capture buffer 1 and correction bank 1
+(up to 189 um). The held-start fix spent one group in each design, next to the
+update engine, and the ramp-reset fix of release 1.4 six more, around the
+configuration unit and the update engine's item acknowledge. Points there now
+lie up to 307 um (tomato_clm) and 281 um (tomato_clm_c3) from a whole group,
+and a change near the configuration unit must take its cells from partly used
+groups or from farther away. ``tomato_clm.spares`` lists each spare, and the
+net that it drives if a fix has taken it. Free spares have their inputs tied low and their outputs open, and
 the free spare flip-flops are held in reset with their clocks tied low and are
 in no scan chain, so they switch nothing.
 
 A later logic change can be made in Metal1 to Metal5 and their vias alone, as
-the held-start fix was:
+the held-start and ramp-reset fixes were:
 
 #. Write the change in the RTL as a patch in eco/, and check it with the
    testbench on a patched copy (``make ECO=NAME function-ci``).
@@ -340,8 +343,10 @@ floorplan, and every figure that follows from the outline moves:
      - six of each net, at y = 943.36 um
      - six of each net, at y = 973.60 um
    * - Scan chains on ``clk_ramp``
-     - 7 x 928 flops, chain 3 929 from release 1.3
-     - 7 x 1,010 flops, chain 4 1,011 from release 1.3
+     - 7 x 928 flops, chain 3 929 from release 1.3, chain 2 929 from release
+       1.4
+     - 7 x 1,010 flops, chain 4 1,011 from release 1.3, chain 3 1,011 from
+       release 1.4
    * - ``clk_ramp`` insertion, slow (min, max)
      - 1.262, 1.480 ns
      - 1.217, 1.487 ns
@@ -349,19 +354,21 @@ floorplan, and every figure that follows from the outline moves:
      - 0.550, 0.655 ns
      - 0.540, 0.687 ns
    * - ``clk_fabric`` insertion, slow (min, max)
-     - 0.977, 1.031 ns
-     - 0.817, 0.863 ns
+     - 0.980, 1.038 ns
+     - 0.818, 0.882 ns
    * - ``clk_fabric`` insertion, fast (min, max)
-     - 0.422, 0.462 ns
-     - 0.358, 0.381 ns
+     - 0.423, 0.462 ns
+     - 0.359, 0.382 ns
 
-The insertion delays of both designs are those of release 1.3's Liberty views
-under handoff/, built from the held_start layouts, read as the first entry (the
+The insertion delays of both designs are those of release 1.4's Liberty views
+under handoff/, built from the ramp_reset layouts, read as the first entry (the
 smallest input slew) of the rising ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables. Against release 1.2's views, read the same way
-and rounded to the picosecond, only tomato_clm's ``clk_ramp`` figures moved, by
-1 ps: the slow maximum from 1.479 to 1.480 ns and the fast minimum from 0.549
-to 0.550 ns.
+``max_clock_tree_path`` tables. Against release 1.3's views, read the same way
+and rounded to the picosecond, the ``clk_ramp`` figures are unchanged and the
+``clk_fabric`` figures rose by up to 7 ps in tomato_clm and 19 ps in
+tomato_clm_c3 (the slow maximum, from 0.863 to 0.882 ns), because the fix hangs
+four registers on fabric clock leaves, up to 207 um (tomato_clm) and 269 um
+(tomato_clm_c3) from the leaf's driver.
 The earliest ``clk_ramp`` arrival is an SRAM clock pin: the derivative's SRAM
 clocks lead their own registers by 0.07 to 0.19 ns at the slow corner. The pins
 keep their order and edge, but their places scale with the outline, so

@@ -672,8 +672,8 @@ Resets
        domain, see below), profiles, registers and gains take their reset values,
        capture and moment buffers are released and armed
      - the bridge's fabric half is reset; the engine answers with CODE 6
-       every packet whose items meet the bridge down, and ``cfg_in_ready``
-       stays usable (see below)
+       every packet with an item that the reset keeps from being done, and
+       ``cfg_in_ready`` stays usable (see below)
    * - ``rst_fabric_n`` alone
      - only the bridge's ramp half is reset: chirps, learning, monitoring and
        alarms go on; an item that has not committed by edge ``k + 1`` of the
@@ -687,13 +687,18 @@ bridge's fabric half enters reset, and up again from edge ``k + 6`` of
 ``clk_fabric`` after the rise of ``rst_ramp_n`` (``k`` as below), so CODE 6 can
 still answer a packet taken up to six fabric edges after the rise, when the ramp
 domain itself may already be out of reset. A packet whose items all committed
-before the bridge went down is answered normally. Once the engine sees the
-bridge go down, no later item of the open packet is carried out, even one that
-arrives after the bridge is up again. In a packet taken while the engine sees
-the bridge down, an item is carried out only if the engine sees the bridge up
-when it issues the item, and no item after the first one that is not. A packet
-taken at the first fabric edge after the rise always gets CODE 6. After
-``rst_fabric_n`` alone the first packet is answered normally.
+before the bridge went down is answered normally, however long its answer waits
+for ``cfg_out_ready``. An item in flight when the engine sees the bridge go down
+is reported done exactly when it committed, at edge ``k + 1`` of the ramp clock
+or earlier, and a read item that is done answers its data. A read commits at
+the edge at which the bridge's ramp half takes its data, so a read whose data
+the reset cuts off is not done. Once the engine sees the bridge go down, no
+later item of the open packet is carried out, even one that arrives after the
+bridge is up again. In a packet taken while the engine sees the bridge down, an
+item is carried out only if the engine sees the bridge up when it issues the
+item, and no item after the first one that is not. A packet taken at the first
+fabric edge after the rise always gets CODE 6. After ``rst_fabric_n`` alone the
+first packet is answered normally.
 
 A stream partner neither offers nor takes a word from the fall of
 ``rst_fabric_n`` until the fabric domain accepts inputs again. The bridge's ramp

@@ -1175,7 +1175,9 @@ domain and one in the fabric domain, so no chain crosses a clock. No chain ends
 on a synchronizer's first stage. ``scan_mode`` bypasses the reset synchronizers
 and forces no clock. From release 1.3 the held-start register is linked into one
 ramp chain by the ECO (section Spare cells), which then holds one flop more than
-the others.
+the others. From release 1.4 the ramp-reset fix links its four fabric registers
+into the fabric chain and its ramp register into one more ramp chain (chain 2 of
+tomato_clm, chain 3 of tomato_clm_c3).
 
 Sign-off timing
 ---------------
@@ -1191,7 +1193,9 @@ From release 1.3 both designs carry spare cells, so that a later logic change ca
 made in the metal and via layers alone. They are placed into the released layout
 by an ECO (``make ECO=spares``) that moves no cell of the release and leaves its
 clock trees as they were. The held-start fix of release 1.3 is the first change
-built from them (``make ECO=held_start``, section Schedule and deadline).
+built from them (``make ECO=held_start``, section Schedule and deadline), and
+the fix of the configuration answers across a ramp reset in release 1.4 the
+second (``make ECO=ramp_reset``, interface specification, section Resets).
 
 Group
 ~~~~~
@@ -1323,6 +1327,22 @@ chain 4 of tomato_clm_c3), which grows by one flop. With that group spent, the
 points around the update engine are farther from a whole group: 198 raster
 points of tomato_clm are beyond 150 um, up to 206 um, and 273 of tomato_clm_c3,
 up to 229 um.
+
+The ramp-reset fix of release 1.4 is larger, with five registers: the engine's
+item parity, the two stages of the record's synchronizer and the fall flag in
+the fabric domain, and the record in the ramp half. A group has one flip-flop,
+so the fix takes its registers first, each from the free group nearest to its
+unit, and then keeps its gates to those groups. Only the update engine's item
+acknowledge, 300 um west of the bridge, opens the group nearest to it for its
+clear. The two registers whose reset becomes synchronous take a constant high on
+their reset pins from a spare inverter whose input stays on its group's tie
+cell. In tomato_clm the fix takes 53 cells of six groups (27, 28, 29, 38, 39
+and 67) and a spare buffer for each of ``state_q[0]`` and ``state_q[2]``, which
+it loads past the fanout limit; in tomato_clm_c3 54 cells of six groups (28,
+30, 39, 40, 49 and 66), with three buffers. In each, 16 of the gates are other
+kinds standing in for a NOR2, a NAND2 or an inverter. Around the configuration unit
+the nearest whole group is then farther away: 1,830 raster points of tomato_clm
+lie beyond 150 um, up to 307 um, and 1,570 of tomato_clm_c3, up to 281 um.
 
 Derivative tomato_clm_c3
 ------------------------

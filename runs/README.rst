@@ -354,3 +354,7 @@ Records of the runs that decided something:
   release bars.
 - r28_c3_release_1_3.rst: release 1.3 of tomato_clm_c3, the same.
 - r29_release_1_0_rebuilt.rst: release 1.0 rebuilt and signed off from its own commit.
+- r30_ramp_reset_closing.rst: the ramp_reset ECO of tomato_clm, which mends the configuration
+  answers across a ramp reset, and its closing run.
+- r31_c3_ramp_reset_closing.rst: the same for tomato_clm_c3, with its clock power goal moved by
+  the fix's cost.

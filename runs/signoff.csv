@@ -44,6 +44,21 @@ tomato_clm_c3_held_start,setup_slack_ns,0.810957
 tomato_clm_c3_held_start,synth_cells,47135
 tomato_clm_c3_held_start,timed_endpoints,42858
 tomato_clm_c3_held_start,wire_length_um,3.06284e+06
+tomato_clm_c3_ramp_reset,bench_edges_per_cycle,8
+tomato_clm_c3_ramp_reset,bench_update_deadline_cycles,51
+tomato_clm_c3_ramp_reset,cell_area_um2,979373
+tomato_clm_c3_ramp_reset,core_area_um2,3.09824e+06
+tomato_clm_c3_ramp_reset,die_area_um2,3.15283e+06
+tomato_clm_c3_ramp_reset,excepted_endpoints,14270
+tomato_clm_c3_ramp_reset,exceptions,9
+tomato_clm_c3_ramp_reset,hold_slack_ns,0.086325
+tomato_clm_c3_ramp_reset,max_delays_ns,47.272
+tomato_clm_c3_ramp_reset,period_ns,7.272
+tomato_clm_c3_ramp_reset,power_mw,39.4611
+tomato_clm_c3_ramp_reset,setup_slack_ns,0.811007
+tomato_clm_c3_ramp_reset,synth_cells,47309
+tomato_clm_c3_ramp_reset,timed_endpoints,42882
+tomato_clm_c3_ramp_reset,wire_length_um,3.07897e+06
 tomato_clm_c3_spares,bench_edges_per_cycle,8
 tomato_clm_c3_spares,bench_update_deadline_cycles,51
 tomato_clm_c3_spares,cell_area_um2,979373
@@ -74,6 +89,21 @@ tomato_clm_held_start,setup_slack_ns,0.75169
 tomato_clm_held_start,synth_cells,43589
 tomato_clm_held_start,timed_endpoints,39413
 tomato_clm_held_start,wire_length_um,2.81084e+06
+tomato_clm_ramp_reset,bench_edges_per_cycle,8
+tomato_clm_ramp_reset,bench_update_deadline_cycles,51
+tomato_clm_ramp_reset,cell_area_um2,900274
+tomato_clm_ramp_reset,core_area_um2,2.93112e+06
+tomato_clm_ramp_reset,die_area_um2,2.98423e+06
+tomato_clm_ramp_reset,excepted_endpoints,13072
+tomato_clm_ramp_reset,exceptions,9
+tomato_clm_ramp_reset,hold_slack_ns,0.08729
+tomato_clm_ramp_reset,max_delays_ns,47.272
+tomato_clm_ramp_reset,period_ns,7.272
+tomato_clm_ramp_reset,power_mw,36.7324
+tomato_clm_ramp_reset,setup_slack_ns,0.751358
+tomato_clm_ramp_reset,synth_cells,43567
+tomato_clm_ramp_reset,timed_endpoints,39437
+tomato_clm_ramp_reset,wire_length_um,2.82514e+06
 tomato_clm_spares,bench_edges_per_cycle,8
 tomato_clm_spares,bench_update_deadline_cycles,51
 tomato_clm_spares,cell_area_um2,900274

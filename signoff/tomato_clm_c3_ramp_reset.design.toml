@@ -76,11 +76,14 @@ min = 0.0
 
 # RELEASE 1.2 BARS, MOVED BY THE COST OF THE ECOS
 # Clock power may rise by what the spares cost on the router's moved clock wires (0.0035 mW,
-# run r23) and by the fix's register on a clock leaf (0.0028 mW), so 8.65 mW becomes
-# 8.656 mW. The spares and the fix leave setup and hold as they were.
+# run r23), by the held-start register on a clock leaf (0.0028 mW), and by the ramp-reset
+# fix, whose power run on the workload gave 0.035 mW more than the held_start layout's: the
+# fabric half's answer bank now takes the clock in every cycle in which the engine waits with
+# a matching record, and five registers sit on clock leaves. So 8.65 mW becomes 8.691 mW. The
+# ECOs leave setup and hold as they were.
 [[goal]]
 figure = "clock_power_mw"
-max = 8.656
+max = 8.691
 
 [[goal]]
 figure = "setup_slack_ns"
