@@ -358,3 +358,6 @@ Records of the runs that decided something:
   answers across a ramp reset, and its closing run.
 - r31_c3_ramp_reset_closing.rst: the same for tomato_clm_c3, with its clock power goal moved by
   the fix's cost.
+- r32_release_1_4.rst: release 1.4 of tomato_clm, the ramp_reset layout's whole run with the
+  release bars.
+- r33_c3_release_1_4.rst: release 1.4 of tomato_clm_c3, the same.

@@ -80,7 +80,15 @@ The closing runs r30 (tomato_clm) and r31 (tomato_clm_c3), `make [DESIGN=..]
 ECO=ramp_reset signoff SIGNOFF_FLAGS="--record -j 8"` in the working build at
 commit 0367d89 with the testbench patch and the new views in the working copy,
 gave SIGNOFF PASS, 31 checks passed each (tomato_clm_c3's goals 8 of 8), and
-recorded their figures in runs/signoff.csv.
+recorded their figures in runs/signoff.csv. Release 1.4 is commit a4bdf2c:
+`make ECO=ramp_reset release` (run r32, runs/r32_release_1_4.rst) and `make
+DESIGN=tomato_clm_c3 ECO=ramp_reset release` (run r33,
+runs/r33_c3_release_1_4.rst), each in a clean checkout of it with an empty build
+and home folder, gave SIGNOFF PASS with the release bars (31 checks passed
+each), nothing open (signoff/pending holds no row, and there is no tb/pending),
+every figure matching runs/signoff.csv and the committed views equal to the
+rebuilt ones. Their final DEFs are byte for byte those of the closing runs. The
+later commits add records and documents only.
 
 | Figure | tomato_clm held_start (r26) | ramp_reset (r30) | tomato_clm_c3 held_start (r25) | ramp_reset (r31) |
 |---|---|---|---|---|
@@ -112,7 +120,8 @@ closing runs.
 Closed:
 
 - Both designs give SIGNOFF PASS for the ramp_reset configuration in recorded
-  closing runs (r30 and r31).
+  closing runs (r30 and r31) and in release runs of the release commit a4bdf2c
+  (r32 and r33).
 - The testbench's new `reset_ramp` cases (the reset's fall swept over 31 ramp
   edges after a one-item write of the history and of the table, and 16 reads
   held on `cfg_out_ready` across a pulse, each answer checked against the
@@ -143,6 +152,22 @@ Open for release 1.4:
   acknowledge and payloads, not the fix's parity and record, which the same
   bounds cover. The constraints were left as released, since any change to them
   rebuilds the released layouts.
+- The engine reads the record when it sees the bridge fall, which rests on the
+  clocks' periods: the record is final at most 21.8 ns after the fall of
+  `rst_ramp_n` (ramp edge `k + 2`), and the value read entered the engine's
+  synchronizer at least 40 ns after it. The testbench exercises this at the
+  specified clocks only, and no proof covers it.
+- Weaknesses of the new testbench cases: the sweep crosses the commit edge once
+  for each of its three phases, and the phase between the two clocks is not
+  controlled; multi-item packets get only the exact code rule through the
+  existing random traffic, not a sweep; held reads with a pulse of 2 or 3
+  cycles and the ready raised early do not tell release 1.3's RTL from the
+  patched one; resets stay at least 0.4 ns from clock edges in the
+  zero-delay simulation, so a fall in a register's setup window is not
+  exercised. Two older ones were seen while the cases were written: a stuck
+  packet can keep a run past the watchdog, whose end waits for the stream to
+  settle, and with `+verilator+error+limit+N` Verilator exits 0 on a failed
+  bench.
 - The kit's extra DRC rules have not yet passed on the ramp_reset layouts, whose
   base layers are those of release 1.3, on which they passed. Density is not
   checked (no fill), and the SRAM power is the datasheet estimate.
