@@ -20,37 +20,38 @@ unit name grey.
 
 ## Targets and results
 
-Figures come from run r14, the whole sign-off run `make signoff` from a clean
-checkout of commit da6022a (runs/r14_release_1_1_closing.rst), unless another
-run is named. They describe tomato_clm's layout as released in 1.1; releases
-1.3 and 1.4 add spare cells, the held-start fix and the ramp-reset fix to it in
-the metal layers alone, and their sections below give those layouts' figures.
-The hand-off views describe release 1.4's layout (run r30).
+Figures come from run r32, the release run of release 1.4 (`make ECO=ramp_reset
+release` in a clean checkout of commit a4bdf2c, runs/r32_release_1_4.rst), unless
+another run is named. They describe tomato_clm's layout as handed off in release
+1.4: the layout released in 1.1 (run r14, runs/r14_release_1_1_closing.rst),
+with spare cells, the held-start fix and the ramp-reset fix added in the metal
+layers alone, so rows of placement and global routing still come from r14.
+tomato_clm_c3's figures are in its own section below.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | r14 | met |
-| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r14 | met |
-| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.752 ns (extracted) | r14 | met |
-| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r14 | met |
-| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r14 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, 3 not applicable | r32 | met |
+| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r32 | met |
+| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.751 ns (extracted) | r32 | met |
+| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r32 | met |
+| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r32 | met |
 | Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.889 ns from `seq_chirp_start`, +2.051 ns from `seq_profile`, +2.397 ns to `seq_update_busy` (flow's extraction) | r14 layout | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | r14 | met |
-| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.194 ns spread (0.216 with the SRAM pins); fast 0.639, 0.094 | r14 | reported, release 1.1 targets met |
-| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r14 | met |
-| Throughput | 8 edges per cycle | 8 (bench figure) | r14 | met |
-| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.12% (1.48 mV) at 36.6 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r14 | met |
-| Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database | r14 | met |
-| DRC, main rules | no marker | 0 | r14 | met |
-| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 3 h 35 min (`signoff/tomato_clm.extra_rules.toml`, `--only drc`, on a copy of the layout) | r14 layout | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | r32 | met |
+| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.193 ns spread; fast 0.639, 0.094 (`make clocks`) | r30 | reported, release 1.1 targets met |
+| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r32 | met |
+| Throughput | 8 edges per cycle | 8 (bench figure) | r32 | met |
+| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r32 | met |
+| Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database (the ECOs do not route globally again) | r14 | met |
+| DRC, main rules | no marker | 0 | r32 | met |
+| DRC, the kit's extra rules | no marker | 0 in all nine deck parts on the layouts of releases 1.1 and 1.3 (r14, r26); see release 1.4 for its own layout | r14, r26 layouts | met for 1.3 |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
-| LVS | clean | 12 of 12 items | r14 | met |
-| Equivalence, placed and routed netlists | proved equal to the RTL | EQUIVALENT, 1,582 compare points each, none open (`make equiv`, `make equiv-final`) | r14 layout | met |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | r14 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors each proved equivalent (`make mutant-proofs`) | r14 | met |
-| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r14 | met |
-| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r14 | met |
-| Size | about 31,000 cells before scan | 43,343 cells at FIT_ORDER 2 | r03, r14 | over the estimate, see runs/r03_fit_order.rst |
+| LVS | clean | 12 of 12 items | r32 | met |
+| Equivalence, placed and routed netlists | proved equal to the RTL | routed netlist equal to the patched RTL's synthesis (sign-off's equiv) and to the RTL (its rtl check); `make equiv` EQUIVALENT on the placed netlist (r14 layout); `make ECO=ramp_reset equiv-final` INCONCLUSIVE | r32, r30 | met by the sign-off's checks; own check open |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | r32 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors are those proved equivalent for r14 (`make mutant-proofs`) | r32 | met |
+| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r32 | met |
+| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r32 | met |
+| Size | about 31,000 cells before scan | 43,567 cells at FIT_ORDER 2 (the patched RTL's synthesis; 43,343 for release 1.1's RTL) | r03, r32 | over the estimate, see runs/r03_fit_order.rst |
 | Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r14 | met |
 | Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r14 | met |
 
