@@ -185,11 +185,11 @@ crossing of a TopMetal1 strap with a TopMetal2 strap of the same net, for
 TopMetal2 straps at a pitch of 201.6 um (``VDD`` at 50.4 um and ``VSS`` at 151.2
 um in each pitch). The block holds its own drop to 1.5% of the supply on each
 rail from those crossings, its share of the 3% budget, and measured 0.12%
-(1.48 mV) on the workload in run r14,
-with the SRAMs' access power in, and 0.123% on the release 1.3 layout (run
-r26). The block takes 36.6 mW on that workload at
-the typical corner (36.64 mW in release 1.3), 8.1 mW of it in the clock network and 0.60 mW in the SRAMs'
-accesses, which is an estimate from their datasheets (specification, section
+(1.48 mV) on the workload in run r14, with the SRAMs' access power in, and
+0.123% on the layouts of release 1.3 (run r26) and release 1.4 (run r32). The
+block takes 36.6 mW on that workload at the typical corner (36.64 mW in release
+1.3, 36.73 mW in release 1.4), 8.1 to 8.2 mW of it in the clock network and
+0.60 mW in the SRAMs' accesses, which is an estimate from their datasheets (specification, section
 Power). The drop of the transceiver's TopMetal2 grid
 adds to it, so the transceiver's grid must keep its own drop to the other 1.5%
 per rail at the block's straps.
@@ -226,7 +226,7 @@ to treat the macro as follows:
 Fill adds coupling capacitance that the block's views do not hold. The chip's
 timing should be run once with fill extracted, and the block's margins (setup
 +0.75 ns and hold +0.087 ns in run r14, slow and fast corner, the same in
-release 1.3's run r26) are what that run
+release 1.3's run r26 and release 1.4's run r32) are what that run
 draws on. The hold margin is small, so hold at the fast corner is the figure to
 watch.
 
