@@ -1786,6 +1786,8 @@ The margins are thin: 0.010 ns on the mean, 0.023 ns on the spread, 0.023 ns
 on the fast SRAM lead and 0.004 mW on the clock power. On the sign-off
 command's own clock arrival figure the mean is 1.490 ns, over 1.47 ns; that
 figure reads 0.016 to 0.030 ns above ``make clocks`` on each layout.
+The ECOs of releases 1.3 and 1.4 move the clock power bar by their cost, to
+8.656 mW and then 8.691 mW, since the ramp-reset fix adds 0.035 mW (run r31).
 
 Power at order 3
 ~~~~~~~~~~~~~~~~
