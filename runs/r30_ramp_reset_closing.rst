@@ -112,3 +112,7 @@ sign-off's equiv check (routed netlist against the patched RTL's synthesis)
 and rtl check (against the RTL, by proof but for 128 of 22,004 points of the
 edge lanes' phase error, which rest on random cycles as in every earlier run)
 passed.
+
+The kit's extra DRC rules ran later on a copy of the same layout, whose final
+DEF is byte for byte that of the release run: drc PASS, no marker in any of the
+nine deck parts, in 6,017 s (README, section Release 1.4).

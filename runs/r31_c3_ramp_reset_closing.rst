@@ -87,3 +87,7 @@ Not run here: the kit's extra DRC rules, and density (no fill). ``make
 DESIGN=tomato_clm_c3 ECO=ramp_reset equiv-final`` on the same netlist ended
 INCONCLUSIVE (exit 2) as on tomato_clm (run r30), with the same diagnosis; the
 sign-off's equiv and rtl checks passed.
+
+The kit's extra DRC rules ran later on a copy of the same layout, whose final
+DEF is byte for byte that of the release run: drc PASS, no marker in any of the
+nine deck parts, in 5,860 s (README, section Release 1.4).

@@ -43,7 +43,7 @@ tomato_clm_c3's figures are in its own section below.
 | Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r32 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database (the ECOs do not route globally again) | r14 | met |
 | DRC, main rules | no marker | 0 | r32 | met |
-| DRC, the kit's extra rules | no marker | 0 in all nine deck parts on the layouts of releases 1.1 and 1.3 (r14, r26); see release 1.4 for its own layout | r14, r26 layouts | met for 1.3 |
+| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 1 h 40 min (`signoff/tomato_clm_ramp_reset.extra_rules.toml`, `--only drc`, on a copy of the layout) | r32 layout | met |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
 | LVS | clean | 12 of 12 items | r32 | met |
 | Equivalence, placed and routed netlists | proved equal to the RTL | routed netlist equal to the patched RTL's synthesis (sign-off's equiv) and to the RTL (its rtl check); `make equiv` EQUIVALENT on the placed netlist (r14 layout); `make ECO=ramp_reset equiv-final` INCONCLUSIVE | r32, r30 | met by the sign-off's checks; own check open |
@@ -134,6 +134,13 @@ Closed:
   to random cycles).
 - The hand-off views are rebuilt from the ramp_reset layouts and committed; the
   LEF and pin order are unchanged.
+- The kit's extra DRC rules on both ramp_reset layouts, each with `signoff run
+  signoff/DESIGN_ramp_reset.extra_rules.toml --only drc -D build=COPY -D
+  base=COPY -j 4` on a copy of the working build (final DEF byte for byte that
+  of release runs r32 and r33), both run at the same time: drc PASS, 3 of 3
+  items, no marker in any of the nine deck parts, in 6,017 s for tomato_clm and
+  5,860 s for tomato_clm_c3. The command notes that the SRAMs are the kit's
+  black boxes and that density was not checked.
 
 Open for release 1.4:
 
@@ -169,9 +176,8 @@ Open for release 1.4:
   packet can keep a run past the watchdog, whose end waits for the stream to
   settle, and with `+verilator+error+limit+N` Verilator exits 0 on a failed
   bench.
-- The kit's extra DRC rules have not yet passed on the ramp_reset layouts, whose
-  base layers are those of release 1.3, on which they passed. Density is not
-  checked (no fill), and the SRAM power is the datasheet estimate.
+- Density is not checked (no fill), and the SRAM power is the datasheet
+  estimate.
 
 ## Release 1.3
 
