@@ -216,8 +216,9 @@ endif
 
 # THE ECO'S LAYOUT
 # The base is brought up to date by its own make, and the ECO runs again when its base
-# database, its script or its netlist changes.
-$(STAMPS)/eco.sum: eco/$(ECO).tcl eco/common.tcl eco/settings.tcl $(FLOW_COMMON) $(ECO_SYNTH) FORCE
+# database, its script, a script that it sources or its netlist changes.
+ECO_SCRIPTS := eco/$(ECO).tcl $(if $(ECO),$(shell sed -n "s/^source //p" eco/$(ECO).tcl)) eco/common.tcl eco/settings.tcl
+$(STAMPS)/eco.sum: $(ECO_SCRIPTS) $(FLOW_COMMON) $(ECO_SYNTH) FORCE
 	$(MAKE) DESIGN=$(DESIGN) ECO=$(ECO_BASE) gds
 	@mkdir -p $(@D)
 	@{ sha256sum $(sort $(filter-out FORCE,$^)) $(BASE_FLOW_BUILD)/final.odb; echo '$(KIT_FAST_LIBS)'; } > $@.new
