@@ -12,7 +12,9 @@ threads=${THREADS:-8}
 # real folder with its inputs one below.
 rm -rf "$folder/in"
 mkdir -p "$folder/in"
-cp "$netlist" "$folder/in/netlist.v"
+# Spare flip-flops that a metal-only change took carry the names of the registers that they
+# hold, so that the prover pairs them through the synthesis stages like the others.
+python3 scripts/name_spare_registers.py "$netlist" "$SYNTH_NETLIST" "$folder/in/netlist.v" > "$folder/names.log"
 cp -r "$SYNTH_STAGES" "$folder/in/stages"
 libs=()
 for lib in $KIT_SLOW_LIBS; do
