@@ -70,7 +70,8 @@ EQUIV_DIR := $(BUILD)
 # ECOS
 # An ECO changes a routed database by script and keeps everything else: spares adds spare
 # cells to the released layout, held_start builds the fix of the held chirp start from
-# them, and ramp_reset the fix of the answers across a ramp reset on top of it. ECO=NAME
+# them, ramp_reset the fix of the answers across a ramp reset on top of it, and item_record
+# the mend of that fix's item record after an item left undone. ECO=NAME
 # builds the ECO in $(BUILD)/eco/NAME from its base, which make brings up to date first, and
 # judges it with signoff/DESIGN_NAME.toml. An ECO's RTL and testbench changes are patches in
 # eco/NAME/, applied to a copy of the sources after those of the ECOs below it.
@@ -78,6 +79,7 @@ ECO ?=
 ECO_BASE_spares :=
 ECO_BASE_held_start := spares
 ECO_BASE_ramp_reset := held_start
+ECO_BASE_item_record := ramp_reset
 eco_chain = $(if $(ECO_BASE_$(1)),$(call eco_chain,$(ECO_BASE_$(1)))) $(1)
 ifneq ($(ECO),)
 ECO_BASE := $(ECO_BASE_$(ECO))
@@ -352,12 +354,13 @@ clock-picture: $(FLOW_BUILD)/final.odb
 # The CI run: the bench and the design through the sign-off command, the flow through
 # placement with its checks, equivalence of the placed netlist, and the early sign-off on
 # the placed layout, for tomato_clm and then for tomato_clm_c3, each followed by the bench of
-# its ramp_reset ECO on the patched copy of the sources, which holds held_start's patches.
+# its item_record ECO on the patched copy of the sources, which holds the patches of every
+# ECO below it.
 ci: function-ci flow-ci equiv early-ci
 ifeq ($(DESIGN),tomato_clm)
-	$(MAKE) ECO=ramp_reset function-ci
+	$(MAKE) ECO=item_record function-ci
 	$(MAKE) DESIGN=tomato_clm_c3 function-ci flow-ci equiv early-ci
-	$(MAKE) DESIGN=tomato_clm_c3 ECO=ramp_reset function-ci
+	$(MAKE) DESIGN=tomato_clm_c3 ECO=item_record function-ci
 endif
 
 function-ci: $(if $(ECO_SOURCE),$(ECO_SOURCE)/design.json)

@@ -724,9 +724,9 @@ Clocks and resets
      - 1.2 ns
      - 0.05 ns
 
-The clocks are asynchronous. The only crossings are the bridge's request and
-acknowledge, each through a two-flop synchronizer (``clm_sync``), the payloads
-that they qualify, and the resets. Timing constrains every crossing with a
+The clocks are asynchronous. The only crossings are the bridge's request,
+acknowledge and item record, each through a two-flop synchronizer
+(``clm_sync``), the payloads that they qualify, and the resets. Timing constrains every crossing with a
 bounded maximum delay of one period of the faster clock and no hold check.
 
 Each domain has its own reset synchronizer of four stages. The reset input
@@ -767,6 +767,22 @@ before the reset and commit an item that the engine answers as not done. SRAM co
 survive every reset. No register that drives an SRAM pin has a reset, and the
 wrappers clear their enables synchronously, so an access is either carried out
 whole or not at all.
+
+A ramp reset can clear an item's acknowledge after the item has committed, so
+the engine does not judge the item in flight by the acknowledge alone. The
+bridge's ramp half records the parity of every item that it completes, one
+committed at edge ``k + 1`` included, in a register that only ``rst_fabric_n``
+clears. The engine gives each item that it raises the complement of the record
+as its synchronizer shows it then. When the engine sees the bridge go down, the
+item in flight was done exactly when the synchronized record equals the item's
+parity. An item that the reset took away before it committed leaves the record
+as it was, so the next item again starts with the complement. The record is
+settled when an item is raised, because it changes at the same ramp edge as the
+acknowledge of the item before, which reaches the engine through two more
+registers. After a fall of ``rst_ramp_n`` the record is final at ramp edge
+``k + 2``, at most 21.8 ns after the fall, and the value that the engine reads
+when it sees the bridge down entered its synchronizer at least 40 ns after the
+fall.
 
 In scan mode (``scan_mode = 1``) the reset synchronizers are bypassed by the
 reset inputs, so the tester controls every reset, and the clock gates are held
@@ -1343,6 +1359,16 @@ it loads past the fanout limit; in tomato_clm_c3 54 cells of six groups (28,
 kinds standing in for a NOR2, a NAND2 or an inverter. Around the configuration unit
 the nearest whole group is then farther away: 1,830 raster points of tomato_clm
 lie beyond 150 um, up to 307 um, and 1,570 of tomato_clm_c3, up to 281 um.
+
+The item-record mend of release 1.5 gives a raised item the complement of the
+synchronized record instead of toggling the parity, which is the parity toggled
+only while the record equals it. It adds a NOR2, which gives the raise only
+while the record matches, and an inverter in front of the parity's XNOR2, two
+cells of a group that the ramp-reset fix had already opened: group 28 of
+tomato_clm (a NOR2, and an ``a21oi`` as the inverter) and group 49 of
+tomato_clm_c3 (an ``a21oi`` as the NOR2 and the ``xnor2`` as the inverter). A
+later change counts a group that an earlier one took cells from as opened, so
+the whole groups and the coverage stay as release 1.4 left them.
 
 Derivative tomato_clm_c3
 ------------------------

@@ -34,37 +34,6 @@ scheme = "qualified"
 from = ["u_cfg.u_engine.parity_q"]
 reason = "the engine's parity of the item in flight, held from before the request until the item's answer is taken, and taken into the record when the ramp half completes the item"
 
-# HAND-OFF VIEWS
-# From release 1.4 the views that the transceiver reads under handoff/ are this layout's,
-# with the list of spare cells; make handoff builds them again before every whole run.
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3.lef"
-committed = "handoff/tomato_clm_c3.lef"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3_slow_1p08V_125C.lib"
-committed = "handoff/tomato_clm_c3_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3_fast_1p32V_m40C.lib"
-committed = "handoff/tomato_clm_c3_fast_1p32V_m40C.lib"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3_func.sdc"
-committed = "handoff/tomato_clm_c3_func.sdc"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3_shift.sdc"
-committed = "handoff/tomato_clm_c3_shift.sdc"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3.pins"
-committed = "handoff/tomato_clm_c3.pins"
-
-[[rebuilt]]
-built = "$build/handoff/tomato_clm_c3.spares"
-committed = "handoff/tomato_clm_c3.spares"
-
 # TARGETS
 [[goal]]
 figure = "setup_slack_ns"
