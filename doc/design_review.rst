@@ -55,14 +55,18 @@ Findings
        synchronizers; the engine answers every open packet, with CODE 6 where
        the reset kept an item from being done; the bridge's ramp half records
        each item that it does, so an item committed at the reset's last edge
-       is answered as done.
+       is answered as done, and each item starts with the complement of the
+       record, so one after an item left undone is not taken as done.
      - ``reset_ramp``, ``reset_fabric`` (reset edge swept across an access,
        pulses from 1 ns, access in the first accepted cycle, one answer per
        packet, tables matched with the model); from release 1.4
        ``reset_ramp`` also sweeps the fall over 31 ramp edges after a one-item
        write of the history and the table and holds 16 reads on
        ``cfg_out_ready`` across a pulse, each answer checked against the
-       entry (tb/README.rst, section Commits across a ramp reset)
+       entry (tb/README.rst, section Commits across a ramp reset); from
+       release 1.5 it ends with two one-item packets in a row, each cut by a
+       ramp reset, the second swept over 31 ramp edges, for writes and reads
+       of both targets (section Two cut packets in a row)
    * - DR-5
      - An update writes entry 0x37; ``rst_ramp_n`` falls 0.5 ns after the edge;
        the address register clears inside the hold window and overwrites

@@ -11,10 +11,11 @@ hand-off.
 Views
 -----
 
-``make ECO=ramp_reset handoff`` builds every view of release 1.4 from the
-ramp_reset layout's routed database into build/eco/ramp_reset/handoff/
-(``make ECO=held_start handoff`` does the same for release 1.3, and ``make
-handoff`` for the layout released in 1.1, into build/handoff/). The views that the transceiver reads at integration are also
+``make ECO=item_record handoff`` builds every view of release 1.5 from the
+item_record layout's routed database into build/eco/item_record/handoff/
+(``make ECO=ramp_reset handoff`` and ``make ECO=held_start handoff`` do the
+same for releases 1.4 and 1.3, and ``make handoff`` for the layout released in
+1.1, into build/handoff/). The views that the transceiver reads at integration are also
 committed under handoff/, and every whole sign-off run proves them equal to the
 ones it has just built. Each starts with a line saying that make handoff
 generated it.
@@ -280,14 +281,15 @@ DR-35).
 Spare cells and metal-only changes
 ----------------------------------
 
-Releases 1.3 and 1.4 carry 1,078 spare cells in tomato_clm and 1,120 in
+Releases 1.3 to 1.5 carry 1,078 spare cells in tomato_clm and 1,120 in
 tomato_clm_c3, in groups of 14 with their tie cells (specification, section
 Spare cells). Before the held-start fix every point of the core outside the
 keep-out and the halos lay within 150 um of a whole group, except 20 raster
 points of tomato_clm's read band between capture buffer 1 and correction bank 1
 (up to 189 um). The held-start fix spent one group in each design, next to the
 update engine, and the ramp-reset fix of release 1.4 six more, around the
-configuration unit and the update engine's item acknowledge. Points there now
+configuration unit and the update engine's item acknowledge. The item-record
+mend of release 1.5 took two more cells from one of those groups. Points there now
 lie up to 307 um (tomato_clm) and 281 um (tomato_clm_c3) from a whole group,
 and a change near the configuration unit must take its cells from partly used
 groups or from farther away. ``tomato_clm.spares`` lists each spare, and the
@@ -296,21 +298,24 @@ the free spare flip-flops are held in reset with their clocks tied low and are
 in no scan chain, so they switch nothing.
 
 A later logic change can be made in Metal1 to Metal5 and their vias alone, as
-the held-start and ramp-reset fixes were:
+the held-start, ramp-reset and item-record changes were:
 
 #. Write the change in the RTL as a patch in eco/, and check it with the
    testbench on a patched copy (``make ECO=NAME function-ci``).
-#. Write the layout change as a script on the last routed database: find the
-   registers it touches by name, take the nearest free spare of each kind from
-   ``tomato_clm.spares``, move the spare's inputs from its tie cell to the new
-   nets, and route again the nets whose pins changed. A spare flip-flop takes
+#. Write the layout change as a script on the last routed database, with the
+   procedures of eco/spare_logic.tcl: find the registers it touches by name,
+   take the nearest free spare of each kind from ``tomato_clm.spares``,
+   preferring groups already opened, move the spare's inputs from its tie cell
+   to the new nets, and route again the nets whose pins changed. A spare flip-flop takes
    its clock from the nearest leaf net of its clock with a free sink under the
    fanout limit of 8 and its reset from the registers that it joins, and is
    linked into the scan chain of a register on that leaf. Update the chain list.
 #. Give the change a sign-off configuration whose ``[frozen]`` table keeps the
    base layers, pins, pin order, outline and ports of the last layout, and whose
    synthesized netlist is the patched RTL synthesized again, so that equivalence
-   is proved against the new RTL.
+   is proved against the new RTL, and prove the routed netlist equal to the
+   patched RTL with ``make ECO=NAME equiv-final``, which names each spare
+   flip-flop after the register whose net it drives.
 #. Hand off the new views, the spare list among them, and the GDS of the metal
    and via layers.
 
@@ -360,10 +365,10 @@ floorplan, and every figure that follows from the outline moves:
      - 0.423, 0.462 ns
      - 0.359, 0.382 ns
 
-The insertion delays of both designs are those of release 1.4's Liberty views
-under handoff/, built from the ramp_reset layouts, read as the first entry (the
+The insertion delays of both designs are those of release 1.5's Liberty views
+under handoff/, built from the item_record layouts, read as the first entry (the
 smallest input slew) of the rising ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables. Against release 1.3's views, read the same way
+``max_clock_tree_path`` tables. They equal release 1.4's to the picosecond. Against release 1.3's views, read the same way
 and rounded to the picosecond, the ``clk_ramp`` figures are unchanged and the
 ``clk_fabric`` figures rose by up to 7 ps in tomato_clm and 19 ps in
 tomato_clm_c3 (the slow maximum, from 0.863 to 0.882 ns), because the fix hangs

@@ -361,3 +361,6 @@ Records of the runs that decided something:
 - r32_release_1_4.rst: release 1.4 of tomato_clm, the ramp_reset layout's whole run with the
   release bars.
 - r33_c3_release_1_4.rst: release 1.4 of tomato_clm_c3, the same.
+- r34_item_record_closing.rst: the item_record ECO of tomato_clm, which mends the item record
+  after an item left undone, and its closing run.
+- r35_c3_item_record_closing.rst: the same for tomato_clm_c3.

@@ -44,6 +44,21 @@ tomato_clm_c3_held_start,setup_slack_ns,0.810957
 tomato_clm_c3_held_start,synth_cells,47135
 tomato_clm_c3_held_start,timed_endpoints,42858
 tomato_clm_c3_held_start,wire_length_um,3.06284e+06
+tomato_clm_c3_item_record,bench_edges_per_cycle,8
+tomato_clm_c3_item_record,bench_update_deadline_cycles,51
+tomato_clm_c3_item_record,cell_area_um2,979373
+tomato_clm_c3_item_record,core_area_um2,3.09824e+06
+tomato_clm_c3_item_record,die_area_um2,3.15283e+06
+tomato_clm_c3_item_record,excepted_endpoints,14270
+tomato_clm_c3_item_record,exceptions,9
+tomato_clm_c3_item_record,hold_slack_ns,0.086325
+tomato_clm_c3_item_record,max_delays_ns,47.272
+tomato_clm_c3_item_record,period_ns,7.272
+tomato_clm_c3_item_record,power_mw,39.4617
+tomato_clm_c3_item_record,setup_slack_ns,0.811007
+tomato_clm_c3_item_record,synth_cells,47291
+tomato_clm_c3_item_record,timed_endpoints,42882
+tomato_clm_c3_item_record,wire_length_um,3.07983e+06
 tomato_clm_c3_ramp_reset,bench_edges_per_cycle,8
 tomato_clm_c3_ramp_reset,bench_update_deadline_cycles,51
 tomato_clm_c3_ramp_reset,cell_area_um2,979373
@@ -89,6 +104,21 @@ tomato_clm_held_start,setup_slack_ns,0.75169
 tomato_clm_held_start,synth_cells,43589
 tomato_clm_held_start,timed_endpoints,39413
 tomato_clm_held_start,wire_length_um,2.81084e+06
+tomato_clm_item_record,bench_edges_per_cycle,8
+tomato_clm_item_record,bench_update_deadline_cycles,51
+tomato_clm_item_record,cell_area_um2,900274
+tomato_clm_item_record,core_area_um2,2.93112e+06
+tomato_clm_item_record,die_area_um2,2.98423e+06
+tomato_clm_item_record,excepted_endpoints,13072
+tomato_clm_item_record,exceptions,9
+tomato_clm_item_record,hold_slack_ns,0.08729
+tomato_clm_item_record,max_delays_ns,47.272
+tomato_clm_item_record,period_ns,7.272
+tomato_clm_item_record,power_mw,36.7335
+tomato_clm_item_record,setup_slack_ns,0.751327
+tomato_clm_item_record,synth_cells,43498
+tomato_clm_item_record,timed_endpoints,39437
+tomato_clm_item_record,wire_length_um,2.82575e+06
 tomato_clm_ramp_reset,bench_edges_per_cycle,8
 tomato_clm_ramp_reset,bench_update_deadline_cycles,51
 tomato_clm_ramp_reset,cell_area_um2,900274

@@ -20,40 +20,152 @@ unit name grey.
 
 ## Targets and results
 
-Figures come from run r32, the release run of release 1.4 (`make ECO=ramp_reset
-release` in a clean checkout of commit a4bdf2c, runs/r32_release_1_4.rst), unless
-another run is named. They describe tomato_clm's layout as handed off in release
-1.4: the layout released in 1.1 (run r14, runs/r14_release_1_1_closing.rst),
-with spare cells, the held-start fix and the ramp-reset fix added in the metal
-layers alone, so rows of placement and global routing still come from r14.
-tomato_clm_c3's figures are in its own section below.
+Figures come from run r34, the closing run of release 1.5 (`make ECO=item_record
+signoff` at commit c2b0df6, runs/r34_item_record_closing.rst), unless another
+run is named. They describe tomato_clm's layout as handed off in release
+1.5: the layout released in 1.1 (run r14, runs/r14_release_1_1_closing.rst),
+with spare cells, the held-start fix, the ramp-reset fix and the item-record
+mend added in the metal layers alone, so rows of placement and global routing
+still come from r14. tomato_clm_c3's figures are in its own section below.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, 3 not applicable | r32 | met |
-| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r32 | met |
-| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.751 ns (extracted) | r32 | met |
-| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r32 | met |
-| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r32 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, 3 not applicable | r34 | met |
+| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r34 | met |
+| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.751 ns (extracted) | r34 | met |
+| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r34 | met |
+| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r34 | met |
 | Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.889 ns from `seq_chirp_start`, +2.051 ns from `seq_profile`, +2.397 ns to `seq_update_busy` (flow's extraction) | r14 layout | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | r32 | met |
-| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.193 ns spread; fast 0.639, 0.094 (`make clocks`) | r30 | reported, release 1.1 targets met |
-| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r32 | met |
-| Throughput | 8 edges per cycle | 8 (bench figure) | r32 | met |
-| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r32 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | r34 | met |
+| Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.191 ns spread; fast 0.639, 0.094 (`make clocks`) | r34 | reported, release 1.1 targets met |
+| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r34 | met |
+| Throughput | 8 edges per cycle | 8 (bench figure) | r34 | met |
+| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r34 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database (the ECOs do not route globally again) | r14 | met |
-| DRC, main rules | no marker | 0 | r32 | met |
-| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 1 h 40 min (`signoff/tomato_clm_ramp_reset.extra_rules.toml`, `--only drc`, on a copy of the layout) | r32 layout | met |
+| DRC, main rules | no marker | 0 | r34 | met |
+| DRC, the kit's extra rules | no marker | running at the release commit (`signoff/tomato_clm_item_record.extra_rules.toml`, `--only drc`, on a copy of the layout); release 1.4's layout passed | r34 layout | open until it ends |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
-| LVS | clean | 12 of 12 items | r32 | met |
-| Equivalence, placed and routed netlists | proved equal to the RTL | routed netlist equal to the patched RTL's synthesis (sign-off's equiv) and to the RTL (its rtl check); `make equiv` EQUIVALENT on the placed netlist (r14 layout); `make ECO=ramp_reset equiv-final` INCONCLUSIVE | r32, r30 | met by the sign-off's checks; own check open |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | r32 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors are those proved equivalent for r14 (`make mutant-proofs`) | r32 | met |
-| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r32 | met |
-| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r32 | met |
-| Size | about 31,000 cells before scan | 43,567 cells at FIT_ORDER 2 (the patched RTL's synthesis; 43,343 for release 1.1's RTL) | r03, r32 | over the estimate, see runs/r03_fit_order.rst |
+| LVS | clean | 12 of 12 items | r34 | met |
+| Equivalence, placed and routed netlists | proved equal to the RTL | `make ECO=item_record equiv-final` EQUIVALENT on the routed netlist against the patched RTL; the sign-off's equiv (against the patched RTL's synthesis) and rtl checks pass; `make equiv` EQUIVALENT on the placed netlist (r14 layout) | r34 | met |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | r34 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors are those proved equivalent for r14 (`make mutant-proofs`) | r34 | met |
+| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r34 | met |
+| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r34 | met |
+| Size | about 31,000 cells before scan | 43,498 cells at FIT_ORDER 2 (the patched RTL's synthesis; 43,343 for release 1.1's RTL) | r03, r34 | over the estimate, see runs/r03_fit_order.rst |
 | Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r14 | met |
 | Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r14 | met |
+
+## Release 1.5
+
+Release 1.5 mends the item record of release 1.4's ramp-reset fix on both
+designs. The bridge's ramp half records the parity of every item that it
+completes, and the engine now gives each item that it raises the complement of
+the record as its synchronizer shows it, so an item counts as committed only
+once the ramp half has done that very item (specification, section Clocks and
+resets; interface specification, section Resets). An item cut by a ramp reset
+before its commit is answered CODE 6 and leaves the entry unchanged, also right
+after another item that a reset left undone, and a read so cut answers zeros.
+Every other rule of section Resets stands, among them the two that release 1.4
+mended: an item committed at edge `k + 1` is answered as done, and a packet
+whose items all committed is answered normally however long its answer waits
+for `cfg_out_ready`.
+
+The change is a fourth ECO, `make ECO=item_record` (with
+`DESIGN=tomato_clm_c3` for the derivative), on the ramp_reset layouts, in
+Metal1 to Metal5 and their vias alone. Its RTL and testbench changes are the
+patches in eco/item_record/, applied after those of held_start and ramp_reset
+to a copy of the sources. In the layout, the parity's XNOR2 takes its toggle
+through a spare NOR2 and a spare gate used as an inverter, from a group that
+the ramp-reset fix had already opened (group 28 of tomato_clm, group 49 of
+tomato_clm_c3). No cell was added, moved or resized, and no register was
+added. The held_start and ramp_reset ECOs stay in the chain that builds this
+layout, so no ECO script or patch is left unused. The released RTL, testbench
+and flow scripts are unchanged, and the hand-off views under handoff/ are now
+those of the item_record layouts. `make ECO=item_record equiv-final` proves
+the routed netlists of both designs equal to the patched RTL, now that the
+equivalence run names each spare flip-flop after the register that it holds.
+
+The closing runs r34 (tomato_clm) and r35 (tomato_clm_c3), `make [DESIGN=..]
+ECO=item_record signoff SIGNOFF_FLAGS="--record -j 8"` in the working build at
+commit c2b0df6 with a clean working copy, gave SIGNOFF PASS, 31 checks passed
+each (tomato_clm_c3's goals 8 of 8), and recorded their figures in
+runs/signoff.csv. The release runs of the release commit, `make
+ECO=item_record release` and `make DESIGN=tomato_clm_c3 ECO=item_record
+release` in a clean checkout with an empty build and home folder, follow.
+
+| Figure | tomato_clm ramp_reset (r30) | item_record (r34) | tomato_clm_c3 ramp_reset (r31) | item_record (r35) |
+|---|---|---|---|---|
+| Sign-off | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
+| Spares taken by the change | 53 of six groups | 2 of group 28 | 54 of six groups | 2 of group 49 |
+| `[frozen]` figures | 0 cells changed, 123 nets rerouted | 0 cells changed, 10 nets rerouted | 0 cells changed, 120 nets rerouted | 0 cells changed, 6 nets rerouted |
+| Setup slack, slow corner | +0.751 ns | +0.751 ns, `u_corr_bank1` `read_data[8]` | +0.811 ns | +0.811 ns, `u_corr_bank0` `read_data[34]` |
+| Hold slack, fast corner | +0.087 ns | +0.087 ns, `ts_time[5]` | +0.086 ns | +0.086 ns, `ts_time[16]` |
+| Clock power | 8.170 mW | 8.170 mW | 8.687 mW | 8.687 mW (goal at most 8.691) |
+| Power, of which SRAMs (estimate) | 36.732, 0.602 mW | 36.733, 0.602 mW | 39.461, 0.658 mW | 39.462, 0.658 mW |
+| Static IR drop (limit 1.5%) | 0.123% | 0.123% (1.475 mV) | 0.134% | 0.134% (1.604 mV) |
+| Coverage, lines and branches | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% | 99.8%, 99.3% |
+| Excepted endpoints | 13,072 | 13,072 | 14,270 | 14,270 |
+| Synthesized cells (patched RTL) | 43,567 | 43,498 | 47,309 | 47,291 |
+| Update deadline | 51 cycles | 51 cycles | 51 cycles | 51 cycles |
+
+Closed:
+
+- Both designs give SIGNOFF PASS for the item_record configuration in recorded
+  closing runs (r34 and r35).
+- The testbench's new `reset_ramp` section (two one-item packets in a row,
+  each cut by a ramp reset, the first before its commit and the second at
+  every ramp edge from its last data word, or its header for a read, to 30
+  edges later, for writes and reads of the table and the history, each answer
+  checked against one read-back after the second packet) passes at both orders
+  on the patched RTL in both simulators and in the sign-off's gate-level runs,
+  and fails on release 1.4's RTL with 120 mismatches (tb/README.rst, section
+  Two cut packets in a row).
+- `make ECO=item_record equiv-final` proves the routed netlist of each design
+  equal to the patched RTL (EQUIVALENT, mode replace, scan held off). The
+  ramp_reset netlist, named the same way, against the patched RTL is not
+  proved, and the prover names the parity logic as the suspect.
+- The hand-off views are rebuilt from the item_record layouts and committed;
+  the LEF, pin order and insertion delays are unchanged.
+Open for release 1.5:
+
+- The kit's extra DRC rules on both item_record layouts are running, each with
+  `signoff run signoff/DESIGN_item_record.extra_rules.toml --only drc -D
+  build=COPY -D base=COPY -j 4` on a copy of the working build.
+
+- Spare coverage: around the configuration unit, 1,830 raster points of
+  tomato_clm and 1,570 of tomato_clm_c3 lie beyond 150 um of a whole group, up
+  to 307 and 281 um (specification, section Spare cells), as in release 1.4.
+- The ramp-reset fix's clock power stays (0.044 mW in tomato_clm, 0.035 mW in
+  tomato_clm_c3): the fabric half's answer bank takes the clock while the
+  engine waits with a matching record. tomato_clm_c3's clock power goal is
+  8.691 mW, release 1.2's bar moved by that measured cost.
+- The SDC's reasons for the bounds between the clocks name the bridge's request,
+  acknowledge and payloads, not the parity and record, which the same bounds
+  cover. The constraints were left as released, since any change to them
+  rebuilds the released layouts.
+- The engine reads the record when it sees the bridge fall, and takes it as
+  settled when it raises an item. Both rest on the clocks' periods and on the
+  acknowledge path's two extra registers: the record is final at most 21.8 ns
+  after the fall of `rst_ramp_n` (ramp edge `k + 2`), and the value read
+  entered the engine's synchronizer at least 40 ns after it. The testbench
+  exercises this at the specified clocks only, and no proof covers it.
+- Weaknesses of the new testbench section: the first packet is always a write;
+  both packets hit the same entry and target; only one-item packets and at
+  most two cut packets in a row; `cfg_out_ready` stays high, so the second
+  answer is never held across its own reset; one phase of the fall for each
+  ramp edge; and a CODE 6 that arrives after the second packet's fall is
+  accepted whenever the entry agrees, since the ports do not show the commit
+  edge. Release 1.4's weaknesses stand: the commit sweep crosses the commit
+  edge once for each of its three phases and the phase between the clocks is
+  not controlled; multi-item packets get no sweep; held reads with a pulse of
+  2 or 3 cycles and the ready raised early do not tell release 1.3's RTL from
+  a mended one; resets stay at least 0.4 ns from clock edges in the zero-delay
+  simulation; a stuck packet can keep a run past the watchdog; and with
+  `+verilator+error+limit+N` Verilator exits 0 on a failed bench.
+- The `offset` run fails at FIT_ORDER 3 in the four-state simulator (25 spread
+  errors); it is not one of tomato_clm_c3's configured runs (tb/README.rst).
+- Density is not checked (no fill), and the SRAM power is the datasheet
+  estimate.
 
 ## Release 1.4
 
@@ -142,42 +254,12 @@ Closed:
   5,860 s for tomato_clm_c3. The command notes that the SRAMs are the kit's
   black boxes and that density was not checked.
 
-Open for release 1.4:
-
-- `make ECO=ramp_reset equiv-final` ends INCONCLUSIVE (exit 2) on both designs:
-  the prover takes the RTL's parity, record and synchronizer registers for
-  constant and pairs none of the spare flip-flops that hold them, also with the
-  resets named and a 25-minute budget (runs r30 and r31). It is not a pass.
-- Spare coverage: the fix spent six groups around the configuration unit, and
-  1,830 raster points of tomato_clm and 1,570 of tomato_clm_c3 now lie beyond
-  150 um of a whole group, up to 307 and 281 um (specification, section Spare
-  cells).
-- The fix costs clock power (0.044 mW in tomato_clm, 0.035 mW in
-  tomato_clm_c3): the fabric half's answer bank now takes the clock while the
-  engine waits with a matching record. tomato_clm_c3's clock power goal moved
-  from 8.656 to 8.691 mW by that measured cost.
-- The SDC's reasons for the bounds between the clocks name the bridge's request,
-  acknowledge and payloads, not the fix's parity and record, which the same
-  bounds cover. The constraints were left as released, since any change to them
-  rebuilds the released layouts.
-- The engine reads the record when it sees the bridge fall, which rests on the
-  clocks' periods: the record is final at most 21.8 ns after the fall of
-  `rst_ramp_n` (ramp edge `k + 2`), and the value read entered the engine's
-  synchronizer at least 40 ns after it. The testbench exercises this at the
-  specified clocks only, and no proof covers it.
-- Weaknesses of the new testbench cases: the sweep crosses the commit edge once
-  for each of its three phases, and the phase between the two clocks is not
-  controlled; multi-item packets get only the exact code rule through the
-  existing random traffic, not a sweep; held reads with a pulse of 2 or 3
-  cycles and the ready raised early do not tell release 1.3's RTL from the
-  patched one; resets stay at least 0.4 ns from clock edges in the
-  zero-delay simulation, so a fall in a register's setup window is not
-  exercised. Two older ones were seen while the cases were written: a stuck
-  packet can keep a run past the watchdog, whose end waits for the stream to
-  settle, and with `+verilator+error+limit+N` Verilator exits 0 on a failed
-  bench.
-- Density is not checked (no fill), and the SRAM power is the datasheet
-  estimate.
+Release 1.4 answers CODE 0 for an item cut by a ramp reset before its commit
+when the item before it was also left undone, such as a resent packet that a
+second reset cuts: the write is not carried out, and a read returns old data.
+Release 1.5 mends that. Release 1.4's other open points carry over to release
+1.5's list above, except its equivalence proof, which ended INCONCLUSIVE and
+which release 1.5 closes.
 
 ## Release 1.3
 
@@ -502,7 +584,7 @@ that reason.
 
 ## What is closed and what is open
 
-Release 1.3's closed and open items are listed in its section above.
+The closed and open items of releases 1.3 to 1.5 are listed in their sections above.
 
 Closed in release 1.2, for tomato_clm_c3 (run r19 and its release run r20):
 
@@ -605,8 +687,8 @@ flow through detailed placement with its checks (constraints of both modes,
 supplies, floorplan, SRAM reset rule, reset-on-edge rule), equivalence of the
 placed netlist with the RTL, and the early sign-off on the placed layout, for
 tomato_clm and then for tomato_clm_c3, each followed by lock, design, bench,
-mutants and coverage of its ramp_reset ECO on the patched copy of the sources
-(held_start's patches and its own).
+mutants and coverage of its item_record ECO on the patched copy of the sources
+(the patches of held_start, ramp_reset and its own).
 
 Every target below takes `DESIGN=tomato_clm_c3` to work on the derivative in
 build/tomato_clm_c3/; without it, make builds tomato_clm in build/ exactly as
@@ -638,12 +720,13 @@ clock's distribution, and the kit's extra DRC rules run on a finished layout wit
 one core for the longest deck part; `-D build=FOLDER` judges a copy of the
 layout elsewhere).
 
-`ECO=spares`, `ECO=held_start` or `ECO=ramp_reset` (with either design) turns
-the flow targets to that ECO, in build/eco/NAME/ (build/tomato_clm_c3/eco/NAME/):
-make brings the ECO's base up to date first (spares, then held_start, then
-ramp_reset), `make ECO=ramp_reset gds` patches a copy of the sources with
-held_start's patches and its own into build/eco/ramp_reset/src/, synthesizes it
-and builds the fix on the held_start layout, and `make ECO=NAME signoff`,
+`ECO=spares`, `ECO=held_start`, `ECO=ramp_reset` or `ECO=item_record` (with
+either design) turns the flow targets to that ECO, in build/eco/NAME/
+(build/tomato_clm_c3/eco/NAME/): make brings the ECO's base up to date first
+(spares, then held_start, then ramp_reset, then item_record), `make
+ECO=item_record gds` patches a copy of the sources with the patches of
+held_start, ramp_reset and its own into build/eco/item_record/src/,
+synthesizes it and builds the change on the ramp_reset layout, and `make ECO=NAME signoff`,
 `handoff`, `handoff-commit`, `clocks`, `scan-shift`, `reset-x`, `equiv-final`,
 `exceptions`, `sram-accesses` and `function-ci` work on the ECO's layout and
 configuration (signoff/DESIGN_NAME.toml). Each fix reports in
