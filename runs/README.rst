@@ -364,3 +364,6 @@ Records of the runs that decided something:
 - r34_item_record_closing.rst: the item_record ECO of tomato_clm, which mends the item record
   after an item left undone, and its closing run.
 - r35_c3_item_record_closing.rst: the same for tomato_clm_c3.
+- r36_release_1_5.rst: release 1.5 of tomato_clm, the item_record layout's whole run with the
+  release bars.
+- r37_c3_release_1_5.rst: release 1.5 of tomato_clm_c3, the same.

@@ -20,9 +20,9 @@ unit name grey.
 
 ## Targets and results
 
-Figures come from run r34, the closing run of release 1.5 (`make ECO=item_record
-signoff` at commit c2b0df6, runs/r34_item_record_closing.rst), unless another
-run is named. They describe tomato_clm's layout as handed off in release
+Figures come from run r36, the release run of release 1.5 (`make ECO=item_record
+release` in a clean checkout of commit e572cae, runs/r36_release_1_5.rst), unless
+another run is named. They describe tomato_clm's layout as handed off in release
 1.5: the layout released in 1.1 (run r14, runs/r14_release_1_1_closing.rst),
 with spare cells, the held-start fix, the ramp-reset fix and the item-record
 mend added in the metal layers alone, so rows of placement and global routing
@@ -30,28 +30,28 @@ still come from r14. tomato_clm_c3's figures are in its own section below.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, 3 not applicable | r34 | met |
-| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r34 | met |
-| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.751 ns (extracted) | r34 | met |
-| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r34 | met |
-| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r34 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, 3 not applicable | r36 | met |
+| Outline goal | die area at most 3,000,000 um2 | 2,984,227 um2 (2045.28 x 1459.08 um) | r36 | met |
+| Ramp clock, setup at slow corner with OCV | 7.272 ns, slack >= 0 | +0.751 ns (extracted) | r36 | met |
+| Hold, every corner and mode | slack >= 0 | +0.087 ns (func and shift, fast corner) | r36 | met |
+| Fabric clock, scan shift | 20 ns, 40 ns | met (within the slacks above) | r36 | met |
 | Port budgets, sequencer (DR-10) | input 4.0 ns, output 3.6 ns | slack +1.889 ns from `seq_chirp_start`, +2.051 ns from `seq_profile`, +2.397 ns to `seq_update_busy` (flow's extraction) | r14 layout | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | r34 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | r36 | met |
 | Clock trees | skew and insertion per clock and corner | `clk_ramp` slow 1.440 ns mean, registers 0.191 ns spread; fast 0.639, 0.094 (`make clocks`) | r34 | reported, release 1.1 targets met |
-| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r34 | met |
-| Throughput | 8 edges per cycle | 8 (bench figure) | r34 | met |
-| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r34 | met |
+| Update deadline at the ports (DR-8) | <= 64 cycles | 51 cycles (bench figure) | r36 | met |
+| Throughput | 8 edges per cycle | 8 (bench figure) | r36 | met |
+| Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r36 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database (the ECOs do not route globally again) | r14 | met |
-| DRC, main rules | no marker | 0 | r34 | met |
-| DRC, the kit's extra rules | no marker | running at the release commit (`signoff/tomato_clm_item_record.extra_rules.toml`, `--only drc`, on a copy of the layout); release 1.4's layout passed | r34 layout | open until it ends |
+| DRC, main rules | no marker | 0 | r36 | met |
+| DRC, the kit's extra rules | no marker | running (`signoff/tomato_clm_item_record.extra_rules.toml`, `--only drc`, on a copy of the layout); release 1.4's layout passed | r36 layout | open until it ends |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
-| LVS | clean | 12 of 12 items | r34 | met |
-| Equivalence, placed and routed netlists | proved equal to the RTL | `make ECO=item_record equiv-final` EQUIVALENT on the routed netlist against the patched RTL; the sign-off's equiv (against the patched RTL's synthesis) and rtl checks pass; `make equiv` EQUIVALENT on the placed netlist (r14 layout) | r34 | met |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | r34 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors are those proved equivalent for r14 (`make mutant-proofs`) | r34 | met |
-| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r34 | met |
-| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r34 | met |
-| Size | about 31,000 cells before scan | 43,498 cells at FIT_ORDER 2 (the patched RTL's synthesis; 43,343 for release 1.1's RTL) | r03, r34 | over the estimate, see runs/r03_fit_order.rst |
+| LVS | clean | 12 of 12 items | r36 | met |
+| Equivalence, placed and routed netlists | proved equal to the RTL | `make ECO=item_record equiv-final` EQUIVALENT on the routed netlist against the patched RTL; the sign-off's equiv (against the patched RTL's synthesis) and rtl checks pass; `make equiv` EQUIVALENT on the placed netlist (r14 layout) | r36, r34 | met |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | r36 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of 30, 90.0% of 20; the four survivors are those proved equivalent for r14 (`make mutant-proofs`) | r36 | met |
+| Gate-level simulation | bench on both netlists, four starts | 24 of 24 | r36 | met |
+| Scan shift, four-state reset run | every chain, no unknown control output | pass (eight chains) | r36 | met |
+| Size | about 31,000 cells before scan | 43,498 cells at FIT_ORDER 2 (the patched RTL's synthesis; 43,343 for release 1.1's RTL) | r03, r36 | over the estimate, see runs/r03_fit_order.rst |
 | Utilization at placement | 46% | 47.02% (cells 807,967 um2, macros 427,038 um2, core 2,931,123 um2, keep-out 304,841 um2) | r14 | met |
 | Keep-out, north-west | 30% x 35%, no cells, no routing | blockages on every layer, checked | r14 | met |
 
@@ -89,9 +89,14 @@ The closing runs r34 (tomato_clm) and r35 (tomato_clm_c3), `make [DESIGN=..]
 ECO=item_record signoff SIGNOFF_FLAGS="--record -j 8"` in the working build at
 commit c2b0df6 with a clean working copy, gave SIGNOFF PASS, 31 checks passed
 each (tomato_clm_c3's goals 8 of 8), and recorded their figures in
-runs/signoff.csv. The release runs of the release commit, `make
-ECO=item_record release` and `make DESIGN=tomato_clm_c3 ECO=item_record
-release` in a clean checkout with an empty build and home folder, follow.
+runs/signoff.csv. Release 1.5 is commit e572cae: `make ECO=item_record
+release` (run r36, runs/r36_release_1_5.rst) and `make DESIGN=tomato_clm_c3
+ECO=item_record release` (run r37, runs/r37_c3_release_1_5.rst), each in a
+clean checkout of it with an empty build and home folder, gave SIGNOFF PASS with the release bars (31 checks passed each),
+nothing open (signoff/pending holds no row, and there is no tb/pending), every
+figure matching runs/signoff.csv and the committed views equal to the rebuilt
+ones. Their final DEFs are byte for byte those of the closing runs. The later
+commits add records and documents only.
 
 | Figure | tomato_clm ramp_reset (r30) | item_record (r34) | tomato_clm_c3 ramp_reset (r31) | item_record (r35) |
 |---|---|---|---|---|
@@ -111,7 +116,8 @@ release` in a clean checkout with an empty build and home folder, follow.
 Closed:
 
 - Both designs give SIGNOFF PASS for the item_record configuration in recorded
-  closing runs (r34 and r35).
+  closing runs (r34 and r35) and in release runs of the release commit (r36
+  and r37).
 - The testbench's new `reset_ramp` section (two one-item packets in a row,
   each cut by a ramp reset, the first before its commit and the second at
   every ramp edge from its last data word, or its header for a read, to 30
