@@ -43,7 +43,7 @@ still come from r14. tomato_clm_c3's figures are in its own section below.
 | Static IR drop | <= 1.5% per rail, the block's share of 3% | 0.123% (1.475 mV) at 36.73 mW on the workload, of which 0.60 mW is the SRAMs' access power, an estimate from their datasheets | r36 | met |
 | Congestion over the moment network | <= 85% per layer, no overflow | 38.0% worst (Metal2), no overflow, routed database (the ECOs do not route globally again) | r14 | met |
 | DRC, main rules | no marker | 0 | r36 | met |
-| DRC, the kit's extra rules | no marker | running (`signoff/tomato_clm_item_record.extra_rules.toml`, `--only drc`, on a copy of the layout); release 1.4's layout passed | r36 layout | open until it ends |
+| DRC, the kit's extra rules | no marker | 0 in all nine deck parts; `drc` PASS with the extra rules in, 1 h 33 min (`signoff/tomato_clm_item_record.extra_rules.toml`, `--only drc`, on a copy of the layout) | r36 layout | met |
 | DRC, density | kit's rules after fill | not run: the block carries no fill (doc/integration.rst) | | open, left to the chip |
 | LVS | clean | 12 of 12 items | r36 | met |
 | Equivalence, placed and routed netlists | proved equal to the RTL | `make ECO=item_record equiv-final` EQUIVALENT on the routed netlist against the patched RTL; the sign-off's equiv (against the patched RTL's synthesis) and rtl checks pass; `make equiv` EQUIVALENT on the placed netlist (r14 layout) | r36, r34 | met |
@@ -96,7 +96,8 @@ clean checkout of it with an empty build and home folder, gave SIGNOFF PASS with
 nothing open (signoff/pending holds no row, and there is no tb/pending), every
 figure matching runs/signoff.csv and the committed views equal to the rebuilt
 ones. Their final DEFs are byte for byte those of the closing runs. The later
-commits add records and documents only.
+commits add records and documents only; `make ci` on a clean clone of 8c74d38
+with an empty home folder exits 0 in 15 minutes.
 
 | Figure | tomato_clm ramp_reset (r30) | item_record (r34) | tomato_clm_c3 ramp_reset (r31) | item_record (r35) |
 |---|---|---|---|---|
@@ -132,11 +133,16 @@ Closed:
   proved, and the prover names the parity logic as the suspect.
 - The hand-off views are rebuilt from the item_record layouts and committed;
   the LEF, pin order and insertion delays are unchanged.
+- The kit's extra DRC rules on both item_record layouts, each with `signoff
+  run signoff/DESIGN_item_record.extra_rules.toml --only drc -D build=COPY -D
+  base=COPY -j 4` on a copy of the working build (final DEF byte for byte that
+  of release runs r36 and r37), both run at the same time beside the closing
+  and release runs: drc PASS, 3 of 3 items, no marker in any of the nine deck
+  parts, in 5,571 s for tomato_clm and 5,939 s for tomato_clm_c3. The command
+  notes that the SRAMs are the kit's black boxes and that density was not
+  checked.
 Open for release 1.5:
 
-- The kit's extra DRC rules on both item_record layouts are running, each with
-  `signoff run signoff/DESIGN_item_record.extra_rules.toml --only drc -D
-  build=COPY -D base=COPY -j 4` on a copy of the working build.
 
 - Spare coverage: around the configuration unit, 1,830 raster points of
   tomato_clm and 1,570 of tomato_clm_c3 lie beyond 150 um of a whole group, up
