@@ -141,8 +141,8 @@ Closed:
   parts, in 5,571 s for tomato_clm and 5,939 s for tomato_clm_c3. The command
   notes that the SRAMs are the kit's black boxes and that density was not
   checked.
-Open for release 1.5:
 
+Open for release 1.5:
 
 - Spare coverage: around the configuration unit, 1,830 raster points of
   tomato_clm and 1,570 of tomato_clm_c3 lie beyond 150 um of a whole group, up
